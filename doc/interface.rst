@@ -120,17 +120,20 @@ values, with the geometry of 1920 x 1200 already computed.
 Refits and the grid
 -------------------
 
-The statistics of a frame are written into one of two banks. When a frame completes (its last pixel taken and the
-last tile write-back done), its bank becomes the completed bank and the next frame writes the other bank.
+The statistics of a frame are written into one of two banks. When a frame's last pixel is taken, its bank becomes
+the completed bank and the next frame writes the other bank. The write-backs still in flight carry their bank, and
+they end long before the solver reads the tiles they touch (the last row of tiles is read last).
 
 A refit request is raised by a frame whose statistics are not dropped:
 
-- at its end, when its ``REFIT_LINE`` is 0;
+- when its last pixel is taken, if its ``REFIT_LINE`` is 0;
 - when its line ``REFIT_LINE`` starts (first pixel of that line taken), when ``REFIT_LINE`` is not 0 and less than
   ``HEIGHT``. This refits the completed bank, which holds the last completed frame, not the current one.
 
 A request is dropped when no bank has been completed since reset, when a refit is running, or when a completed grid is
-waiting for its start of frame. An accepted refit latches the register set in force at that moment, fits the 96
+waiting for its start of frame. A frame whose ``REFIT_LINE`` is ``HEIGHT`` or more raises no request. An accepted
+refit latches the register set in force at that moment, which is always the set of the frame that raised the
+request, fits the 96
 tiles of the completed bank in order, then derives the luma reference, and writes the results through the smoother
 into the back half of the grid. It takes at most 200 cycles a tile with ``TERMS`` = 3 while no frame is running,
 so a refit in vertical blanking ends within 20,000 cycles of its request.

@@ -104,9 +104,10 @@ At ``TERMS`` = 3 the unit has five 12x12 multipliers (RR, RB, BB, RC, BC) in two
 Banks and refit requests
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The statistics unit keeps the bank being written, the completed bank and whether one exists. It flips the bank after
-the last write-back of a complete frame, drops a frame whose bank the solver is reading, and raises the refit requests,
-all as the interface document states. Read-modify-writes own the STAT ports from read to write-back. The solver's read
+The statistics unit keeps the bank being written, the completed bank and whether one exists. It flips the bank when
+the last pixel of a complete frame passes the decode stage, drops a frame whose bank the solver is reading, and raises
+the refit requests, all as the interface document states. Every write-back carries its bank, so the first write-backs
+of the next frame can follow the last ones of the frame before without a gap. Read-modify-writes own the STAT ports from read to write-back. The solver's read
 port is served in the free cycles between them.
 
 Solver
@@ -141,7 +142,13 @@ Fit at three terms
    ``b = DIV(nb >>> sh2, det >>> sh2, 14)``.
 7. ``c = DIV(sc * 2^14 - a * sr - b * sb, n * 2^14, 0)``.
 
-At two terms (no offset) steps 1 and 3 are left out, ``E_uv = Q_uv``, and ``c = C_REF``.
+At two terms (no offset) step 3 is left out, ``E_uv = Q_uv``, step 7 too, and ``c = C_REF``. ``MIN_COUNT``
+applies at every ``TERMS``.
+
+``DET_MIN`` is compared after the normalizing shift. A tile whose entries need no shift (small tiles, or little
+spread of colour) is therefore held to an absolute floor on its determinant, and a larger tile to a floor relative to
+its largest entry. At the reset value, tiles of 128 pixels (the 192 x 64 frame) need channel spreads of about 500
+counts to be fitted, so tests on small frames use full-scale pixels or program ``DET_MIN`` lower.
 
 Fit at four terms
 ~~~~~~~~~~~~~~~~~
@@ -183,7 +190,11 @@ global. With luma weights 77, 150 and 29 (in 1/256):
 
 Tile 96's coefficients are ``[p, q, r, 0, ..., 0]``. They pass through the smoother like a tile and are swapped with
 the grid, so the luma reference is always filtered exactly as the matrices it is compared against. A change of the base
-matrix or of the reference fit then moves both alike and does not show up as a disagreement.
+matrix or of the reference fit then moves both alike and does not show up as a disagreement in a fitted tile. A tile
+on the reference fit (too few pixels, or a small determinant) has no fit of its own: its matrix does not depend on
+the reference fit, so after a change of ``A_REF``, ``B_REF`` or ``C_REF`` its pixels that lie on the new reference
+fit show a disagreement that decays with the smoother's time constant, as a fitted tile does after a change of its
+scene.
 
 Smoother
 --------
