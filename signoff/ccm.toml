@@ -1,0 +1,83 @@
+include = "signoff/ccm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/ccm.v"
+def = "build/flow/final/ccm.def"
+gds = "build/flow/final/ccm.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ccm_func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ccm_shift.sdc"]
+corners = ["slow_1p08V_125C", "fast_1p32V_m40C"]
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The scan flops check their scan inputs in every mode, so the scan ports keep the share of the
+# period that shift gives them.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 25]
+
+# MEMORIES
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are stitched by location after the first global placement, and scan_en selects them"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-flop synchronizer of clk_pix"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-flop synchronizer of clk_fab"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pix_n", "rst_fab_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both synchronizers, so each reset port drives the flop resets of its domain directly, and the tester changes a reset only away from the shift edges"
+
+# POWER
+# The five tap points of the planned core (2,449.92 x 1,636.74 um at 10.08, 11.34 um), to be
+# replaced by each rail's nearest TopMetal1 strap once the power grid is built.
+[power]
+sources.VDD = [
+    ["TopMetal1", 418.4, 1238.895],
+    ["TopMetal1", 1235.04, 1238.895],
+    ["TopMetal1", 2051.68, 1238.895],
+    ["TopMetal1", 622.56, 420.525],
+    ["TopMetal1", 1847.52, 420.525],
+]
+sources.VSS = [
+    ["TopMetal1", 418.4, 1238.895],
+    ["TopMetal1", 1235.04, 1238.895],
+    ["TopMetal1", 2051.68, 1238.895],
+    ["TopMetal1", 622.56, 420.525],
+    ["TopMetal1", 1847.52, 420.525],
+]
