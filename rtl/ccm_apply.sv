@@ -1,0 +1,399 @@
+// Per-pixel conversion with the interpolated tile matrices, chroma pull and the output stream.
+module ccm_apply
+  import ccm_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         pix_valid,
+  input  logic [35:0]  pix_rgb,
+  input  logic [10:0]  pix_x,
+  input  logic [10:0]  pix_y,
+  input  logic [3:0]   pix_col,
+  input  logic [2:0]   pix_row,
+  input  logic         pix_sof,
+  input  logic         pix_eol,
+  input  logic         pix_eof,
+  input  ccm_cfg_t     cfg,
+  output logic         advance,
+
+  output logic         grid_rd_req,
+  output logic [6:0]   grid_rd_tile,
+  input  logic [191:0] grid_rd_data,
+  input  logic         grid_valid,
+
+  output logic [35:0]  m_axis_tdata,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  output logic         m_axis_tlast,
+  output logic         m_axis_tuser
+);
+
+  // The unit tracks its own tile centres, so these decoded fields go unused.
+  logic unused_position;
+  assign unused_position = ^{pix_y, pix_col, pix_row, pix_eof};
+
+  // STAGE VALID, START OF FRAME AND END OF LINE
+  // Index k holds the pixel that left the decode stage k steps ago.
+  logic [11:1] stage_valid;
+  logic [11:1] stage_sof;
+  logic [11:1] stage_eol;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_sof <= '0;
+      stage_eol <= '0;
+    end else if (advance) begin
+      stage_valid <= {stage_valid[10:1], pix_valid};
+      stage_sof <= {stage_sof[10:1], pix_sof};
+      stage_eol <= {stage_eol[10:1], pix_eol};
+    end
+  end
+
+  logic stage_clk;
+
+  ccm_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  // COEFFICIENTS
+  logic [191:0] coef;
+  logic         coef_grid;
+  logic [47:0]  luma_ref;
+
+  ccm_apply_coef u_coef (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .advance(advance),
+    .pix_valid(pix_valid),
+    .pix_sof(pix_sof),
+    .pix_x(pix_x),
+    .cfg(cfg),
+    .grid_valid(grid_valid),
+    .grid_rd_req(grid_rd_req),
+    .grid_rd_tile(grid_rd_tile),
+    .grid_rd_data(grid_rd_data),
+    .coef(coef),
+    .coef_grid(coef_grid),
+    .luma_ref(luma_ref)
+  );
+
+  // STEP 0: CLIP EXCESS
+  // Every register field that a later stage needs travels with the pixel, so a frame keeps its set to the end.
+  logic [11:0] red;
+  logic [11:0] clear;
+  logic [11:0] blue;
+  logic [11:0] largest;
+  logic [12:0] excess_signed;
+
+  assign red = pix_rgb[35:24];
+  assign clear = pix_rgb[23:12];
+  assign blue = pix_rgb[11:0];
+  assign largest = (red >= clear) ? ((red >= blue) ? red : blue) : ((clear >= blue) ? clear : blue);
+  assign excess_signed = {1'b0, largest} - {1'b0, cfg.clip_knee};
+
+  logic [35:0] s1_rgb;
+  logic [11:0] s1_excess;
+  logic [7:0]  s1_clip_slope;
+  logic [11:0] s1_dis_thr;
+  logic [7:0]  s1_dis_slope;
+
+  always_ff @(posedge stage_clk) begin
+    s1_rgb <= pix_rgb;
+    s1_excess <= excess_signed[12] ? 12'd0 : excess_signed[11:0];
+    s1_clip_slope <= cfg.clip_slope;
+    s1_dis_thr <= cfg.dis_thr;
+    s1_dis_slope <= cfg.dis_slope;
+  end
+
+  // STEP 1: CLIP PULL
+  logic [19:0] clip_product;
+  logic [35:0] s2_rgb;
+  logic [8:0]  s2_clip;
+  logic [11:0] s2_dis_thr;
+  logic [7:0]  s2_dis_slope;
+
+  assign clip_product = s1_excess * s1_clip_slope;
+
+  always_ff @(posedge stage_clk) begin
+    s2_rgb <= s1_rgb;
+    s2_clip <= (clip_product[19:12] != 8'd0) ? 9'd256 : {1'b0, clip_product[11:4]};
+    s2_dis_thr <= s1_dis_thr;
+    s2_dis_slope <= s1_dis_slope;
+  end
+
+  // STEP 2: ACCUMULATORS IN THE COEFFICIENT UNIT
+  logic [35:0] s3_rgb;
+  logic [8:0]  s3_clip;
+  logic [11:0] s3_dis_thr;
+  logic [7:0]  s3_dis_slope;
+
+  always_ff @(posedge stage_clk) begin
+    s3_rgb <= s2_rgb;
+    s3_clip <= s2_clip;
+    s3_dis_thr <= s2_dis_thr;
+    s3_dis_slope <= s2_dis_slope;
+  end
+
+  // STEP 3: MATRIX PRODUCTS
+  logic [2:0][29:0] row_sum;
+
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      logic signed [15:0] gain_red;
+      logic signed [15:0] gain_clear;
+      logic signed [15:0] gain_blue;
+      gain_red = coef[16 * (3 * row) +: 16];
+      gain_clear = coef[16 * (3 * row + 1) +: 16];
+      gain_blue = coef[16 * (3 * row + 2) +: 16];
+      row_sum[row] = 30'(gain_red * signed'({1'b0, s3_rgb[35:24]}))
+                   + 30'(gain_clear * signed'({1'b0, s3_rgb[23:12]}))
+                   + 30'(gain_blue * signed'({1'b0, s3_rgb[11:0]}));
+    end
+  end
+
+  logic [2:0][29:0] s4_row_sum;
+  logic [2:0][15:0] s4_offset;
+  logic [23:0]      s4_red_blue;
+  logic [8:0]       s4_clip;
+  logic [11:0]      s4_dis_thr;
+  logic [7:0]       s4_dis_slope;
+  logic             s4_grid;
+
+  always_ff @(posedge stage_clk) begin
+    s4_row_sum <= row_sum;
+    s4_offset <= coef[191:144];
+    s4_red_blue <= {s3_rgb[35:24], s3_rgb[11:0]};
+    s4_clip <= s3_clip;
+    s4_dis_thr <= s3_dis_thr;
+    s4_dis_slope <= s3_dis_slope;
+    s4_grid <= coef_grid;
+  end
+
+  // STEP 4: MATRIX OUTPUTS
+  // The offset is added in units of 2^12 before the shift, which leaves the floor unchanged.
+  logic [2:0][18:0] primary;
+
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      logic signed [30:0] sum;
+      sum = 31'(signed'(s4_row_sum[row])) + 31'sd2048 + (31'(signed'(s4_offset[row])) <<< 12);
+      primary[row] = sum[30:12];
+    end
+  end
+
+  logic [2:0][18:0] s5_primary;
+  logic [23:0]      s5_red_blue;
+  logic [8:0]       s5_clip;
+  logic [11:0]      s5_dis_thr;
+  logic [7:0]       s5_dis_slope;
+  logic             s5_grid;
+
+  always_ff @(posedge stage_clk) begin
+    s5_primary <= primary;
+    s5_red_blue <= s4_red_blue;
+    s5_clip <= s4_clip;
+    s5_dis_thr <= s4_dis_thr;
+    s5_dis_slope <= s4_dis_slope;
+    s5_grid <= s4_grid;
+  end
+
+  // LUMA REFERENCE OF THE FRAME
+  // p, q and r are taken when a start of frame enters step 5, after its read of tile 96 has landed.
+  logic [47:0] luma_coef;
+
+  always_ff @(posedge clk) begin
+    if (advance && stage_valid[4] && stage_sof[4]) begin
+      luma_coef <= luma_ref;
+    end
+  end
+
+  // STEP 5: LUMA AND REFERENCE LUMA PRODUCTS
+  logic signed [15:0] coef_p;
+  logic signed [15:0] coef_q;
+  logic signed [15:0] coef_r;
+  logic signed [27:0] luma_sum;
+  logic [28:0]        reference_product;
+  logic [16:0]        reference_plus;
+  logic [16:0]        reference_minus;
+
+  assign coef_p = luma_coef[15:0];
+  assign coef_q = luma_coef[31:16];
+  assign coef_r = luma_coef[47:32];
+  assign luma_sum = 28'sd77 * 28'(signed'(s5_primary[0]))
+                  + 28'sd150 * 28'(signed'(s5_primary[1]))
+                  + 28'sd29 * 28'(signed'(s5_primary[2]))
+                  + 28'sd128;
+  assign reference_product = 29'(coef_p * signed'({1'b0, s5_red_blue[23:12]}))
+                           + 29'(coef_q * signed'({1'b0, s5_red_blue[11:0]}));
+  assign reference_plus = 17'(coef_r) + 17'({1'b0, s5_dis_thr});
+  assign reference_minus = 17'(coef_r) - 17'({1'b0, s5_dis_thr});
+
+  logic [18:0]      s6_luma;
+  logic [2:0][18:0] s6_primary;
+  logic [28:0]      s6_reference_product;
+  logic [16:0]      s6_reference_plus;
+  logic [16:0]      s6_reference_minus;
+  logic [8:0]       s6_clip;
+  logic [7:0]       s6_dis_slope;
+  logic             s6_grid;
+
+  always_ff @(posedge stage_clk) begin
+    s6_luma <= luma_sum[26:8];
+    s6_primary <= s5_primary;
+    s6_reference_product <= reference_product;
+    s6_reference_plus <= reference_plus;
+    s6_reference_minus <= reference_minus;
+    s6_clip <= s5_clip;
+    s6_dis_slope <= s5_dis_slope;
+    s6_grid <= s5_grid;
+  end
+
+  // STEP 6: REFERENCE LUMA BOUNDS AND CHROMA
+  // bound_plus = Y_ref + DIS_THR and bound_minus = Y_ref - DIS_THR, with r and the threshold added above the
+  // shift.
+  logic signed [30:0] reference_sum;
+  logic signed [30:0] bound_plus_sum;
+  logic signed [30:0] bound_minus_sum;
+  logic [2:0][19:0]   chroma;
+
+  assign reference_sum = 31'(signed'(s6_reference_product)) + 31'sd2048;
+  assign bound_plus_sum = reference_sum + (31'(signed'(s6_reference_plus)) <<< 12);
+  assign bound_minus_sum = reference_sum + (31'(signed'(s6_reference_minus)) <<< 12);
+
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      chroma[row] = 20'(signed'(s6_primary[row])) - 20'(signed'(s6_luma));
+    end
+  end
+
+  logic [18:0]      s7_luma;
+  logic [18:0]      s7_bound_plus;
+  logic [18:0]      s7_bound_minus;
+  logic [2:0][19:0] s7_chroma;
+  logic [8:0]       s7_clip;
+  logic [7:0]       s7_dis_slope;
+  logic             s7_grid;
+
+  always_ff @(posedge stage_clk) begin
+    s7_luma <= s6_luma;
+    s7_bound_plus <= bound_plus_sum[30:12];
+    s7_bound_minus <= bound_minus_sum[30:12];
+    s7_chroma <= chroma;
+    s7_clip <= s6_clip;
+    s7_dis_slope <= s6_dis_slope;
+    s7_grid <= s6_grid;
+  end
+
+  // STEP 7: DISAGREEMENT ABOVE THE THRESHOLD
+  // |Y - Y_ref| - DIS_THR is the larger of the two differences below, and at most one of them is positive.
+  logic signed [19:0] above_plus;
+  logic signed [19:0] below_minus;
+  logic [19:0]        disagreement;
+  logic [12:0]        disagreement_limited;
+
+  assign above_plus = 20'(signed'(s7_luma)) - 20'(signed'(s7_bound_plus));
+  assign below_minus = 20'(signed'(s7_bound_minus)) - 20'(signed'(s7_luma));
+  assign disagreement = (above_plus > 20'sd0) ? above_plus : ((below_minus > 20'sd0) ? below_minus : 20'd0);
+  assign disagreement_limited = (disagreement > 20'd4096) ? 13'd4096 : disagreement[12:0];
+
+  logic [12:0]      s8_disagreement;
+  logic [18:0]      s8_luma;
+  logic [2:0][19:0] s8_chroma;
+  logic [8:0]       s8_clip;
+  logic [7:0]       s8_dis_slope;
+  logic             s8_grid;
+
+  always_ff @(posedge stage_clk) begin
+    s8_disagreement <= disagreement_limited;
+    s8_luma <= s7_luma;
+    s8_chroma <= s7_chroma;
+    s8_clip <= s7_clip;
+    s8_dis_slope <= s7_dis_slope;
+    s8_grid <= s7_grid;
+  end
+
+  // STEP 8: BLEND FACTOR
+  logic [20:0] disagreement_product;
+  logic [8:0]  disagreement_pull;
+  logic [8:0]  alpha;
+  logic [8:0]  keep;
+
+  assign disagreement_product = s8_disagreement * s8_dis_slope;
+  assign disagreement_pull = !s8_grid ? 9'd0
+                           : (disagreement_product[20:12] != 9'd0) ? 9'd256
+                           : {1'b0, disagreement_product[11:4]};
+  assign alpha = (disagreement_pull > s8_clip) ? disagreement_pull : s8_clip;
+  assign keep = 9'd256 - alpha;
+
+  logic [8:0]       s9_keep;
+  logic [18:0]      s9_luma;
+  logic [2:0][19:0] s9_chroma;
+
+  always_ff @(posedge stage_clk) begin
+    s9_keep <= keep;
+    s9_luma <= s8_luma;
+    s9_chroma <= s8_chroma;
+  end
+
+  // STEP 9: CHROMA PULL
+  logic [2:0][28:0] pulled;
+
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      pulled[row] = 29'(signed'(s9_chroma[row]) * signed'({1'b0, s9_keep}));
+    end
+  end
+
+  logic [2:0][28:0] s10_pulled;
+  logic [18:0]      s10_luma;
+
+  always_ff @(posedge stage_clk) begin
+    s10_pulled <= pulled;
+    s10_luma <= s9_luma;
+  end
+
+  // STEP 10: CLAMP
+  logic [35:0] clamped;
+
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      logic signed [21:0] value;
+      value = 22'(signed'(s10_luma)) + 22'(signed'(s10_pulled[row][28:8]));
+      if (value < 22'sd0) begin
+        clamped[24 - 12 * row +: 12] = 12'd0;
+      end else if (value > 22'sd4095) begin
+        clamped[24 - 12 * row +: 12] = 12'd4095;
+      end else begin
+        clamped[24 - 12 * row +: 12] = value[11:0];
+      end
+    end
+  end
+
+  logic [35:0] s11_out;
+
+  always_ff @(posedge stage_clk) begin
+    s11_out <= clamped;
+  end
+
+  // STEP 11: OUTPUT SKID BUFFER
+  ccm_apply_skid u_skid (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(stage_valid[11]),
+    .in_data({stage_sof[11], stage_eol[11], s11_out}),
+    .advance(advance),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser)
+  );
+
+endmodule
