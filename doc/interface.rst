@@ -62,9 +62,11 @@ start-of-frame pixel that arrives while the tile-geometry divider is still runni
 inside the block until the divider finishes, and its output, and every later one, is delayed by that wait.
 
 Within a frame, and from the last pixel of one frame to the first of the next, ``s_axis_tready`` stays high while
-``m_axis_tready`` is high, so the block takes and returns one pixel every cycle. When ``m_axis_tready`` falls, the
-whole pixel path stops. ``s_axis_tready`` falls within two cycles, no beat is lost or repeated, and the path resumes
-when ``m_axis_tready`` rises again. The values of the output pixels do not depend on the stall pattern.
+``m_axis_tready`` is high, so the block takes and returns one pixel every cycle. While ``m_axis_tready`` is low the
+pixel path keeps moving until a pixel waits behind the held output in the skid buffer, and then stops as one
+pipeline. ``s_axis_tready`` falls within two cycles of the stop. The block never holds more than 16 pixels that it
+has taken and not yet output (14 pipeline positions, the skid buffer and a second input register). No beat is lost
+or repeated, and the values of the output pixels do not depend on the stall pattern.
 
 Configuration packets
 ---------------------

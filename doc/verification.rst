@@ -1,0 +1,175 @@
+Gypsophila-CCM verification
+===========================
+
+The block is checked at its ports by one self-checking testbench, ``ccm_tb`` in ``tb/ccm_tb.sv``, written from the
+interface document and the specification. It instantiates ``ccm`` once as ``dut`` with the kit's SRAM models
+(``-DFUNCTIONAL``) and the clock-gate model in ``tb/cells``, and never looks inside it. Expected outputs come from
+the reference model (``model/ccm_model.py``) through the case generator ``tests/gen_cases.py``, which writes one
+program and one expected-output file per run into ``tests/cases``. The bench reads both with ``$readmemh``.
+
+Testbench
+---------
+
+``clk_pix`` runs at ``+period_ns`` (7.5 ns by default) and ``clk_fab`` at 8.0 ns, started 1.37 ns later, so the two
+edges drift past each other through a run. All bench inputs change on falling edges, and each falling edge decides
+both handshakes of the next rising edge from settled values. Resets are asserted and released an eighth of a period
+after a rising edge. Both resets are low from time 0, and no output is judged before the fourth edge of its clock,
+so a gate-level run from a random state is judged only after the reset has acted.
+
+The program is a list of operations that the bench interprets in order:
+
+=============== ====================================================================================================
+operation       meaning
+=============== ====================================================================================================
+scene           per-tile pixel source: ``C = ((a R + b B) >> 14) + c`` plus noise and optional off-fit pixels, or
+                full-scale random channels
+frame           pixels of one frame in raster order, made by a 32-bit xorshift that the generator mirrors (the
+                bench checks a checksum against the generator's), start of frame on pixel 0
+beats           explicit beats, configuration packets among them
+idle            ``s_axis_tvalid`` low for a number of cycles
+ready, gaps     ``m_axis_tready`` pattern (always high, random bursts, periodic, held low) and random input
+                bubbles
+reset           ``rst_pix_n`` or ``rst_fab_n`` low after a delay for a given length, and the pixel traffic up to
+                the matching resume point is cut where the reset falls
+probe           short frames (a start of frame and three pixels) every 64 cycles until one shows the new grid
+measure, mark   windows and marks for the figures of the ``stream`` run
+=============== ====================================================================================================
+
+Every pixel the bench offers has an expected word (output or dropped, ``tuser``, ``tlast``, data). A taken pixel that
+produces output goes into a scoreboard with its edge number, and every output handshake is compared with the head
+of the scoreboard. The first mismatches are printed with the edge, the expected and the received word. A run ends
+with ``BENCH PASS`` only if the program finished, every expected output came out and nothing failed. A watchdog of
+5/4 of the generator's cycle estimate plus 5,000 cycles ends a hung run with ``BENCH FAIL``.
+
+Port rules checked in every run
+-------------------------------
+
+- Output data, ``m_axis_tlast`` and ``m_axis_tuser`` of every pixel, bit for bit against the model.
+- No output without a pixel in flight, and every pixel's output arrives (no loss, no repeat).
+- Latency exactly 14 cycles when ``m_axis_tready`` was high from 16 cycles before the input handshake to the output,
+  never less than 14, and at most 154 for a frame whose start of frame was taken within 140 cycles of a size write.
+- ``m_axis_tvalid``, data, ``tlast`` and ``tuser`` hold until taken.
+- ``s_axis_tready`` is 0 when ``m_axis_tready`` was low at the two previous edges, and 1 when ``m_axis_tready`` was
+  high at the four previous edges, except after a start of frame that may wait for the divider (up to 140 cycles
+  after the size write). The first rule reads "falls within two cycles" as at most two beats taken once
+  ``m_axis_tready`` is sampled low, whether or not an output is waiting.
+- While ``rst_pix_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are 0. After release, ``s_axis_tready`` is 0
+  at P0, P1 and P2 and 1 at P3. Every run offers a beat from the first cycle, so its first beat is taken at P3.
+- While ``rst_fab_n`` is low, ``cross_out`` is 0. After release it is 0 as sampled at F0 to F3, and from F4 on it
+  equals the word driven two edges earlier, so the word at F2 is the first one seen. ``cross_in`` changes every
+  cycle, to a random word or, in ``virus``, to alternating ``55..``/``AA..`` patterns.
+
+Runs
+----
+
+Frames are 192 x 64 (tiles of 16 x 8) unless stated. These runs set ``DET_MIN`` to 0, because a 128-pixel tile has a
+normalized determinant near 2^46, under the reset value of 16 x 2^44. ``virus`` keeps the reset value, which its
+full-scale pixels clear.
+
+=============== ====================================================================================== ===============
+run             stimulus and checks                                                                    covers
+=============== ====================================================================================== ===============
+``stream``      Three frames with ``m_axis_tready`` high and no input gaps, and probes between the     throughput,
+                first two. Prints the four figures below.                                              latency, R14
+``virus``       Full-scale random pixels with ``SAT_*`` = 4096. A frame builds the grid, 20,128 idle   IR workload,
+                cycles let it refit, then a frame with ``REFIT_LINE`` = 16 runs on the new grid while  R2
+                the forced refit of the first frame runs. ``cross_in`` toggles every cycle. 46,361
+                cycles.
+``config``      Pixels before the first start of frame, unknown addresses, junk in ``tdata[35:32]``,  R3, R5, R16
+                a packet straight before a start of frame (divider wait), 40 pixels past a frame's
+                end, sizes out of range (191, 2048, 8,388,608, 63) ignored, ``REFIT_LINE`` = 2047
+                (no request), a packet inside a frame changing only the next one, back-to-back frames
+                of 256 x 72 and 200 x 64, a 2047 x 2047 frame cut after 6,658 pixels by a start of
+                frame whose packet writes the size twice (the divider restarts). Last, a frame that
+                requests a refit is followed at once by a packet changing ``C_REF``, ``M01``,
+                ``A_REF`` and ``SMOOTH_K`` and by the next frame, and a later frame must run on a
+                grid fitted with the first frame's registers.
+``stall``       Random ``m_axis_tready`` bursts and input gaps, then a low of 3 cycles every 17        R4
+                (walking across the 16-pixel tiles) with ``REFIT_LINE`` = 8 so the refit runs during
+                stalls, then long bursts, a 60-cycle full stop in mid-frame and a release.
+``reset_pix``   ``rst_pix_n`` for 12 cycles 3,000 cycles into a frame, while the refit of the         R6
+                previous frame runs. First beat at P3 is a start of frame at the reset size
+                (1920 x 1200, reference matrix), then a packet, a frame that must use the reference
+                matrix (the grid was invalidated), and a frame on a grid refitted from scratch, which
+                shows that the smoother's loaded flags were cleared.
+``reset_fab``   ``rst_fab_n`` for 7 cycles in mid-frame and for 1 cycle in blanking, with pixel        R6
+                traffic checked throughout.
+``refit``       Seven frames, ``SMOOTH_K`` = 0 so each grid is one frame's fit. A and B back to back   R2, R7, R12
+                (B's request dropped during A's refit), C on A's grid, D whose refit-line request is
+                dropped while C's refit runs, E on C's grid with a refit of D's bank at its line 63,
+                F straight after E (its statistics dropped because the solver reads the bank F would
+                write), G on D's grid (so F's pixels never reached it).
+``disagree``    A base matrix other than the identity. A frame with an offset of 350 to 700 counts     R1, R13
+                builds the grid. The next frame has a sixth of its pixels 200 counts off the fit,
+                while ``C_REF`` and the base matrix have changed. Two more frames follow a change of
+                ``A_REF`` and ``B_REF`` and another of ``C_REF``, with ``SMOOTH_K`` = 2.
+=============== ====================================================================================== ===============
+
+Each run's premise is checked in the generator with the model, and the generator stops if it does not hold. In
+``disagree`` no pixel on its fit has a disagreement pull, over 90% of the off-fit pixels do, and the same pixels
+would be pulled against a luma reference taken from the frame's registers instead of the grid (10,248 of 10,248,
+12,187 of 12,288 and 4,000 of 4,000 in the three frames), so the run tells the two designs apart. ``refit`` checks the
+outcome of every refit request and the frames at which the grid swaps, and ``config`` checks that the packet after
+its refit request would change every tile's coefficients. Every accepted refit fits at least 64 tiles.
+
+Refit timing
+~~~~~~~~~~~~
+
+The model sees no cycles, so the generator keeps a lower and an upper bound of elapsed cycles and decides, at every
+start of frame after a refit request, whether the refit has ended. It relies on two bounds:
+
+- A refit has ended 20,000 cycles after its request or after the end of the last frame that ran beside it,
+  whichever is later (at most 200 cycles a tile while no frame runs). Idle gaps meant for a refit are 20,128 cycles.
+- A refit that fits at least 64 tiles lasts at least 2,000 cycles, since one divider serves the three divisions of
+  16 cycles of every fitted tile (3,072 cycles for 64 tiles).
+
+A schedule that falls between the two bounds is refused. Where a frame starts within 64 cycles of an end-of-frame
+request, the refit-relevant registers are left unchanged between the two frames.
+
+Figures
+~~~~~~~
+
+``stream`` prints:
+
+- ``FIGURE pixels_per_kcycle``: output pixels per 1000 cycles from the first to the last output handshake of each of
+  the three frames, the smallest of the three. Below 1000 fails the run.
+- ``FIGURE latency_cycles``: the largest input-to-output handshake distance over those frames.
+- ``FIGURE crossing_cycles``: the distance at which ``cross_out`` matches an earlier ``cross_in`` word, searched
+  over 1 to 6 edges on every checked edge. It must be the same everywhere.
+- ``FIGURE refit_cycles``: from the last pixel of the first frame (``REFIT_LINE`` = 0) to the start of the first
+  probe frame that shows the new grid. Probes start every 64 cycles, so the figure is an upper bound, at most 64
+  cycles above the refit's true length.
+
+Running
+-------
+
+The cases are regenerated with ``python3 tests/gen_cases.py`` (all runs, a few seconds each). The bench builds with
+``verilator --binary --timing -DFUNCTIONAL --top-module ccm_tb`` over ``design.json``'s RTL files, the kit's
+``RM_IHPSG13_1P_256x64_c2_bm_bist.v``, ``RM_IHPSG13_1P_256x48_c2_bm_bist.v`` and
+``RM_IHPSG13_1P_core_behavioral_bm_bist.v``, ``tb/cells/sg13g2_slgcp_1.sv`` and ``tb/ccm_tb.sv``, and runs from the
+project root as ``ccm_tb +test=NAME +period_ns=7.5``. ``+cases=FOLDER`` reads the case files from another folder,
+and ``+trace_from=E +trace_to=E`` prints both handshakes of every edge in that range.
+
+The bench was checked against a pass-through stand-in of the design with the interface's port timing (14-cycle
+latency, P3 and F4 reset release, two-stage crossing) and expected outputs equal to the inputs
+(``gen_cases.py --identity``). All runs passed, and each of these faults failed its run: latency 15, one corrupted
+output bit, ``s_axis_tready`` late to fall, a corrupted crossing word, reset released one edge early, and
+``m_axis_tdata`` changing while stalled.
+
+Not covered
+-----------
+
+- Anything inside the block: the STAT port ownership of R4 and the drop rule of R2 are seen only through the output
+  values they would corrupt, and no assertion in the bench watches the memories.
+- ``TERMS`` other than the built value (R8). The bench overrides no parameter, so four terms need a build at that
+  value and regenerated cases (``--terms 4``).
+- The exact cycle at which a refit ends. Schedules stay clear of it, and ``refit_cycles`` is known to 64 cycles.
+- The size of the divider wait and of the output delay after it, which are bounded (140 and 154 cycles) rather than
+  measured.
+- Frames larger than 256 x 72 run to completion. The 2047 x 2047 and 1920 x 1200 sizes are seen on partial frames
+  (three lines and a bit), so the lower tile rows of a large frame are not reached.
+- Scan shift, ``test_mode`` and ``scan_out``, which are tied off here and belong to the scan simulation.
+- The slow decay of the disagreement of a fallback tile after a change of ``C_REF`` (R15), which the specification
+  lists as a known weakness.
+- Physical findings (R9 to R11), which the floorplan checks and the cell count cover.
+- Gate-level runs, coverage and mutants. They reuse these runs, but none was run with this plan.
