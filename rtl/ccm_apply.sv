@@ -71,6 +71,7 @@ module ccm_apply
     .rst_n(rst_n),
     .scan_en(scan_en),
     .advance(advance),
+    .step_clk(stage_clk),
     .pix_valid(pix_valid),
     .pix_sof(pix_sof),
     .pix_x(pix_x),
@@ -141,25 +142,30 @@ module ccm_apply
     s3_dis_slope <= s2_dis_slope;
   end
 
-  // STEP 3: MATRIX PRODUCTS
-  logic [2:0][29:0] row_sum;
+  // STEP 3: MATRIX PRODUCTS AND OFFSETS
+  // The offset is added in units of 2^12 before the shift, which leaves the floor unchanged.
+  logic [2:0][18:0] primary;
 
   always_comb begin
     for (int row = 0; row < 3; row++) begin
       logic signed [15:0] gain_red;
       logic signed [15:0] gain_clear;
       logic signed [15:0] gain_blue;
+      logic signed [15:0] offset;
+      logic signed [30:0] sum;
       gain_red = coef[16 * (3 * row) +: 16];
       gain_clear = coef[16 * (3 * row + 1) +: 16];
       gain_blue = coef[16 * (3 * row + 2) +: 16];
-      row_sum[row] = 30'(gain_red * signed'({1'b0, s3_rgb[35:24]}))
-                   + 30'(gain_clear * signed'({1'b0, s3_rgb[23:12]}))
-                   + 30'(gain_blue * signed'({1'b0, s3_rgb[11:0]}));
+      offset = coef[16 * (9 + row) +: 16];
+      sum = 31'(gain_red * signed'({1'b0, s3_rgb[35:24]}))
+          + 31'(gain_clear * signed'({1'b0, s3_rgb[23:12]}))
+          + 31'(gain_blue * signed'({1'b0, s3_rgb[11:0]}))
+          + 31'sd2048 + (31'(offset) <<< 12);
+      primary[row] = sum[30:12];
     end
   end
 
-  logic [2:0][29:0] s4_row_sum;
-  logic [2:0][15:0] s4_offset;
+  logic [2:0][18:0] s4_primary;
   logic [23:0]      s4_red_blue;
   logic [8:0]       s4_clip;
   logic [11:0]      s4_dis_thr;
@@ -167,8 +173,7 @@ module ccm_apply
   logic             s4_grid;
 
   always_ff @(posedge stage_clk) begin
-    s4_row_sum <= row_sum;
-    s4_offset <= coef[191:144];
+    s4_primary <= primary;
     s4_red_blue <= {s3_rgb[35:24], s3_rgb[11:0]};
     s4_clip <= s3_clip;
     s4_dis_thr <= s3_dis_thr;
@@ -176,18 +181,15 @@ module ccm_apply
     s4_grid <= coef_grid;
   end
 
-  // STEP 4: MATRIX OUTPUTS
-  // The offset is added in units of 2^12 before the shift, which leaves the floor unchanged.
-  logic [2:0][18:0] primary;
+  // STEP 4: LUMA
+  logic signed [27:0] luma_sum;
 
-  always_comb begin
-    for (int row = 0; row < 3; row++) begin
-      logic signed [30:0] sum;
-      sum = 31'(signed'(s4_row_sum[row])) + 31'sd2048 + (31'(signed'(s4_offset[row])) <<< 12);
-      primary[row] = sum[30:12];
-    end
-  end
+  assign luma_sum = 28'sd77 * 28'(signed'(s4_primary[0]))
+                  + 28'sd150 * 28'(signed'(s4_primary[1]))
+                  + 28'sd29 * 28'(signed'(s4_primary[2]))
+                  + 28'sd128;
 
+  logic [18:0]      s5_luma;
   logic [2:0][18:0] s5_primary;
   logic [23:0]      s5_red_blue;
   logic [8:0]       s5_clip;
@@ -196,7 +198,8 @@ module ccm_apply
   logic             s5_grid;
 
   always_ff @(posedge stage_clk) begin
-    s5_primary <= primary;
+    s5_luma <= luma_sum[26:8];
+    s5_primary <= s4_primary;
     s5_red_blue <= s4_red_blue;
     s5_clip <= s4_clip;
     s5_dis_thr <= s4_dis_thr;
@@ -214,158 +217,123 @@ module ccm_apply
     end
   end
 
-  // STEP 5: LUMA AND REFERENCE LUMA PRODUCTS
+  // STEP 5: REFERENCE LUMA AND CHROMA
+  // r is added in units of 2^12 before the shift, as the offsets are.
   logic signed [15:0] coef_p;
   logic signed [15:0] coef_q;
   logic signed [15:0] coef_r;
-  logic signed [27:0] luma_sum;
-  logic [28:0]        reference_product;
-  logic [16:0]        reference_plus;
-  logic [16:0]        reference_minus;
+  logic signed [30:0] reference_sum;
+  logic [2:0][19:0]   chroma;
 
   assign coef_p = luma_coef[15:0];
   assign coef_q = luma_coef[31:16];
   assign coef_r = luma_coef[47:32];
-  assign luma_sum = 28'sd77 * 28'(signed'(s5_primary[0]))
-                  + 28'sd150 * 28'(signed'(s5_primary[1]))
-                  + 28'sd29 * 28'(signed'(s5_primary[2]))
-                  + 28'sd128;
-  assign reference_product = 29'(coef_p * signed'({1'b0, s5_red_blue[23:12]}))
-                           + 29'(coef_q * signed'({1'b0, s5_red_blue[11:0]}));
-  assign reference_plus = 17'(coef_r) + 17'({1'b0, s5_dis_thr});
-  assign reference_minus = 17'(coef_r) - 17'({1'b0, s5_dis_thr});
+  assign reference_sum = 31'(coef_p * signed'({1'b0, s5_red_blue[23:12]}))
+                       + 31'(coef_q * signed'({1'b0, s5_red_blue[11:0]}))
+                       + 31'sd2048 + (31'(coef_r) <<< 12);
+
+  always_comb begin
+    for (int row = 0; row < 3; row++) begin
+      chroma[row] = 20'(signed'(s5_primary[row])) - 20'(signed'(s5_luma));
+    end
+  end
 
   logic [18:0]      s6_luma;
-  logic [2:0][18:0] s6_primary;
-  logic [28:0]      s6_reference_product;
-  logic [16:0]      s6_reference_plus;
-  logic [16:0]      s6_reference_minus;
+  logic [18:0]      s6_reference;
+  logic [2:0][19:0] s6_chroma;
   logic [8:0]       s6_clip;
+  logic [11:0]      s6_dis_thr;
   logic [7:0]       s6_dis_slope;
   logic             s6_grid;
 
   always_ff @(posedge stage_clk) begin
-    s6_luma <= luma_sum[26:8];
-    s6_primary <= s5_primary;
-    s6_reference_product <= reference_product;
-    s6_reference_plus <= reference_plus;
-    s6_reference_minus <= reference_minus;
+    s6_luma <= s5_luma;
+    s6_reference <= reference_sum[30:12];
+    s6_chroma <= chroma;
     s6_clip <= s5_clip;
+    s6_dis_thr <= s5_dis_thr;
     s6_dis_slope <= s5_dis_slope;
     s6_grid <= s5_grid;
   end
 
-  // STEP 6: REFERENCE LUMA BOUNDS AND CHROMA
-  // bound_plus = Y_ref + DIS_THR and bound_minus = Y_ref - DIS_THR, with r and the threshold added above the
-  // shift.
-  logic signed [30:0] reference_sum;
-  logic signed [30:0] bound_plus_sum;
-  logic signed [30:0] bound_minus_sum;
-  logic [2:0][19:0]   chroma;
+  // STEP 6: DISAGREEMENT ABOVE THE THRESHOLD
+  // |Y - Y_ref| - DIS_THR is the larger of the two differences below, and at most one of them is positive.
+  logic signed [20:0] above;
+  logic signed [20:0] below;
+  logic [20:0]        disagreement;
+  logic [12:0]        disagreement_limited;
 
-  assign reference_sum = 31'(signed'(s6_reference_product)) + 31'sd2048;
-  assign bound_plus_sum = reference_sum + (31'(signed'(s6_reference_plus)) <<< 12);
-  assign bound_minus_sum = reference_sum + (31'(signed'(s6_reference_minus)) <<< 12);
+  assign above = 21'(signed'(s6_luma)) - 21'(signed'(s6_reference)) - 21'({1'b0, s6_dis_thr});
+  assign below = 21'(signed'(s6_reference)) - 21'(signed'(s6_luma)) - 21'({1'b0, s6_dis_thr});
+  assign disagreement = (above > 21'sd0) ? above : ((below > 21'sd0) ? below : 21'd0);
+  assign disagreement_limited = (disagreement > 21'd4096) ? 13'd4096 : disagreement[12:0];
 
-  always_comb begin
-    for (int row = 0; row < 3; row++) begin
-      chroma[row] = 20'(signed'(s6_primary[row])) - 20'(signed'(s6_luma));
-    end
-  end
-
+  logic [12:0]      s7_disagreement;
   logic [18:0]      s7_luma;
-  logic [18:0]      s7_bound_plus;
-  logic [18:0]      s7_bound_minus;
   logic [2:0][19:0] s7_chroma;
   logic [8:0]       s7_clip;
   logic [7:0]       s7_dis_slope;
   logic             s7_grid;
 
   always_ff @(posedge stage_clk) begin
+    s7_disagreement <= disagreement_limited;
     s7_luma <= s6_luma;
-    s7_bound_plus <= bound_plus_sum[30:12];
-    s7_bound_minus <= bound_minus_sum[30:12];
-    s7_chroma <= chroma;
+    s7_chroma <= s6_chroma;
     s7_clip <= s6_clip;
     s7_dis_slope <= s6_dis_slope;
     s7_grid <= s6_grid;
   end
 
-  // STEP 7: DISAGREEMENT ABOVE THE THRESHOLD
-  // |Y - Y_ref| - DIS_THR is the larger of the two differences below, and at most one of them is positive.
-  logic signed [19:0] above_plus;
-  logic signed [19:0] below_minus;
-  logic [19:0]        disagreement;
-  logic [12:0]        disagreement_limited;
-
-  assign above_plus = 20'(signed'(s7_luma)) - 20'(signed'(s7_bound_plus));
-  assign below_minus = 20'(signed'(s7_bound_minus)) - 20'(signed'(s7_luma));
-  assign disagreement = (above_plus > 20'sd0) ? above_plus : ((below_minus > 20'sd0) ? below_minus : 20'd0);
-  assign disagreement_limited = (disagreement > 20'd4096) ? 13'd4096 : disagreement[12:0];
-
-  logic [12:0]      s8_disagreement;
-  logic [18:0]      s8_luma;
-  logic [2:0][19:0] s8_chroma;
-  logic [8:0]       s8_clip;
-  logic [7:0]       s8_dis_slope;
-  logic             s8_grid;
-
-  always_ff @(posedge stage_clk) begin
-    s8_disagreement <= disagreement_limited;
-    s8_luma <= s7_luma;
-    s8_chroma <= s7_chroma;
-    s8_clip <= s7_clip;
-    s8_dis_slope <= s7_dis_slope;
-    s8_grid <= s7_grid;
-  end
-
-  // STEP 8: BLEND FACTOR
+  // STEP 7: BLEND FACTOR
   logic [20:0] disagreement_product;
   logic [8:0]  disagreement_pull;
   logic [8:0]  alpha;
   logic [8:0]  keep;
 
-  assign disagreement_product = s8_disagreement * s8_dis_slope;
-  assign disagreement_pull = !s8_grid ? 9'd0
+  assign disagreement_product = s7_disagreement * s7_dis_slope;
+  assign disagreement_pull = !s7_grid ? 9'd0
                            : (disagreement_product[20:12] != 9'd0) ? 9'd256
                            : {1'b0, disagreement_product[11:4]};
-  assign alpha = (disagreement_pull > s8_clip) ? disagreement_pull : s8_clip;
+  assign alpha = (disagreement_pull > s7_clip) ? disagreement_pull : s7_clip;
   assign keep = 9'd256 - alpha;
 
-  logic [8:0]       s9_keep;
-  logic [18:0]      s9_luma;
-  logic [2:0][19:0] s9_chroma;
+  logic [8:0]       s8_keep;
+  logic [18:0]      s8_luma;
+  logic [2:0][19:0] s8_chroma;
 
   always_ff @(posedge stage_clk) begin
-    s9_keep <= keep;
-    s9_luma <= s8_luma;
-    s9_chroma <= s8_chroma;
+    s8_keep <= keep;
+    s8_luma <= s7_luma;
+    s8_chroma <= s7_chroma;
   end
 
-  // STEP 9: CHROMA PULL
+  // STEP 8: CHROMA PULL
+  // Only the bits above the shift by 8 of the pulled chroma are kept.
   logic [2:0][28:0] pulled;
 
   always_comb begin
     for (int row = 0; row < 3; row++) begin
-      pulled[row] = 29'(signed'(s9_chroma[row]) * signed'({1'b0, s9_keep}));
+      pulled[row] = 29'(signed'(s8_chroma[row]) * signed'({1'b0, s8_keep}));
     end
   end
 
-  logic [2:0][28:0] s10_pulled;
-  logic [18:0]      s10_luma;
+  logic [2:0][20:0] s9_pulled;
+  logic [18:0]      s9_luma;
 
   always_ff @(posedge stage_clk) begin
-    s10_pulled <= pulled;
-    s10_luma <= s9_luma;
+    for (int row = 0; row < 3; row++) begin
+      s9_pulled[row] <= pulled[row][28:8];
+    end
+    s9_luma <= s8_luma;
   end
 
-  // STEP 10: CLAMP
+  // STEP 9: CLAMP
   logic [35:0] clamped;
 
   always_comb begin
     for (int row = 0; row < 3; row++) begin
       logic signed [21:0] value;
-      value = 22'(signed'(s10_luma)) + 22'(signed'(s10_pulled[row][28:8]));
+      value = 22'(signed'(s9_luma)) + 22'(signed'(s9_pulled[row]));
       if (value < 22'sd0) begin
         clamped[24 - 12 * row +: 12] = 12'd0;
       end else if (value > 22'sd4095) begin
@@ -376,10 +344,14 @@ module ccm_apply
     end
   end
 
+  // STEP 10: OUTPUT DELAY
+  // The result waits here, where it is narrowest, to keep the latency of 14 cycles.
+  logic [35:0] s10_out;
   logic [35:0] s11_out;
 
   always_ff @(posedge stage_clk) begin
-    s11_out <= clamped;
+    s10_out <= clamped;
+    s11_out <= s10_out;
   end
 
   // STEP 11: OUTPUT SKID BUFFER

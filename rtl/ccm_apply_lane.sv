@@ -1,75 +1,37 @@
-// One interpolation lane: (addend * 2^16 + (a - b) * scalar), three cycles from issue to result.
+// One interpolation lane: (a - b) * scale, plus b * 2^16 where the lane carries a base, the product a step later.
 module ccm_apply_lane #(
-  parameter int TAG_BITS = 5
+  parameter int SCALE_BITS = 16,
+  parameter bit WITH_BASE = 1'b1
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               advance,
-  input  logic               flush,             // drops the operations in flight
-
-  input  logic               issue,
-  input  logic [TAG_BITS-1:0] issue_tag,         // destination, returned with the result
-  input  logic signed [15:0] operand_a,
-  input  logic signed [15:0] operand_b,
-  input  logic [15:0]        scalar,
-  input  logic signed [15:0] addend,
-
-  output logic               result_valid,
-  output logic [TAG_BITS-1:0] result_tag,
-  output logic signed [33:0] result
+  input  logic                  step_clk,        // clock of the steps, gated by the pipeline enable
+  input  logic signed [15:0]    operand_a,
+  input  logic signed [15:0]    operand_b,
+  input  logic                  base_enable,     // adds operand_b * 2^16 to the product
+  input  logic [SCALE_BITS-1:0] scale,
+  output logic signed [33:0]    result
 );
 
   // DIFFERENCE
-  logic               diff_valid;
-  logic [TAG_BITS-1:0] diff_tag;
-  logic signed [16:0] diff;
-  logic [15:0]        diff_scalar;
-  logic signed [15:0] diff_addend;
+  logic signed [16:0]    difference;
+  logic signed [15:0]    base;
+  logic [SCALE_BITS-1:0] scale_held;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      diff_valid <= 1'b0;
-    end else if (advance) begin
-      diff_valid <= issue && !flush;
-    end
+  always_ff @(posedge step_clk) begin
+    difference <= 17'(operand_a) - 17'(operand_b);
+    scale_held <= scale;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      diff_tag <= issue_tag;
-      diff <= 17'(operand_a) - 17'(operand_b);
-      diff_scalar <= scalar;
-      diff_addend <= addend;
+  if (WITH_BASE) begin : g_base
+    always_ff @(posedge step_clk) begin
+      base <= base_enable ? operand_b : 16'sd0;
     end
+  end else begin : g_no_base
+    logic unused_base;
+    assign unused_base = base_enable;
+    assign base = 16'sd0;
   end
 
-  // PARTIAL PRODUCTS
-  logic               product_valid;
-  logic [TAG_BITS-1:0] product_tag;
-  logic signed [25:0] product_low;
-  logic signed [25:0] product_high;
-  logic signed [15:0] product_addend;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-    end else if (advance) begin
-      product_valid <= diff_valid && !flush;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      product_tag <= diff_tag;
-      product_low <= 26'(diff) * signed'({1'b0, diff_scalar[7:0]});
-      product_high <= 26'(diff) * signed'({1'b0, diff_scalar[15:8]});
-      product_addend <= diff_addend;
-    end
-  end
-
-  // SUM
-  assign result_valid = product_valid;
-  assign result_tag = product_tag;
-  assign result = 34'(product_low) + (34'(product_high) <<< 8) + (34'(product_addend) <<< 16);
+  // PRODUCT
+  assign result = 34'(difference) * signed'({1'b0, scale_held}) + (34'(base) <<< 16);
 
 endmodule

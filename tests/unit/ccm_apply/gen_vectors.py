@@ -81,26 +81,42 @@ def main():
     rng = random.Random(args.seed)
 
     # The first refit has k > 0, so its update differs from a load and shows whether the loaded flags work.
-    # The last refit's large C_REF puts Y_ref far below Y, so frame 7 reaches the limit of the disagreement
-    # pull at DIS_SLOPE = 1.
-    # Frame plan: size, whether the frame is cut short, and its traffic (1: no input bubbles, 2: no output
-    # stalls; a frame with both has its latency measured). A refit is fed from the start of frame "start"; its
-    # tile 96 waits for the start of frame "release", so the grid swaps at frame release + 1.
+    # The refit of frame 9 has a large C_REF that puts Y_ref far below Y, so frame 10 reaches the limit of the
+    # disagreement pull at DIS_SLOPE = 1.
+    # Frame plan: size, whether the frame is cut short (lines, pixels in the last line), and its traffic (1: no
+    # input bubbles, 2: no output stalls; a frame with both has its latency measured). A refit is fed from the
+    # start of frame "start"; its tile 96 waits for the start of frame "release", so the grid swaps at frame
+    # release + 1. Frames of one to three pixels follow each other with no gap between their starts of frame,
+    # before the first grid and with one, and one of them is followed by a swap.
+    short = dict(dis_slope=1, dis_thr=0, clip_slope=0)
     plan = [
+        dict(size=(192, 64), traffic=1, cut=(1, 1), **short),
+        dict(size=(203, 64), traffic=1, cut=(1, 1), **short),
+        dict(size=(192, 70), traffic=0, cut=(1, 2)),
         dict(size=(192, 64), traffic=3),
         dict(size=(192, 64), traffic=1),
         dict(size=(203, 70), traffic=0),
         dict(size=(256, 96), traffic=1, cut=(41, 17)),
         dict(size=(192, 64), traffic=3),
         dict(size=(203, 70), traffic=1, extreme=True),
-        dict(size=(227, 77), traffic=0, dis_slope=1, dis_thr=0, clip_slope=0),
-        dict(size=(197, 66), traffic=1, dis_slope=1, dis_thr=0, clip_slope=0),
+        dict(size=(227, 77), traffic=0, **short),
+        dict(size=(197, 66), traffic=1, **short),
+        dict(size=(192, 64), traffic=1, cut=(1, 1), **short),
+        dict(size=(203, 64), traffic=1, cut=(1, 1), **short),
+        dict(size=(192, 70), traffic=0, cut=(1, 2)),
+        dict(size=(230, 64), traffic=0, cut=(1, 1), **short),
+        dict(size=(192, 64), traffic=1, cut=(1, 3), **short),
+        dict(size=(2047, 64), traffic=1, cut=(2, 100)),
+        dict(size=(215, 64), traffic=0),
+        dict(size=(401, 96), traffic=3),
     ]
     refits = [
-        dict(start=-1, release=0, extreme=False, k=3),
-        dict(start=2, release=3, extreme=False),
-        dict(start=4, release=4, extreme=True),
-        dict(start=6, release=6, extreme=False, c_ref=-9000, k=0),
+        dict(start=-1, release=3, extreme=False, k=3),
+        dict(start=5, release=6, extreme=False),
+        dict(start=7, release=7, extreme=True),
+        dict(start=9, release=9, extreme=False, c_ref=-9000, k=0),
+        dict(start=11, release=14, extreme=False),
+        dict(start=16, release=16, extreme=False),
     ]
 
     smoother = model.Smoother()

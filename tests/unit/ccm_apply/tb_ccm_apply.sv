@@ -390,18 +390,22 @@ module tb_ccm_apply;
 
   // COVERAGE
   int grid_write_waits = 0;
-  int value_sweeps = 0;
-  int row_copies = 0;
+  int two_row_sweeps = 0;
+  int one_row_sweeps = 0;
+  int frame_pairs = 0;
 
   always @(posedge clk) begin
     if (rst_n && u_smoother.grid_due && grid_rd_req) begin
       grid_write_waits++;
     end
-    if (rst_n && advance && u_apply.u_coef.issue_value && u_apply.u_coef.sweep == 3'd0) begin
-      value_sweeps++;
+    if (rst_n && advance && u_apply.u_coef.sweep_start && !u_apply.u_coef.column_single) begin
+      two_row_sweeps++;
     end
-    if (rst_n && advance && u_apply.u_coef.copy_rows) begin
-      row_copies++;
+    if (rst_n && advance && u_apply.u_coef.sweep_start && u_apply.u_coef.column_single) begin
+      one_row_sweeps++;
+    end
+    if (rst_n && advance && u_apply.u_coef.pair_mode && u_apply.u_coef.pair_index == 3'd5) begin
+      frame_pairs++;
     end
   end
 
@@ -440,8 +444,8 @@ module tb_ccm_apply;
       end
     join_any
     $display("%0d pixels compared, latency checked on %0d, %0d refits", out_index, latency_checked, refit_count);
-    $display("covered: %0d grid writes held behind a read, %0d V sweeps, %0d row copies", grid_write_waits,
-             value_sweeps, row_copies);
+    $display("covered: %0d grid writes held behind a read, %0d sweeps of two rows, %0d of one row, %0d frame starts",
+             grid_write_waits, two_row_sweeps, one_row_sweeps, frame_pairs);
     if (errors != 0 || out_index != pixel_count || latency_checked == 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1, "apply unit bench failed");
