@@ -27,11 +27,12 @@ frame           pixels of one frame in raster order, made by a 32-bit xorshift t
                 bench checks a checksum against the generator's), start of frame on pixel 0
 beats           explicit beats, configuration packets among them
 idle            ``s_axis_tvalid`` low for a number of cycles
-ready, gaps     ``m_axis_tready`` pattern (always high, random bursts, periodic, held low) and random input
-                bubbles
+ready, gaps     ``m_axis_tready`` pattern (always high, random bursts, periodic, held low, or low for one cycle at
+                a set distance after each probe's start of frame) and random input bubbles
 reset           ``rst_pix_n`` or ``rst_fab_n`` low after a delay for a given length, and the pixel traffic up to
                 the matching resume point is cut where the reset falls
-probe           short frames (a start of frame and three pixels) every 64 cycles until one shows the new grid
+probe           short frames (a start of frame and three pixels) every 64 cycles, or back to back, until one shows
+                the new grid
 measure, mark   windows and marks for the figures of the ``stream`` run
 =============== ====================================================================================================
 
@@ -53,6 +54,9 @@ Port rules checked in every run
   high at the four previous edges, except after a start of frame that may wait for the divider (up to 140 cycles
   after the size write). The first rule reads "falls within two cycles" as at most two beats taken once
   ``m_axis_tready`` is sampled low, whether or not an output is waiting.
+- A start of frame that waits for the divider shows the wait W as latency above 14. When ``m_axis_tready`` was high
+  throughout, ``s_axis_tready`` must be 0 at exactly the W edges after that start of frame's handshake and 1 at the
+  next one, so nothing is taken while the start of frame is held and the frame resumes as the hold ends.
 - While ``rst_pix_n`` is low, ``s_axis_tready`` and ``m_axis_tvalid`` are 0. After release, ``s_axis_tready`` is 0
   at P0, P1 and P2 and 1 at P3. Every run offers a beat from the first cycle, so its first beat is taken at P3.
 - While ``rst_fab_n`` is low, ``cross_out`` is 0. After release it is 0 as sampled at F0 to F3, and from F4 on it
@@ -75,42 +79,56 @@ run             stimulus and checks                                             
                 cycles let it refit, then a frame with ``REFIT_LINE`` = 16 runs on the new grid while  R2
                 the forced refit of the first frame runs. ``cross_in`` toggles every cycle. 46,361
                 cycles.
-``config``      Pixels before the first start of frame, unknown addresses, junk in ``tdata[35:32]``,  R3, R5, R16
-                a packet straight before a start of frame (divider wait), 40 pixels past a frame's
-                end, sizes out of range (191, 2048, 8,388,608, 63) ignored, ``REFIT_LINE`` = 2047
-                (no request), a packet inside a frame changing only the next one, back-to-back frames
-                of 256 x 72 and 200 x 64, a 2047 x 2047 frame cut after 6,658 pixels by a start of
-                frame whose packet writes the size twice (the divider restarts). Last, a frame that
-                requests a refit is followed at once by a packet changing ``C_REF``, ``M01``,
-                ``A_REF`` and ``SMOOTH_K`` and by the next frame, and a later frame must run on a
-                grid fitted with the first frame's registers.
+``config``      Pixels before the first start of frame, unknown addresses, junk in ``tdata[35:32]``, a R3, R5, R16
+                packet straight before a start of frame (divider wait), 40 pixels past a frame's end,
+                sizes out of range (191, 2048, 8,388,608, 63) ignored, ``REFIT_LINE`` = 2047 (no
+                request), a packet inside a frame changing only the next one, back-to-back frames of
+                256 x 72 and 200 x 64, a 2047 x 2047 frame cut after 6,658 pixels by a start of frame
+                whose packet writes the size twice (the divider restarts). Then a frame that requests
+                a refit is followed at once by a packet changing ``C_REF``, ``M01``, ``A_REF`` and
+                ``SMOOTH_K`` and by the next frame, and a later frame must run on a grid fitted with
+                the first frame's registers. Last, 20 frames of four pixels, each after a size write
+                and 96 to 115 idle cycles, so the divider wait shrinks one cycle at a time to none and
+                one start of frame is taken on the divider's last cycle.
 ``stall``       Random ``m_axis_tready`` bursts and input gaps, then a low of 3 cycles every 17        R4
                 (walking across the 16-pixel tiles) with ``REFIT_LINE`` = 8 so the refit runs during
                 stalls, then long bursts, a 60-cycle full stop in mid-frame and a release.
-``reset_pix``   ``rst_pix_n`` for 12 cycles 3,000 cycles into a frame, while the refit of the         R6
-                previous frame runs. First beat at P3 is a start of frame at the reset size
-                (1920 x 1200, reference matrix), then a packet, a frame that must use the reference
-                matrix (the grid was invalidated), and a frame on a grid refitted from scratch, which
-                shows that the smoother's loaded flags were cleared.
+``reset_pix``   ``rst_pix_n`` for 12 cycles 2,884 cycles into a frame, while the refit of the previous R6
+                frame runs and, at the design's refit pace, the smoother is half-way through its
+                update of tile 17. First beat at P3 is a start of frame at the reset size
+                (1920 x 1200, reference matrix), then a packet and a frame that must use the reference
+                matrix (the grid was invalidated). Probes follow back to back until one shows a grid
+                refitted from scratch, with ``m_axis_tready`` low at the third edge after each probe's
+                start of frame, so the last pixel without a grid meets a stall right ahead of the
+                first frame on a grid. A frame on that grid shows that the smoother's loaded flags
+                were cleared and that its abandoned update left it ready for the next refit.
 ``reset_fab``   ``rst_fab_n`` for 7 cycles in mid-frame and for 1 cycle in blanking, with pixel        R6
                 traffic checked throughout.
-``refit``       Seven frames, ``SMOOTH_K`` = 0 so each grid is one frame's fit. A and B back to back   R2, R7, R12
+``refit``       Nine frames, ``SMOOTH_K`` = 0 so each grid is one frame's fit. A and B back to back    R2, R7, R12
                 (B's request dropped during A's refit), C on A's grid, D whose refit-line request is
-                dropped while C's refit runs, E on C's grid with a refit of D's bank at its line 63,
-                F straight after E (its statistics dropped because the solver reads the bank F would
-                write), G on D's grid (so F's pixels never reached it).
+                dropped while C's refit runs, E on C's grid with a refit of D's bank at its line 63, F
+                straight after E (its statistics dropped because the solver reads the bank F would
+                write), G on D's grid (so F's pixels never reached it). H is 256 x 72, so its tiles
+                are 21 and 25 pixels wide, and every other tile holds red near 4000, so a segment's
+                red sum passes 2^16. Its channel spreads grow from 20 to 3,900 counts across the
+                tiles, which takes the determinant through every normalizing shift, and I runs on H's
+                grid.
 ``disagree``    A base matrix other than the identity. A frame with an offset of 350 to 700 counts     R1, R13
                 builds the grid. The next frame has a sixth of its pixels 200 counts off the fit,
                 while ``C_REF`` and the base matrix have changed. Two more frames follow a change of
-                ``A_REF`` and ``B_REF`` and another of ``C_REF``, with ``SMOOTH_K`` = 2.
+                ``A_REF`` and ``B_REF`` and another of ``C_REF``, with ``SMOOTH_K`` = 2. Last, frames
+                of one and two pixels on tile 0's fit, each ended at once by the next start of frame,
+                so they miss their own read of tile 96.
 =============== ====================================================================================== ===============
 
 Each run's premise is checked in the generator with the model, and the generator stops if it does not hold. In
-``disagree`` no pixel on its fit has a disagreement pull, over 90% of the off-fit pixels do, and the same pixels
-would be pulled against a luma reference taken from the frame's registers instead of the grid (10,248 of 10,248,
-12,187 of 12,288 and 4,000 of 4,000 in the three frames), so the run tells the two designs apart. ``refit`` checks the
-outcome of every refit request and the frames at which the grid swaps, and ``config`` checks that the packet after
-its refit request would change every tile's coefficients. Every accepted refit fits at least 64 tiles.
+``disagree`` no pixel on its fit has a disagreement pull, over 90% of the off-fit pixels do, and the same pixels would
+be pulled against a luma reference taken from the frame's registers instead of the grid (10,248 of 10,248, 12,187 of
+12,288 and 4,000 of 4,000 in the three frames), so the run tells the two designs apart. A luma reference taken from
+the word of tile 0 or tile 1 would change an output of each of its frames of one or two pixels. ``refit`` checks the
+outcome of every refit request and the frames at which the grid swaps, and at ``TERMS`` = 3 that the fitted tiles of H
+need every determinant shift from 0 up to at least 16 (they reach 21). ``config`` checks that the packet after its
+refit request would change every tile's coefficients. Every accepted refit fits at least 64 tiles.
 
 Refit timing
 ~~~~~~~~~~~~
@@ -156,6 +174,47 @@ latency, P3 and F4 reset release, two-stage crossing) and expected outputs equal
 output bit, ``s_axis_tready`` late to fall, a corrupted crossing word, reset released one edge early, and
 ``m_axis_tdata`` changing while stalled.
 
+Mutants
+-------
+
+The sign-off mutant check (``signoff run signoff/ccm.toml --only mutants``) was run on the eight runs. It caught 30
+of the 30 mutants drawn over all modules and 17 of the 20 drawn in control logic, and proved three more equivalent.
+The eight runs took 13 s of Verilator together in that check. Some stimulus is aimed at mutants that the runs had
+left alive, and each of these was seen to fail its run with the mutant in place:
+
+- Frame H of ``refit`` catches an inverted carry between the two halves of a segment's red sum. In a 16-pixel segment
+  the error is 16 x 2^16, which the 20-bit segment sum drops, so only tiles of another width show it. H's spreads
+  also need a determinant shift of 4, where a wrong constant in the bit-length search had gone unseen.
+- The divider-hold rule and the short frames at the end of ``config`` catch an inverted divider flag in the input
+  ready logic. It lets one more beat in during a hold and drops ``s_axis_tready`` for a cycle when a start of frame
+  is taken on the divider's last cycle.
+- The reset of ``reset_pix`` catches a smoother state register without reset, which leaves the abandoned update
+  unfinished and blocks every later refit.
+- The stalled probes of ``reset_pix`` catch a grid flag of the coefficient path that moves on during a stall. It
+  gives the last pixel without a grid a disagreement pull.
+- The one- and two-pixel frames of ``disagree`` catch a held luma reference that is reloaded on every cycle.
+
+Three survivors remain. No input changes an output for them, for these reasons:
+
+=============================================== ==================================================================
+mutant                                          reason
+=============================================== ==================================================================
+``read_pending`` of the STATE5 wrapper          The wrapper then takes the macro's output one cycle late. The
+inverted (``ccm_sram_256x48.sv``)               output changes only on a read, and STATE reads come at least 16
+                                                cycles apart, so the late word is the same word. It differs only
+                                                in the first CALC cycle, and STATE5 holds coefficients 10 and 11,
+                                                which the filter takes nine cycles later at the earliest.
+bit 9 of ``read_lines_left`` stuck at 0         The counter is loaded with at most 382 (``tile_h`` has 8 bits,
+(``ccm_apply_coef.sv``)                         ``last_h`` 9) and counts down to 0 while ``read_bottom`` is 0. It
+                                                wraps past 511 only after the last centre row, where
+                                                ``row_enter`` ignores it, and every start of frame reloads it.
+``phase == READ`` inverted in the load of       The flag then takes ``loaded[res_tile]`` on entering READ rather
+``tile_loaded`` (``ccm_smoother.sv``)           than on leaving it, and again in every CALC cycle. ``res_tile`` is
+                                                held from ``res_valid`` to ``res_ready``, and ``loaded`` changes
+                                                only with the last grid write of a tile, after its twelfth issue,
+                                                so every issue sees the same flag.
+=============================================== ==================================================================
+
 Not covered
 -----------
 
@@ -164,12 +223,20 @@ Not covered
 - ``TERMS`` other than the built value (R8). The bench overrides no parameter, so four terms need a build at that
   value and regenerated cases (``--terms 4``).
 - The exact cycle at which a refit ends. Schedules stay clear of it, and ``refit_cycles`` is known to 64 cycles.
-- The size of the divider wait and of the output delay after it, which are bounded (140 and 154 cycles) rather than
-  measured.
+- The length of the divider wait, which is bounded (140 and 154 cycles) rather than measured. The bench checks only
+  that ``s_axis_tready`` is low for the wait that the start of frame's output shows.
 - Frames larger than 256 x 72 run to completion. The 2047 x 2047 and 1920 x 1200 sizes are seen on partial frames
   (three lines and a bit), so the lower tile rows of a large frame are not reached.
 - Scan shift, ``test_mode`` and ``scan_out``, which are tied off here and belong to the scan simulation.
 - The slow decay of the disagreement of a fallback tile after a change of ``C_REF`` (R15), which the specification
   lists as a known weakness.
 - Physical findings (R9 to R11), which the floorplan checks and the cell count cover.
-- Gate-level runs, coverage and mutants. They reuse these runs, but none was run with this plan.
+- The reset of ``reset_pix`` and the stall of its probes are placed for the present refit pace and pipeline (the
+  smoother's update of tile 17, and the step that takes a frame's grid flag). A change of either can move them off
+  their target without any run failing.
+- The shift of the centred entries (step 4 of the fit) stays 0, because the fitted tiles hold at most 225 pixels.
+  Only the determinant's shift is taken through its range.
+- A frame of one or two pixels that starts with a grid swap and is ended at once by the next start of frame. The
+  design gives it the luma reference of the grid before the swap, where the specification asks for the new one, so
+  the runs keep such frames away from a swap.
+- Gate-level runs and coverage. They reuse these runs, but neither was run with this plan.

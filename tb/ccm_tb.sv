@@ -30,6 +30,7 @@ module ccm_tb;
   localparam int LATENCY = 14;
   localparam int MAX_IN_FLIGHT = 16;      // 14 pipeline positions, the skid buffer and the second input entry
   localparam int DIVIDER_WINDOW = 140;     // the divider's 128 cycles plus the decode stages
+  localparam int READY_LOG = 256;
   localparam int ERROR_LIMIT = 10;
   localparam int DRAIN_LIMIT = 2000;
   localparam real FAB_PERIOD_NS = 8.0;
@@ -142,6 +143,7 @@ module ccm_tb;
   int          ready_run;
   logic [7:0]  ready_history;             // bit k: m_axis_tready at edge pix_edge - k
   longint      last_ready_low_edge;
+  logic        input_ready_log [READY_LOG];   // s_axis_tready as each edge sampled it
   logic        previous_m_valid;
   logic        previous_m_take;
   logic [37:0] previous_m_word;
@@ -196,6 +198,7 @@ module ccm_tb;
   int          probe_pc;
   int          probe_expected;
   longint      probe_start_edge;
+  longint      probe_sof_edge;            // edge that took the last probe's start of frame
   logic        probe_new_seen;
 
   // FABRIC DOMAIN STATE
@@ -412,6 +415,7 @@ module ccm_tb;
     outputs_checked = 0;
     outputs_flushed = 0;
     probe_new_seen = 1'b0;
+    probe_sof_edge = -1000;
     latency_max = 0;
     refit_mark_edge = -1;
     refit_cycles = -1;
@@ -527,6 +531,7 @@ module ccm_tb;
     previous_m_word = got;
 
     // INPUT READY RULES
+    input_ready_log[pix_edge % READY_LOG] = s_axis_tready === 1'b1;
     if (!pix_in_reset && p0_edge >= 0 && pix_edge - p0_edge > 3) begin
       if (scoreboard.size() > MAX_IN_FLIGHT) begin
         fail($sformatf("%0d pixels taken and not yet output, more than %0d", scoreboard.size(), MAX_IN_FLIGHT));
@@ -597,6 +602,9 @@ module ccm_tb;
     end
 
     latency = pix_edge - longint'(entry.take_edge);
+    if (entry.divider && entry.expect_word[37] && last_ready_low_edge < longint'(entry.take_edge) - 16) begin
+      check_divider_hold(longint'(entry.take_edge), latency - LATENCY);
+    end
     if (latency < LATENCY) begin
       fail($sformatf("latency %0d below %0d", latency, LATENCY));
     end else if (entry.divider) begin
@@ -617,6 +625,21 @@ module ccm_tb;
     end
   endfunction
 
+  // A start of frame held behind the divider delays its output by the hold, and s_axis_tready is low for
+  // exactly the edges of the hold. Its output tells the hold, so the edges after its take are judged here.
+  function automatic void check_divider_hold(longint take_edge, longint hold);
+    logic expected;
+    if (hold < 0 || hold > DIVIDER_WINDOW) return;
+    for (longint edge_number = take_edge + 1; edge_number <= take_edge + hold + 1; edge_number++) begin
+      expected = edge_number > take_edge + hold;
+      if (input_ready_log[edge_number % READY_LOG] != expected) begin
+        fail($sformatf("start of frame taken at edge %0d and held %0d cycles: s_axis_tready %b at edge %0d",
+                       take_edge, hold, !expected, edge_number));
+        return;
+      end
+    end
+  endfunction
+
   function automatic logic next_ready();
     logic [31:0] draw;
     case (ready_mode)
@@ -632,6 +655,7 @@ module ccm_tb;
       end
       3'd2: return (pix_edge % longint'(ready_b)) >= longint'(ready_a);
       3'd3: return 1'b0;
+      3'd4: return pix_edge != probe_sof_edge + longint'(ready_a);
       default: return 1'b1;
     endcase
   endfunction
@@ -982,6 +1006,7 @@ module ccm_tb;
         expected_index++;
       end
       OP_PROBE: begin
+        if (offer_probe_first) probe_sof_edge = pix_edge;
         probe_beat++;
       end
       default: fail("beat taken outside an operation");

@@ -127,6 +127,18 @@ def uniform_scene(a, b, c, period=0, outlier=0, noise=3):
     return Scene([tile_params(a, b, c, noise=noise, period=period, outlier=outlier) for _ in range(model.TILES)])
 
 
+def spread_scene():
+    """Channel spreads from 20 to about 3,900 counts, growing 5.7% a tile, so the fits need every shift of the
+    determinant. Odd tiles hold red near 4000, so a segment's red sum passes 2^16."""
+    tiles = []
+    for tile in range(model.TILES):
+        span = round(20 * 1.057 ** tile)
+        red = (4000 - span, 4000) if tile % 2 else (100, 100 + span)
+        tiles.append(tile_params(8192 + 40 * (tile % 12), 6554 - 30 * (tile // 12), 100, noise=3, r=red,
+                                 bl=(150, 150 + span)))
+    return Scene(tiles)
+
+
 # CASE
 
 class ScheduleError(Exception):
@@ -389,6 +401,21 @@ def premise(condition, message):
         raise ScheduleError(message)
 
 
+def determinant_shift(fields, cfg):
+    """sh2 of a tile fitted with three terms, or None where the tile takes the reference fit."""
+    if fields["n"] == 0 or fields["n"] < cfg.min_count:
+        return None
+    moments = model.tile_moments(fields, 3)
+    shift = max(0, model.bitlen(max(abs(moments[key]) for key in model.THREE_ENTRIES)) - 34)
+    e = {key: moments[key] >> shift for key in model.THREE_ENTRIES}
+    det = e["rr"] * e["bb"] - e["rb"] * e["rb"]
+    na = e["rc"] * e["bb"] - e["bc"] * e["rb"]
+    nb = e["bc"] * e["rr"] - e["rc"] * e["rb"]
+    if det <= cfg.det_min << 44:
+        return None
+    return max(0, model.bitlen(max(det, abs(na), abs(nb))) - 35)
+
+
 # RUNS
 
 SOF_PROBE = [(pack_pixel(1400, 3000, 300), 1, 0), (pack_pixel(900, 1700, 700), 0, 0),
@@ -495,6 +522,13 @@ def run_config(terms, identity=False):
     premise(all(model.derive(latched, *model.fit_tile(fields[t], latched, terms)[:3])
                 != model.derive(changed, *model.fit_tile(fields[t], changed, terms)[:3]) for t in range(model.TILES)),
             "config: the packet's registers would give the same tile coefficients")
+
+    # Short frames whose start of frame follows a size write by 96 to 115 idle cycles, so that one of them
+    # meets the divider's last cycle and the holds before it shrink one cycle at a time.
+    for wait in range(96, 116):
+        case.config(WIDTH=192 if wait % 2 else 200)
+        case.idle(wait)
+        case.frame(wait % 3, count=4)
     case.end()
     return case
 
@@ -542,8 +576,9 @@ def run_reset_pix(terms, identity=False):
     case.idle(BLANKING)
     case.frame(1)
 
-    # rst_pix_n in mid-frame while the refit of the previous frame runs.
-    case.reset_pix(delay=3000, length=12)
+    # rst_pix_n in mid-frame while the refit of the previous frame runs. At the design's refit pace the reset
+    # falls in the middle of the smoother's update of tile 17, so the update must be abandoned with the refit.
+    case.reset_pix(delay=2884, length=12)
     case.frame(0)
     case.resume()
 
@@ -551,9 +586,16 @@ def run_reset_pix(terms, identity=False):
     case.frame(1, count=2500)
     case.config(**SMALL)
     case.frame(1)
-    case.idle(BLANKING)
+
+    # The first grid after the reset comes in a run of probes without gaps, so the probe before it ends right
+    # ahead of its start of frame. m_axis_tready is low for one cycle at the third edge after every probe's
+    # start of frame, where the stall meets the step that takes the frame's grid flag.
+    case.ready(4, a=3, stretch=2)
+    case.probe(SOF_PROBE, period=len(SOF_PROBE), limit=10000)
+    case.ready(0)
     case.frame(0, count=3000)
-    premise(case.model.swaps >= 1 and case.swaps[-1] == case.model.frames, "reset_pix: the last frame swaps")
+    premise(case.model.swaps == 2 and case.model.frame_grid is not None,
+            "reset_pix: no grid swaps in during the probes")
     case.end()
     return case
 
@@ -600,6 +642,22 @@ def run_refit(terms, identity=False):
                          (3, "end of frame", "accepted", 3), (4, "refit line", "refit running", None),
                          (5, "refit line", "accepted", 4)], f"refit: request outcomes {outcomes}")
     premise(case.swaps == [3, 5, 7], f"refit: swaps at frames {case.swaps}")
+
+    # H has tiles 21 and 25 pixels wide, so a segment sum needs the carry between its halves, and spreads that
+    # take the determinant through every normalizing shift. With SMOOTH_K at 0, I runs on H's fit alone.
+    case.scene(6, spread_scene())
+    case.config(WIDTH=256, HEIGHT=72)
+    case.frame(6)                       # H
+    running = case.model.refit_running
+    premise(running is not None, "refit: H's refit does not start")
+    names = [name for name, _ in model.stat_layout(terms)]
+    fields = [dict(zip(names, word)) for word in case.model.banks[running.bank]]
+    if terms == 3:
+        shifts = {determinant_shift(word, running.cfg) for word in fields} - {None}
+        premise(shifts == set(range(max(shifts) + 1)) and max(shifts) >= 16, f"refit: H's fits shift by {shifts}")
+    case.idle(BLANKING)
+    case.frame(6)                       # I
+    premise(case.swaps == [3, 5, 7, 9], f"refit: swaps at frames {case.swaps}")
     case.end()
     return case
 
@@ -638,6 +696,24 @@ def run_disagree(terms, identity=False):
         premise(watch.on_fit[1] == 0, f"disagree: frame {index + 2} pulls {watch.on_fit[1]} pixels on their fit")
         premise(watch.unsmoothed > sum(watch.on_fit) // 2,
                 f"disagree: frame {index + 2} does not tell a smoothed luma reference from an unsmoothed one")
+    premise(case.swaps == [2, 3, 4], f"disagree: swaps at {case.swaps}")
+
+    # Frames of one and two pixels, each ended at once by the next start of frame, miss their own read of tile 96
+    # and keep the luma reference read before. Their pixels lie on tile 0's fit, so a reference taken from another
+    # grid word would pull them.
+    fit = case.scenes[0].tiles[0]
+    for length in (1, 2, 1, 2, 4):
+        pixels = []
+        for index in range(length):
+            red, blue = 900 + 200 * index, 700 + 150 * index
+            pixels.append((red, ((fit["a"] * red + fit["b"] * blue) >> 14) + fit["c"], blue))
+        case.beats([(pack_pixel(*pixel), int(index == 0), 0) for index, pixel in enumerate(pixels)])
+        expected = [word & 0xFFFFFFFFF for word in case.expected[-length:]]
+        m = case.model
+        for tile in (0, 1):
+            unit = model.LineApply(m.active, m.geometry, m.frame_grid, m.frame_grid[tile][:3], 0)
+            changed = [unit.word(x, *pixel) != word for x, (pixel, word) in enumerate(zip(pixels, expected))]
+            premise(length > 2 or any(changed), f"disagree: tile {tile} as luma reference changes no output")
     premise(case.swaps == [2, 3, 4], f"disagree: swaps at {case.swaps}")
     case.end()
     return case
