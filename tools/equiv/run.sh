@@ -1,0 +1,36 @@
+#!/bin/bash
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the
+# real build folder with its inputs in in/.
+set -euo pipefail
+
+views=$FLOW_HOME/platforms/ihp-sg13g2/lib
+libs="$views/sg13g2_stdcell_slow_1p08V_125C.lib
+      $views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+      $views/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib"
+work=$(realpath "$FLOW_BUILD")/equiv/work
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# REFERENCE: the RTL without its scan outputs, with every macro kept as synthesis keeps them
+lib_flags=""
+for lib in $libs; do
+  lib_flags="$lib_flags --lib $lib"
+done
+gatesyn ref --top ccm $lib_flags --all-boxes --remove-port scan_out --findings "$work/in/ref.findings" \
+  -o "$work/in/ref.v" $SYNTH_SOURCES
+
+# CANDIDATE: the placed netlist without its scan outputs
+EQUIV_DIR=$work laypnr -threads "$FLOW_THREADS" -no_init -no_splash -exit tools/equiv/netlist.tcl
+
+cp $libs "$work/in/"
+cp -r "$FLOW_BUILD/synth/stages" "$work/in/stages"
+cp tools/equiv/job.yaml "$work/job.yaml"
+
+# Where the RTL leaves a value open (x, undriven, full_case, parallel_case), any value of the
+# netlist must pass there, so the golden's x becomes don't-care. The findings are listed here.
+if grep -E '^(x|undriven|full_case|parallel_case)\b' "$work/in/ref.findings"; then
+  sed -i 's/^golden_x: free$/golden_x: dont_care/' "$work/job.yaml"
+fi
+
+cd "$work"
+eqcheck --config job.yaml
