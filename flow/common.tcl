@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set build $::env(FLOW_BUILD)
+set flow_sdc $::env(FLOW_SDC)
+set func_sdc $::env(FLOW_SDC_FUNC)
+set shift_sdc $::env(FLOW_SDC_SHIFT)
+
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_lefs {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+}
+
+# A constraint that matches nothing is only a warning in the timer, so the
+# messages of read_sdc are captured and any timer warning stops the stage.
+proc read_checked_sdc {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  set faults [regexp -all -inline -line {^.*WARNING STA-[0-9]+.*$} $messages]
+  if {[llength $faults] > 0} {
+    error "constraints [file tail $sdc]: [llength $faults] warning(s), first: [lindex $faults 0]"
+  }
+}
+
+proc check_constraints {label} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+  set messages [utl::teeStringEnd]
+  if {[regexp -line {^Warning: There (is|are) .*$} $messages found]} {
+    error "$label: $found"
+  }
+}
+
+proc check_supply_pins {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        if {$open < 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not connected"
+  }
+}
+
+# Pins are split in halves across the longer side of their box until each group has at
+# most limit pins.
+proc pin_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_groups {pins limit} {
+  if {[llength $pins] <= $limit} {
+    return [list $pins]
+  }
+  set xs [lmap p $pins {lindex [pin_center $p] 0}]
+  set ys [lmap p $pins {lindex [pin_center $p] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap entry [lsort -integer -index 1 [lmap p $pins {list $p [lindex [pin_center $p] $axis]}]] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_groups [lrange $sorted $half end] $limit]]
+}
+
+proc set_wire_parasitics {} {
+  set_wire_rc -signal -layer $::wire_rc_signal_layer
+  set_wire_rc -clock -layer $::wire_rc_clock_layer
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

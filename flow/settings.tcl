@@ -1,0 +1,61 @@
+# VIEWS
+# LEF and Liberty are the platform's views of the kit, the ones that sign-off reads: its
+# technology LEF differs from the kit's in via rules and the TopMetal1 pitch.
+set views $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $views/lef/sg13g2_tech.lef
+set cell_lef $views/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set macro_lefs {}
+set slow_libs [list $views/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $macro_masters {
+  lappend macro_lefs $views/lef/$master.lef
+  lappend slow_libs $views/lib/${master}_slow_1p08V_125C.lib
+}
+set top ccm
+set signal_layers Metal2-Metal5
+set dont_use {sg13g2_*lgcp* sg13g2_sighold sg13g2_antennanp sg13g2_ebufn* sg13g2_einvn* sg13g2_fill* sg13g2_decap*}
+
+# FLOORPLAN
+set core_width 2450.0                     ;# estimate until RTL freeze
+set core_height 1635.0
+set die_margin_x 10.08                    ;# 21 sites
+set die_margin_y 11.34                    ;# 3 rows
+set site_name CoreSite
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set macro_channel 40.0                    ;# between the facing pin edges of a pair
+set macro_gap 7.56                        ;# between pairs standing back to back
+set macro_halo 3.78                       ;# one row of keep-out round every macro
+set channel_mouth 20.0                    ;# blocked depth on each side of a channel's open end
+set pin_clearance 20.0                    ;# least distance from a pin to a macro edge
+set pin_pitch_tracks 4                    ;# pins on the north and south edges, in Metal2 tracks
+set side_pin_pitch_tracks 2               ;# pins on the west and east edges, in Metal3 tracks
+set crossing_height 0.4                   ;# crossing bus pins, as a share of the core height
+
+# POWER GRID
+set rail_width 0.44
+set tm1_width 10.0
+set tm1_spacing 5.0                       ;# between the VDD and VSS strap of a pair
+set tm1_pairs_per_tap_pitch 2             ;# strap pairs in every W/12
+set m5_width 1.89
+set m5_pitch_rows 10                      ;# per rail, so 5% of Metal5 each
+set sram_m5_width 2.0
+set sram_m5_pitch 20.0
+set sram_m5_spacing 8.0
+set sram_grid_halo 2.0
+
+# PLACEMENT
+set place_density 0.60
+set tie_separation 1.0
+set tie_fanout 8
+set wire_rc_signal_layer Metal3
+set wire_rc_clock_layer Metal4
+
+# SCAN
+set scan_pixel_chains 8
+set scan_fabric_chains 1
+set scan_band 60.0                        ;# height of a serpentine band when ordering a chain
+set scan_enable_fanout 8
+set scan_enable_buffer sg13g2_buf_4
+set scan_out_buffer sg13g2_buf_2
