@@ -78,7 +78,9 @@ line of a tile row the old word is taken as zero, so a bank never needs clearing
 buffered, so the next segment accumulates while the last one is written back. Fields wrap modulo their width; within
 the frame limits they never overflow (a tile holds at most 46,374 pixels).
 
-Word layout, ``TERMS`` = 2 or 3 (bit 0 is STAT0 bit 0, bit 64 is STAT1 bit 0, and so on):
+Word layout, ``TERMS`` = 2 or 3. Bit i of the word is stored as bit ``floor(i / 6)`` of macro STAT(i mod 6), so
+the six macros hold the word in turn and every macro carries a share of it, also at three terms, where the word
+has 300 bits:
 
 ============ ======= ======== ======================================
 field        bits    width    content

@@ -424,14 +424,23 @@ module ccm_stats
   assign ram_enable = rmw_read | rmw_write | stat_rd_grant;
   assign ram_address = ports_owned ? rmw_address : stat_rd_addr;
 
+  // Word bit i lies in macro i mod 6, so every macro holds a share of the word at every TERMS.
+  logic [383:0] macro_write_data;
+  logic [383:0] macro_read_data;
+
+  for (genvar bit_index = 0; bit_index < 384; bit_index++) begin : u_interleave
+    assign macro_write_data[64 * (bit_index % 6) + bit_index / 6] = write_data[bit_index];
+    assign read_word[bit_index] = macro_read_data[64 * (bit_index % 6) + bit_index / 6];
+  end
+
   for (genvar k = 0; k < 6; k++) begin : u_stat_ram
     ccm_sram_256x64 u_ram (
       .clk(clk),
       .enable(ram_enable),
       .write(rmw_write),
       .address(ram_address),
-      .write_data(write_data[64 * k +: 64]),
-      .read_data(read_word[64 * k +: 64])
+      .write_data(macro_write_data[64 * k +: 64]),
+      .read_data(macro_read_data[64 * k +: 64])
     );
   end
 
