@@ -64,20 +64,20 @@ modes = ["shift"]
 reason = "test_mode bypasses both synchronizers, so each reset port drives the flop resets of its domain directly, and the tester changes a reset only away from the shift edges"
 
 # POWER
-# The five tap points of the planned core (2,449.92 x 1,636.74 um at 10.08, 11.34 um), to be
-# replaced by each rail's nearest TopMetal1 strap once the power grid is built.
+# Each rail's five taps, on the centre line of its TopMetal1 strap nearest each tap point
+# (x = W/6, W/2, 5W/6 at 3H/4 and W/4, 3W/4 at H/4), as the power-grid stage wrote them.
 [power]
 sources.VDD = [
-    ["TopMetal1", 418.4, 1238.895],
-    ["TopMetal1", 1235.04, 1238.895],
-    ["TopMetal1", 2051.68, 1238.895],
-    ["TopMetal1", 622.56, 420.525],
-    ["TopMetal1", 1847.52, 420.525],
+    ["TopMetal1", 410.900, 1238.895],
+    ["TopMetal1", 1227.540, 1238.895],
+    ["TopMetal1", 2044.180, 1238.895],
+    ["TopMetal1", 615.060, 420.525],
+    ["TopMetal1", 1840.020, 420.525],
 ]
 sources.VSS = [
-    ["TopMetal1", 418.4, 1238.895],
-    ["TopMetal1", 1235.04, 1238.895],
-    ["TopMetal1", 2051.68, 1238.895],
-    ["TopMetal1", 622.56, 420.525],
-    ["TopMetal1", 1847.52, 420.525],
+    ["TopMetal1", 425.900, 1238.895],
+    ["TopMetal1", 1242.540, 1238.895],
+    ["TopMetal1", 2059.180, 1238.895],
+    ["TopMetal1", 630.060, 420.525],
+    ["TopMetal1", 1855.020, 420.525],
 ]
