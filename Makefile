@@ -28,14 +28,15 @@ export SYNTH_SOURCES := $(SOURCES)
 export SYNTH_SDC := $(FLOW_SDC)
 export SYNTH_DIR := $(BUILD)/synth
 
-.PHONY: synth floorplan scan pdn global stitch detail place timing equiv early checkfp checkfp-selftest picture clean
+.PHONY: ci synth floorplan scan pdn global stitch detail place timing equiv early checkfp checkfp-selftest picture clean \
+  cts route
 
-# A stage runs again only when the content of its inputs changes: its folder keeps the
-# SHA-256 of the inputs of its last good run, and the previous stage's sum is among them.
+# A stage runs again only when the content of its inputs or its command changes: its folder
+# keeps the SHA-256 of the inputs of its last good run, and the previous stage's sum is among them.
 # $(1) stage, $(2) input files, $(3) result, $(4) command
 define stage
 	@mkdir -p $(BUILD)/$(1)
-	@sum=$$(cat $(2) Makefile tools/tools.mk | sha256sum | cut -d' ' -f1); \
+	@sum=$$( (cat $(2) tools/tools.mk; echo "$(4)") | sha256sum | cut -d' ' -f1); \
 	if [ -f $(3) ] && [ "$$(cat $(BUILD)/$(1)/inputs.sha256 2>/dev/null)" = "$$sum" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -106,6 +107,136 @@ picture: place
 	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) $(OPENROAD) -no_init -exit scripts/picture.tcl
 	@ls -l $(BUILD)/$(TOP).png
 
+# CLOCK TREE, ROUTING AND HAND-OFF
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+SRAM_LIBS := $(foreach macro,$(MACROS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
+  $(BUILD)/lib/$(macro)_$(corner).lib))
+REPORT_RUNS := func:slow func:typ func:fast shift:slow shift:fast
+KLAYOUT ?= klayout
+
+# The SRAM views state the read data's capacitance limit in farads, where the unit is pF.
+$(BUILD)/lib/%.lib: $(VIEWS)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/\(max_capacitance *: *\)"6\.4e-14"/\10.064/' $< > $@
+
+# Timing of a stage's database in each mode and corner, one session each.
+# $(1) stage
+report_runs = for run in $(REPORT_RUNS); do set -- $$(echo $$run | tr : ' '); \
+  FLOW_STAGE=$(1) FLOW_MODE=$$1 FLOW_CORNER=$$2 $(PNR_RUN) flow/report.tcl || exit 1; done
+
+cts: place $(SRAM_LIBS)
+	$(call stage,cts,$(BUILD)/detail/inputs.sha256 flow/cts.tcl $(FLOW_COMMON) $(SDCS) $(SRAM_LIBS),$(BUILD)/cts/$(TOP).odb,$(PNR_RUN) flow/cts.tcl)
+	$(call stage,cts_timing,$(BUILD)/cts/inputs.sha256 flow/report.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/cts/timing/slack_shift_fast.rpt,$(call report_runs,cts))
+	@cat $(BUILD)/cts/timing/slack_*.rpt
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_shift equiv early selftest)
 	rm -f $(BUILD)/taps.json $(BUILD)/$(TOP).png
+
+# The test command of the README: model, unit tests, RTL sign-off, flow through placement.
+ci:
+	bash scripts/ci.sh
+
+# PROJECT CHECKS
+# Scan shift, four-state reset and clock tree figures. They read what the flow has left in
+# $(BUILD) and never rebuild it, so a missing or stale input shows as a failure, not a pass.
+CHECKS := build/checks
+CELL_LIB := $(VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_, \
+  core_behavioral_bm_bist.v 256x64_c2_bm_bist.v 256x48_c2_bm_bist.v)
+RTL_MODELS := tb/cells/sg13g2_slgcp_1.sv $(SRAM_MODELS)
+GATE_MODELS := $(CHECKS)/cells.v $(RTL_MODELS)
+LAYOUT_DBS = $(foreach stage,$(1),$(wildcard $(BUILD)/$(stage)/$(TOP).odb))
+SCAN_DB ?= $(firstword $(call LAYOUT_DBS,final route cts detail))
+CLOCK_DB ?= $(firstword $(call LAYOUT_DBS,final route cts))
+
+.PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest clock-report clock-report-selftest
+
+# Liberty leaves the clock gate without a function, so its model comes from tb/cells.
+$(CHECKS)/cells.v: $(CELL_LIB)
+	@mkdir -p $(@D)
+	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@'
+
+$(CHECKS)/scan/$(TOP).v: $(SCAN_DB)
+	@mkdir -p $(@D)
+	@test -f "$<" || { echo "no layout database in $(BUILD)"; exit 1; }
+	CHECK_DB=$< CHECK_NETLIST=$@ $(PNR_RUN) scripts/netlist.tcl > $(@D)/netlist.log 2>&1
+
+scan-shift: $(CHECKS)/cells.v $(CHECKS)/scan/$(TOP).v
+	@test -f "$(SCAN_DB)" || { echo "no layout database in $(BUILD)"; exit 1; }
+	@echo "scan shift on $(SCAN_DB)"
+	$(PYTHON) scripts/scan_shift.py --chains $(BUILD)/stitch/chains.rpt --files $(CHECKS)/scan/files.f \
+	  --log $(CHECKS)/scan/sim.log $(GATE_MODELS) $(CHECKS)/scan/$(TOP).v tb/scan/scan_shift_tb.sv \
+	  --sim $(call sim_check,scan_shift_tb,$(CHECKS)/scan/files.f)
+
+scan-shift-selftest: $(CHECKS)/cells.v $(CHECKS)/scan/$(TOP).v
+	@mkdir -p $(CHECKS)/selftest
+	$(PYTHON) tests/cases/break_chain.py $(CHECKS)/scan/$(TOP).v $(CHECKS)/selftest/broken_chain.v
+	@if $(PYTHON) scripts/scan_shift.py --chains $(BUILD)/stitch/chains.rpt --files $(CHECKS)/selftest/scan.f \
+	  --log $(CHECKS)/selftest/scan.log $(GATE_MODELS) $(CHECKS)/selftest/broken_chain.v tb/scan/scan_shift_tb.sv \
+	  --sim $(call sim_check,scan_shift_tb,$(CHECKS)/selftest/scan.f) > $(CHECKS)/selftest/scan.out; then \
+	  cat $(CHECKS)/selftest/scan.out; echo "scan shift passed a broken chain"; exit 1; \
+	elif grep -q 'bits wrong at scan_out' $(CHECKS)/selftest/scan.out; then \
+	  grep '^FAIL' $(CHECKS)/selftest/scan.out; echo "scan shift failed the broken chain, as it must"; \
+	else \
+	  cat $(CHECKS)/selftest/scan.out; echo "scan shift failed for another reason"; exit 1; \
+	fi
+
+# The RTL and the synthesized netlist run the same traffic.
+xcheck: $(CHECKS)/cells.v
+	@mkdir -p $(CHECKS)/xcheck
+	@printf '%s\n' $(SOURCES) $(RTL_MODELS) tb/xcheck/xcheck_tb.sv > $(CHECKS)/xcheck/rtl.f
+	@printf '%s\n' $(GATE_MODELS) $(BUILD)/synth/$(TOP).v tb/xcheck/xcheck_tb.sv > $(CHECKS)/xcheck/netlist.f
+	@failed=0; \
+	for run in rtl netlist; do \
+	  log=$(CHECKS)/xcheck/$$run.log; \
+	  if $(call sim_check,xcheck_tb,$(CHECKS)/xcheck/$$run.f) > $$log 2>&1 && grep -q '^XCHECK PASS$$' $$log; then \
+	    grep '^XCHECK' $$log | sed "s/^XCHECK/$$run:/"; \
+	  else \
+	    grep '^XCHECK' $$log | sed "s/^XCHECK/$$run:/" || tail -n 20 $$log; \
+	    echo "$$run: FAIL, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+xcheck-selftest:
+	@mkdir -p $(CHECKS)/selftest/rtl
+	$(PYTHON) tests/cases/drop_reset.py $(CHECKS)/selftest/rtl $(SOURCES) > $(CHECKS)/selftest/xcheck.f
+	@printf '%s\n' $(RTL_MODELS) tb/xcheck/xcheck_tb.sv >> $(CHECKS)/selftest/xcheck.f
+	@if $(call sim_check,xcheck_tb,$(CHECKS)/selftest/xcheck.f) > $(CHECKS)/selftest/xcheck.log 2>&1; then \
+	  echo "xcheck passed an RTL without the reset of m_axis_tvalid"; exit 1; \
+	elif grep -q '^XCHECK m_axis_tvalid: .* unknown, first' $(CHECKS)/selftest/xcheck.log; then \
+	  grep '^XCHECK m_axis_tvalid' $(CHECKS)/selftest/xcheck.log; \
+	  echo "xcheck failed the RTL without the reset of m_axis_tvalid, as it must"; \
+	else \
+	  tail -n 20 $(CHECKS)/selftest/xcheck.log; echo "xcheck failed for another reason"; exit 1; \
+	fi
+
+# One layout session a corner.
+clock-report:
+	@test -f "$(CLOCK_DB)" || { echo "no database after the clock tree in $(BUILD)"; exit 1; }
+	@mkdir -p $(CHECKS)/clock
+	@failed=0; \
+	for corner in slow fast; do \
+	  rm -f $(CHECKS)/clock/$$corner.rpt; \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CHECKS)/clock/$$corner.rpt \
+	    $(PNR_RUN) scripts/clock_tree.tcl > $(CHECKS)/clock/$$corner.log 2>&1 || failed=1; \
+	  cat $(CHECKS)/clock/$$corner.rpt 2>/dev/null || tail -n 20 $(CHECKS)/clock/$$corner.log; \
+	done; \
+	if [ $$failed = 0 ]; then echo "clock-report: PASS"; else echo "clock-report: FAIL, see $(CHECKS)/clock"; fi; \
+	exit $$failed
+
+clock-report-selftest:
+	@test -f "$(CLOCK_DB)" || { echo "no database after the clock tree in $(BUILD)"; exit 1; }
+	@mkdir -p $(CHECKS)/selftest
+	CHECK_DB=$(CLOCK_DB) CHECK_BROKEN_DB=$(CHECKS)/selftest/clock.odb $(PNR_RUN) tests/cases/delay_clock.tcl \
+	  > $(CHECKS)/selftest/delay_clock.log 2>&1
+	@register=$$(sed -n 's/^delayed register: //p' $(CHECKS)/selftest/delay_clock.log); \
+	if CLOCK_CORNER=slow CLOCK_DB=$(CHECKS)/selftest/clock.odb CLOCK_SDC=$(FUNC_SDC) \
+	  CLOCK_REPORT=$(CHECKS)/selftest/clock.rpt $(PNR_RUN) scripts/clock_tree.tcl > $(CHECKS)/selftest/clock.log 2>&1; then \
+	  cat $(CHECKS)/selftest/clock.rpt; echo "clock-report passed a register delayed by eight cells"; exit 1; \
+	elif [ -n "$$register" ] && grep -qF "last   $$register/CLK" $(CHECKS)/selftest/clock.rpt; then \
+	  cat $(CHECKS)/selftest/clock.rpt; echo "clock-report failed the delayed register $$register, as it must"; \
+	else \
+	  tail -n 20 $(CHECKS)/selftest/clock.log; echo "clock-report failed for another reason"; exit 1; \
+	fi
