@@ -24,7 +24,14 @@ set_dont_use {
 }
 
 # DESIGN
-read_rtl -top ccm {*}$env(SYNTH_SOURCES)
+# SYNTH_PARAMETERS (for example TERMS=2) builds another size of the design for a cell count.
+set parameters {}
+if {[info exists env(SYNTH_PARAMETERS)]} {
+  foreach assignment $env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $assignment
+  }
+}
+read_rtl -top ccm {*}$parameters {*}$env(SYNTH_SOURCES)
 
 # Registers keep their RTL names and stored polarity, so that the sign-off register
 # comparison and the equivalence check can pair them one to one. Every SRAM of the RTL

@@ -17,3 +17,7 @@ EQUIV_RUN = tools/equiv/run.sh
 # SIMULATION
 SIM = poppy
 SIM_RUN = $(SIM) sim
+
+# Four-state runs of the project's own checks, without timing: the kit's memory models in their
+# functional form and the cells from Liberty. $(call sim_check,TOP,SOURCE LIST)
+sim_check = $(SIM_RUN) --threads $(FLOW_THREADS) --timescale 1ns/1ps -nospecify +define+FUNCTIONAL --seed 1 --top $(1) -f $(2)
