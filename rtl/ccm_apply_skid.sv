@@ -45,13 +45,26 @@ module ccm_apply_skid (
     end
   end
 
+  // The frame and line flags are control outputs, so they are reset; the pixel needs no reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data[37:36] <= 2'b00;
+    end else if (skid_valid) begin
+      if (m_axis_tready) begin
+        out_data[37:36] <= skid_data[37:36];
+      end
+    end else if (take_in) begin
+      out_data[37:36] <= in_data[37:36];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (skid_valid) begin
       if (m_axis_tready) begin
-        out_data <= skid_data;
+        out_data[35:0] <= skid_data[35:0];
       end
     end else if (take_in) begin
-      out_data <= in_data;
+      out_data[35:0] <= in_data[35:0];
     end
   end
 
