@@ -240,3 +240,106 @@ Not covered
   design gives it the luma reference of the grid before the swap, where the specification asks for the new one, so
   the runs keep such frames away from a swap.
 - Gate-level runs and coverage. They reuse these runs, but neither was run with this plan.
+
+Scan, reset and clock tree checks
+---------------------------------
+
+The sign-off command does not trace scan chains, look for unknown values or measure the clock tree against the
+specification's targets, so three short checks of our own cover these. They read what the layout flow has left in
+``build/flow`` and never rebuild it, so the flow must have run first. A missing input, a crash or a missing result
+line fails a check. Each check has a self-test target that breaks its input on purpose and passes only when the check
+fails for that reason.
+
+======================  ==========================================  ============================================
+target                  runs on                                     fails when
+======================  ==========================================  ============================================
+``make scan-shift``     the netlist of the latest layout database   a bit reaches ``scan_out`` early, late, wrong
+                                                                    or unknown
+``make xcheck``         the RTL and the synthesized netlist         a control output is unknown after its reset
+``make clock-report``   the database after the clock tree           ``clk_pix`` skew exceeds 0.6 ns or insertion
+                                                                    delay exceeds 3.0 ns at either corner
+======================  ==========================================  ============================================
+
+The gate-level runs use cell models that Yosys writes from the kit's slow Liberty, together with the scan clock-gate
+model in ``tb/cells``, because Liberty gives that cell no function. These models update flops with non-blocking
+assignments, so a flop behind a clock gate or a clock buffer samples in the same time step as the others, and no bit
+is lost to a zero-delay race. The simulator runs in four states without timing.
+
+Scan shift
+~~~~~~~~~~
+
+The netlist is written from the latest database (routed, after the clock tree, or after detailed placement, in that
+order). The testbench ``tb/scan/scan_shift_tb.sv`` holds ``scan_en`` and ``test_mode`` at 1 and both resets released,
+so every flop starts unknown, and runs both clocks at 40 ns. Each of the nine chains is given its own pseudo-random
+sequence. The bit driven ahead of edge *e* must appear on ``scan_out`` after edge *e* + *L* - 1, where *L* is the
+chain's length in the stitching report. Every chain is compared over at least *L* bits. A length that is off by one
+flop, a cut or crossed link, or a chain that comes out on another chain's port therefore fails. The self-test swaps
+the scan inputs of two neighbouring flops (``tests/cases/break_chain.py``), so that one chain loses a flop.
+
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+The testbench ``tb/xcheck/xcheck_tb.sv`` starts from an unknown state and asserts both resets 1 ns in. From the first
+rising edge after a reset falls, ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` are
+sampled on every falling edge of ``clk_pix`` and ``cross_out`` on every falling edge of ``clk_fab``, and none of them
+may be unknown. The traffic is a size packet of 192 x 64, a start of frame that waits for the divider, 320 pixels with
+random input gaps and output stalls, a second ``rst_pix_n`` pulse and 260 more pixels, in about 860 cycles.
+``rst_fab_n`` is pulsed once more in mid-run, and ``cross_in`` changes every cycle. A run that returns fewer than 200
+pixels fails. The self-test removes the reset of ``m_axis_tvalid`` from a copy of the RTL
+(``tests/cases/drop_reset.py``) and expects that output to be reported.
+
+Clock tree figures
+~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_tree.tcl`` runs in the layout tool once for each corner (slow at 1.08 V and 125 C, fast at 1.32 V and
+-40 C, with the memories' fast view at -55 C). It reads the clocks and port drivers from the functional constraints,
+propagates the clocks, removes the derates and estimates wires from the placement. At every register and macro clock
+pin of a clock it takes the late arrival of the rising edge, measured from the clock port. Skew is the last arrival
+minus the first, and insertion delay is the last arrival. Port registers are those that take data from an interface
+input or drive an interface output through logic only. Their spread is printed for information, since the sign-off
+command judges skew at port registers, and ``clk_fab`` is reported for information too. The self-test puts eight
+delay cells in front of one ``clk_pix`` register (``tests/cases/delay_clock.tcl``) and expects the check to fail with
+that register as the last sink.
+
+Results
+~~~~~~~
+
+=================  ==============================  ===============================================  ========
+check              input                           result                                           run time
+=================  ==============================  ===============================================  ========
+scan shift         database after the clock tree   pass, 9 chains with 8,345 flops (1,008 or        5 s
+                                                   1,009 on ``clk_pix``, 274 on ``clk_fab``)
+four-state reset   RTL                             fail, ``m_axis_tlast`` and ``m_axis_tuser``      1 s
+                                                   unknown from reset until the first output pixel
+four-state reset   synthesized netlist             fail, as for the RTL                             3 s
+clock tree         database after the clock tree   pass at both corners                             2 s
+=================  ==============================  ===============================================  ========
+
+The two unknown outputs come from bits 36 and 37 of the skid buffer's output register, which has no reset. They stay
+unknown until the first pixel reaches the output, although ``m_axis_tvalid`` is 0 all that time. The second
+``rst_pix_n`` pulse does not bring them back, because the register keeps its last pixel.
+
+The clock figures, with the first sink at both corners on the clock pin of a STAT memory:
+
+=========  ======  ==========  =========  =========  ================
+clock      corner  first (ns)  last (ns)  skew (ns)  port spread (ns)
+=========  ======  ==========  =========  =========  ================
+clk_pix    slow    1.241       1.525      0.284      0.058
+clk_pix    fast    0.555       0.707      0.152      0.026
+clk_fab    slow    0.785       0.796      0.011      0.010
+clk_fab    fast    0.378       0.388      0.010      0.010
+=========  ======  ==========  =========  =========  ================
+
+Every self-test failed its broken input as required. The swapped link cost chain 2 one flop, and 490 of its 1,026
+compared bits came out wrong. The register behind eight delay cells arrived at 5.996 ns at the slow corner, which
+missed both targets.
+
+Not covered
+~~~~~~~~~~~
+
+- Capture cycles and fault coverage. The scan check only shifts.
+- Timing of the shift path. The simulation has zero delay, and hold on the chains is left to the sign-off command's
+  timing in the ``shift`` mode.
+- Unknown values inside the block and on ``m_axis_tdata``, and any traffic beyond the one sequence above. The
+  netlist run uses the synthesized netlist, not the routed one.
+- Extracted parasitics and on-chip variation in the clock figures, which rest on wire estimates from placement.
