@@ -240,3 +240,27 @@ clock-report-selftest:
 	else \
 	  tail -n 20 $(CHECKS)/selftest/clock.log; echo "clock-report failed for another reason"; exit 1; \
 	fi
+
+# BENCH IN THE SIMULATOR
+# The sign-off command runs the bench in Verilator; these targets run the same runs in the simulator.
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_DIR := build/bench-sim
+BENCH_RUNS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench bench-misses
+
+$(BENCH_DIR)/bench.f: design.json
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(SOURCES) $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  tb/cells/sg13g2_slgcp_1.sv tb/ccm_tb.sv > $@
+
+bench: $(BENCH_DIR)/bench.f
+	@for run in $(BENCH_RUNS); do \
+	  $(call sim_check,ccm_tb,$(BENCH_DIR)/bench.f) +test=$$run +period_ns=7.5 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  tail -n 1 $(BENCH_DIR)/$$run.log | grep -q '^BENCH PASS' && echo "PASS  $$run" || { echo "FAIL  $$run"; exit 1; }; \
+	done
+
+# Listed misses: each run fails while its row stands in signoff/pending.
+bench-misses: $(BENCH_DIR)/bench.f
+	$(call sim_check,ccm_tb,$(BENCH_DIR)/bench.f) +cases=tests/cases/misses +test=lumaswap +period_ns=7.5
