@@ -108,7 +108,8 @@ The last column names the testbench run or check that covers it. Runs are descri
      - medium
      - Found while writing the specification. At 11 cycles of latency the first pixel of a frame reaches the matrix
        product two cycles after the grid swap, before the new tile (0, 0) word can be read and captured.
-     - Three coefficient-fetch stages, 14 cycles in all, within the 16-cycle limit.
+     - Three more stages ahead of the matrix product (the clip stages and the coefficient accumulators), 14 cycles
+       in all, within the 16-cycle limit. The grid reads of a start of frame happen while its first pixel passes them.
      - run ``stream`` (latency figure)
    * - R15
      - medium

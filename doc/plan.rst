@@ -257,23 +257,28 @@ The output word is ``out_0`` (red) in [35:24], ``out_1`` (green) in [23:12] and 
 Pixel pipeline
 --------------
 
-============================================ ======
-stage                                        cycles
-============================================ ======
-input register                               1
-beat decode, counters, register set          1
-coefficient fetch and interpolation          3
-matrix product and offsets                   3
-luma, reference luma and blend factor        2
-chroma pull                                  2
-clamp                                        1
-output skid buffer                           1
-total (limit 16)                             14
-============================================ ======
+=============================================================== ======
+stage                                                           cycles
+=============================================================== ======
+input register                                                  1
+beat decode, counters, register set                             1
+clip excess, then clip pull factor                              2
+coefficient accumulators (interpolated coefficients)            1
+matrix products and offsets                                     1
+luma                                                            1
+reference luma and chroma differences                           1
+disagreement above the threshold, then blend factor             2
+chroma pull                                                     1
+clamp                                                           1
+output delay                                                    1
+output skid buffer                                              1
+total (limit 16)                                                14
+=============================================================== ======
 
-The three fetch cycles let the first pixel of a frame use the tile (0, 0) word read after the grid swap. The output
-skid buffer's flops drive the stall, which reaches every stage through a buffer tree. The statistics branch leaves the
-pipeline after the decode stage and never stalls.
+The grid words that the first pixel of a frame needs are read while that pixel passes the clip stages, so it uses
+the tile (0, 0) word of the grid chosen at its own start of frame. The luma reference of tile 96 arrives in time for
+the reference-luma stage. The output skid buffer's state drives the stall, which reaches every stage through a buffer
+tree. The statistics branch leaves the pipeline after the decode stage and never stalls.
 
 Unit boundaries
 ---------------
