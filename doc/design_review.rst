@@ -128,3 +128,12 @@ The last column names the testbench run or check that covers it. Runs are descri
      - The request is raised, and the bank flips, when the frame's last pixel is taken. Write-backs in flight carry
        their bank.
      - run ``config`` (packet between back-to-back frames)
+   * - R17
+     - low
+     - Found by the testbench while mutants were being answered. A frame that starts on a grid swap and is ended two
+       pixels later by the next start of frame loses its read of tile 96 to the next frame's read of tile (0, 0), so
+       its two pixels use a luma reference that was never loaded.
+     - Open. The fix keeps a luma reference for each grid half in the smoother, swapped with the halves. Listed in
+       the pending list; the bench now compares output data with four-state equality, which a simulator that starts
+       the register at X had hidden.
+     - ``make bench-misses`` (fails while open)

@@ -585,18 +585,18 @@ module ccm_tb;
 
     if (entry.probe) begin
       if (!probe_new_seen) begin
-        if (got == entry.expect_word) begin
-        end else if (got == entry.alternate_word && entry.probe_first) begin
+        if (got === entry.expect_word) begin
+        end else if (got === entry.alternate_word && entry.probe_first) begin
           probe_new_seen = 1'b1;
           refit_cycles = longint'(entry.take_edge) - refit_mark_edge;
         end else begin
           fail($sformatf("probe pixel: expected %h (old grid) or %h (new grid), got %h",
                          entry.expect_word, entry.alternate_word, got));
         end
-      end else if (got != entry.alternate_word) begin
+      end else if (got !== entry.alternate_word) begin
         fail($sformatf("probe pixel after the swap: expected %h, got %h", entry.alternate_word, got));
       end
-    end else if (got != entry.expect_word) begin
+    end else if (got !== entry.expect_word) begin
       fail($sformatf("pixel taken at edge %0d: expected %h, got %h (tuser, tlast, tdata)",
                      entry.take_edge, entry.expect_word, got));
     end
