@@ -74,6 +74,9 @@ through detailed placement, the equivalence proof of the placed netlist, the ear
 the floorplan check with its selftest. Single steps: `make place`, `make equiv`, `make early`, `make checkfp`,
 `make picture`.
 
+The block is one flat level, so flat timing across a hierarchy does not apply: the sign-off command times the
+whole block at once.
+
 ## Open items
 
 Every miss stands in `signoff/pending`. The main ones are the clock trees, routing, GDS, the full sign-off with
