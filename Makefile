@@ -247,7 +247,7 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_DIR := build/bench-sim
 BENCH_RUNS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench bench-misses
+.PHONY: bench
 
 $(BENCH_DIR)/bench.f: design.json
 	@mkdir -p $(BENCH_DIR)
@@ -260,7 +260,3 @@ bench: $(BENCH_DIR)/bench.f
 	  $(call sim_check,ccm_tb,$(BENCH_DIR)/bench.f) +test=$$run +period_ns=7.5 > $(BENCH_DIR)/$$run.log 2>&1; \
 	  tail -n 1 $(BENCH_DIR)/$$run.log | grep -q '^BENCH PASS' && echo "PASS  $$run" || { echo "FAIL  $$run"; exit 1; }; \
 	done
-
-# Listed misses: each run fails while its row stands in signoff/pending.
-bench-misses: $(BENCH_DIR)/bench.f
-	$(call sim_check,ccm_tb,$(BENCH_DIR)/bench.f) +cases=tests/cases/misses +test=lumaswap +period_ns=7.5

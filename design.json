@@ -66,7 +66,8 @@
       "+test=reset_pix",
       "+test=reset_fab",
       "+test=refit",
-      "+test=disagree"
+      "+test=disagree",
+      "+test=lumaswap"
     ]
   },
   "spec": "doc/plan.rst",

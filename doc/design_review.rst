@@ -131,9 +131,10 @@ The last column names the testbench run or check that covers it. Runs are descri
    * - R17
      - low
      - Found by the testbench while mutants were being answered. A frame that starts on a grid swap and is ended two
-       pixels later by the next start of frame loses its read of tile 96 to the next frame's read of tile (0, 0), so
-       its two pixels use a luma reference that was never loaded.
-     - Open. The fix keeps a luma reference for each grid half in the smoother, swapped with the halves. Listed in
-       the pending list; the bench now compares output data with four-state equality, which a simulator that starts
-       the register at X had hidden.
-     - ``make bench-misses`` (fails while open)
+       pixels later by the next start of frame lost its read of tile 96 to the next frame's read of tile (0, 0), so
+       its two pixels used a luma reference that was never loaded. A four-state simulator had hidden it, because
+       the bench compared output data with ``==``.
+     - The smoother keeps p, q and r for each grid half, taken when it writes tile 96 and swapped with the halves, and
+       the apply unit takes them at each start of frame instead of reading tile 96. The bench compares output data
+       with four-state equality.
+     - run ``lumaswap``

@@ -216,6 +216,11 @@ The smoother also keeps the grid control: which half is the front, whether the b
 write of tile 96), and whether a grid exists. The halves swap when a start-of-frame pixel is taken while the back half
 is complete.
 
+Each half also has its own copy of the luma reference in flops. When the smoother writes tile 96 into the back half,
+it keeps ``p, q, r`` (coefficients 0 to 2 of the tile, 48 bits) for that half, and the copies swap with the halves.
+The front half's copy goes to apply as ``grid_luma``. The grid word of tile 96 is written like that of any other
+tile, so the grid keeps all 97 words.
+
 Apply
 -----
 
@@ -237,7 +242,11 @@ disagreement term. Otherwise, with ``G[i][j]`` the front-half word of tile ``(i,
 Both apply to each of the 12 coefficients alone. In hardware the horizontal form is an accumulator per coefficient that
 starts at ``V_j * 2^16`` at ``x = cx_j`` and adds ``(V_{j+1} - V_j) * rx_j`` every pixel, which is the same number.
 Per line, the unit reads the two grid words of each column ahead of the column's centre and interpolates them
-vertically once. The luma reference ``p, q, r`` is read from tile 96 at each start of frame.
+vertically once. At a start of frame it reads only tiles 0 and 1.
+
+The luma reference ``p, q, r`` of a frame is the front half's ``grid_luma``, which apply samples one step after the
+start of frame, in the same step as ``grid_valid``. It does not pass through the grid read port, so a frame keeps the
+luma reference of its own grid however soon the next start of frame follows.
 
 Pixel datapath
 ~~~~~~~~~~~~~~
@@ -263,10 +272,10 @@ stage                                                           cycles
 input register                                                  1
 beat decode, counters, register set                             1
 clip excess, then clip pull factor                              2
-coefficient accumulators (interpolated coefficients)            1
+coefficient accumulators, reference luma                        1
 matrix products and offsets                                     1
 luma                                                            1
-reference luma and chroma differences                           1
+chroma differences                                              1
 disagreement above the threshold, then blend factor             2
 chroma pull                                                     1
 clamp                                                           1
@@ -276,8 +285,9 @@ total (limit 16)                                                14
 =============================================================== ======
 
 The grid words that the first pixel of a frame needs are read while that pixel passes the clip stages, so it uses
-the tile (0, 0) word of the grid chosen at its own start of frame. The luma reference of tile 96 arrives in time for
-the reference-luma stage. The output skid buffer's state drives the stall, which reaches every stage through a buffer
+the tile (0, 0) word of the grid chosen at its own start of frame. The luma reference is sampled as that pixel
+enters the second clip stage and is used in the next stage, where the reference luma is formed and then carried to
+the disagreement stage. The output skid buffer's state drives the stall, which reaches every stage through a buffer
 tree. The statistics branch leaves the pipeline after the decode stage and never stalls.
 
 Unit boundaries
@@ -314,10 +324,12 @@ solver -> smoother ``res_valid``,            one tile result (0 to 96) with the 
                    ``res_k[3:0]``,
                    ``res_ready``
 smoother -> solver ``grid_pending``          the back half is complete and waits for a start of frame
-apply -> smoother  ``grid_rd_req``,          read of the front-half word of tile 0 to 96; data on
+apply -> smoother  ``grid_rd_req``,          read of the front-half word of tile 0 to 95; data on
                    ``grid_rd_tile[6:0]``,    ``grid_rd_data`` exactly two cycles after the request, always served
                    ``grid_rd_data[191:0]``
 smoother -> apply  ``grid_valid``            a grid exists (sampled by apply with each start of frame)
+smoother -> apply  ``grid_luma[47:0]``       ``p`` (15:0), ``q`` (31:16) and ``r`` (47:32) of the front half,
+                                             sampled by apply with ``grid_valid``
 frontend ->        ``frame_start``           a start-of-frame pixel leaves the decode stage (swap point)
 smoother
 ================== ========================= ==================================================================

@@ -117,8 +117,9 @@ run             stimulus and checks                                             
                 builds the grid. The next frame has a sixth of its pixels 200 counts off the fit,
                 while ``C_REF`` and the base matrix have changed. Two more frames follow a change of
                 ``A_REF`` and ``B_REF`` and another of ``C_REF``, with ``SMOOTH_K`` = 2. Last, frames
-                of one and two pixels on tile 0's fit, each ended at once by the next start of frame,
-                so they miss their own read of tile 96.
+                of one and two pixels on tile 0's fit, each ended at once by the next start of frame.
+``lumaswap``    A two-pixel frame on tile 0's fit starts on the first grid swap and is ended at once   R17
+                by the next start of frame. Its pixels must use the new grid's luma reference.
 =============== ====================================================================================== ===============
 
 Each run's premise is checked in the generator with the model, and the generator stops if it does not hold. In
@@ -236,9 +237,6 @@ Not covered
   their target without any run failing.
 - The shift of the centred entries (step 4 of the fit) stays 0, because the fitted tiles hold at most 225 pixels.
   Only the determinant's shift is taken through its range.
-- A frame of one or two pixels that starts with a grid swap and is ended at once by the next start of frame. The
-  design gives it the luma reference of the grid before the swap, where the specification asks for the new one, so
-  the runs keep such frames away from a swap.
 - Gate-level runs and coverage. They reuse these runs, but neither was run with this plan.
 
 Scan, reset and clock tree checks

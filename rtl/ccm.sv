@@ -156,6 +156,7 @@ module ccm
   logic [6:0]   grid_rd_tile;
   logic [191:0] grid_rd_data;
   logic         grid_valid;
+  logic [47:0]  grid_luma;
 
   ccm_smoother u_smoother (
     .clk(clk_pix),
@@ -171,7 +172,8 @@ module ccm
     .grid_rd_req(grid_rd_req),
     .grid_rd_tile(grid_rd_tile),
     .grid_rd_data(grid_rd_data),
-    .grid_valid(grid_valid)
+    .grid_valid(grid_valid),
+    .grid_luma(grid_luma)
   );
 
   // APPLY
@@ -194,6 +196,7 @@ module ccm
     .grid_rd_tile(grid_rd_tile),
     .grid_rd_data(grid_rd_data),
     .grid_valid(grid_valid),
+    .grid_luma(grid_luma),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tready(m_axis_tready),

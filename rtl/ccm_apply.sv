@@ -22,6 +22,7 @@ module ccm_apply
   output logic [6:0]   grid_rd_tile,
   input  logic [191:0] grid_rd_data,
   input  logic         grid_valid,
+  input  logic [47:0]  grid_luma,
 
   output logic [35:0]  m_axis_tdata,
   output logic         m_axis_tvalid,
@@ -64,7 +65,6 @@ module ccm_apply
   // COEFFICIENTS
   logic [191:0] coef;
   logic         coef_grid;
-  logic [47:0]  luma_ref;
 
   ccm_apply_coef u_coef (
     .clk(clk),
@@ -81,8 +81,7 @@ module ccm_apply
     .grid_rd_tile(grid_rd_tile),
     .grid_rd_data(grid_rd_data),
     .coef(coef),
-    .coef_grid(coef_grid),
-    .luma_ref(luma_ref)
+    .coef_grid(coef_grid)
   );
 
   // STEP 0: CLIP EXCESS
@@ -129,14 +128,41 @@ module ccm_apply
     s2_dis_slope <= s1_dis_slope;
   end
 
-  // STEP 2: ACCUMULATORS IN THE COEFFICIENT UNIT
+  // LUMA REFERENCE OF THE FRAME
+  // p, q and r of the front half are taken as the start of frame passes step 1, where the coefficient unit
+  // takes the grid flag.
+  logic [47:0] frame_luma;
+
+  always_ff @(posedge clk) begin
+    if (advance && stage_valid[1] && stage_sof[1]) begin
+      frame_luma <= grid_luma;
+    end
+  end
+
+  // STEP 2: REFERENCE LUMA
+  // The coefficient unit runs its accumulators in this step. r is added in units of 2^12 before the shift, as
+  // the offsets are.
+  logic signed [15:0] coef_p;
+  logic signed [15:0] coef_q;
+  logic signed [15:0] coef_r;
+  logic signed [30:0] reference_sum;
+
+  assign coef_p = frame_luma[15:0];
+  assign coef_q = frame_luma[31:16];
+  assign coef_r = frame_luma[47:32];
+  assign reference_sum = 31'(coef_p * signed'({1'b0, s2_rgb[35:24]}))
+                       + 31'(coef_q * signed'({1'b0, s2_rgb[11:0]}))
+                       + 31'sd2048 + (31'(coef_r) <<< 12);
+
   logic [35:0] s3_rgb;
+  logic [18:0] s3_reference;
   logic [8:0]  s3_clip;
   logic [11:0] s3_dis_thr;
   logic [7:0]  s3_dis_slope;
 
   always_ff @(posedge stage_clk) begin
     s3_rgb <= s2_rgb;
+    s3_reference <= reference_sum[30:12];
     s3_clip <= s2_clip;
     s3_dis_thr <= s2_dis_thr;
     s3_dis_slope <= s2_dis_slope;
@@ -166,7 +192,7 @@ module ccm_apply
   end
 
   logic [2:0][18:0] s4_primary;
-  logic [23:0]      s4_red_blue;
+  logic [18:0]      s4_reference;
   logic [8:0]       s4_clip;
   logic [11:0]      s4_dis_thr;
   logic [7:0]       s4_dis_slope;
@@ -174,7 +200,7 @@ module ccm_apply
 
   always_ff @(posedge stage_clk) begin
     s4_primary <= primary;
-    s4_red_blue <= {s3_rgb[35:24], s3_rgb[11:0]};
+    s4_reference <= s3_reference;
     s4_clip <= s3_clip;
     s4_dis_thr <= s3_dis_thr;
     s4_dis_slope <= s3_dis_slope;
@@ -191,7 +217,7 @@ module ccm_apply
 
   logic [18:0]      s5_luma;
   logic [2:0][18:0] s5_primary;
-  logic [23:0]      s5_red_blue;
+  logic [18:0]      s5_reference;
   logic [8:0]       s5_clip;
   logic [11:0]      s5_dis_thr;
   logic [7:0]       s5_dis_slope;
@@ -200,37 +226,15 @@ module ccm_apply
   always_ff @(posedge stage_clk) begin
     s5_luma <= luma_sum[26:8];
     s5_primary <= s4_primary;
-    s5_red_blue <= s4_red_blue;
+    s5_reference <= s4_reference;
     s5_clip <= s4_clip;
     s5_dis_thr <= s4_dis_thr;
     s5_dis_slope <= s4_dis_slope;
     s5_grid <= s4_grid;
   end
 
-  // LUMA REFERENCE OF THE FRAME
-  // p, q and r are taken when a start of frame enters step 5, after its read of tile 96 has landed.
-  logic [47:0] luma_coef;
-
-  always_ff @(posedge clk) begin
-    if (advance && stage_valid[4] && stage_sof[4]) begin
-      luma_coef <= luma_ref;
-    end
-  end
-
-  // STEP 5: REFERENCE LUMA AND CHROMA
-  // r is added in units of 2^12 before the shift, as the offsets are.
-  logic signed [15:0] coef_p;
-  logic signed [15:0] coef_q;
-  logic signed [15:0] coef_r;
-  logic signed [30:0] reference_sum;
-  logic [2:0][19:0]   chroma;
-
-  assign coef_p = luma_coef[15:0];
-  assign coef_q = luma_coef[31:16];
-  assign coef_r = luma_coef[47:32];
-  assign reference_sum = 31'(coef_p * signed'({1'b0, s5_red_blue[23:12]}))
-                       + 31'(coef_q * signed'({1'b0, s5_red_blue[11:0]}))
-                       + 31'sd2048 + (31'(coef_r) <<< 12);
+  // STEP 5: CHROMA
+  logic [2:0][19:0] chroma;
 
   always_comb begin
     for (int row = 0; row < 3; row++) begin
@@ -248,7 +252,7 @@ module ccm_apply
 
   always_ff @(posedge stage_clk) begin
     s6_luma <= s5_luma;
-    s6_reference <= reference_sum[30:12];
+    s6_reference <= s5_reference;
     s6_chroma <= chroma;
     s6_clip <= s5_clip;
     s6_dis_thr <= s5_dis_thr;

@@ -19,8 +19,7 @@ module ccm_apply_coef
   input  logic [191:0] grid_rd_data,
 
   output logic [191:0] coef,              // coefficients of the pixel in stage 3
-  output logic         coef_grid,         // that pixel's frame runs on a grid
-  output logic [47:0]  luma_ref           // p, q and r, valid for the start of frame at stage 4
+  output logic         coef_grid          // that pixel's frame runs on a grid
 );
 
   // GEOMETRY
@@ -99,9 +98,9 @@ module ccm_apply_coef
   assign {s2_sof, s2_load, s2_step, s2_copy, s2_run} = s2_event;
 
   // START OF FRAME
-  // Tile 0 is read in the step of the swap, tile 1 and the luma reference in the two steps after it. Steps 3 to
-  // 8 form S_0 and V_1 of the first line two coefficients at a time, with tile 0 taken back from the
-  // accumulators; at tw = 16 the first centre takes S_0 in step 10.
+  // Tile 0 is read in the step of the swap and tile 1 in the step after it. Steps 3 to 8 form S_0 and V_1 of the
+  // first line two coefficients at a time, with tile 0 taken back from the accumulators; at tw = 16 the first
+  // centre takes S_0 in step 10.
   logic [3:0] sof_phase;                  // steps since the start of frame, up to 9
   logic       frame_grid;
   logic       pair_mode;
@@ -277,19 +276,14 @@ module ccm_apply_coef
 
   // GRID PORT
   // A read takes the port only in a step. The history register takes the port data on the cycle after each read,
-  // before the read lands, so it holds the word read before the last one: the low row of a column, tile 0 at
-  // the first pixel of a frame and tile 1 in the start-of-frame pairs.
+  // before the read lands, so it holds the word read before the last one: the low row of a column and tile 0 at
+  // the first pixel of a frame. Tile 1 stays on the port through the start-of-frame pairs.
   logic         read_tile1;
-  logic         read_luma;
   logic         read_landing;             // a read was issued in the last cycle
-  logic         luma_landing;
-  logic         luma_capture;
   logic [191:0] history;
   logic [191:0] history_next;
-  logic [47:0]  luma_next;
 
   assign read_tile1 = advance && !frame_begin && sof_phase == 4'd1 && grid_valid;
-  assign read_luma = advance && !frame_begin && sof_phase == 4'd2 && frame_grid;
 
   always_comb begin
     grid_rd_req = 1'b0;
@@ -300,9 +294,6 @@ module ccm_apply_coef
     end else if (read_tile1) begin
       grid_rd_req = 1'b1;
       grid_rd_tile = 7'd1;
-    end else if (read_luma) begin
-      grid_rd_req = 1'b1;
-      grid_rd_tile = 7'(LUMA_TILE);
     end else if (advance && read_allowed) begin
       grid_rd_req = 1'b1;
       grid_rd_tile = read_tile;
@@ -312,12 +303,8 @@ module ccm_apply_coef
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_landing <= 1'b0;
-      luma_landing <= 1'b0;
-      luma_capture <= 1'b0;
     end else begin
       read_landing <= grid_rd_req;
-      luma_landing <= read_luma;
-      luma_capture <= luma_landing;
     end
   end
 
@@ -326,16 +313,6 @@ module ccm_apply_coef
   always_ff @(posedge clk) begin
     history <= history_next;
   end
-
-  // A frame whose next start of frame comes one or two steps after its own loses its read of tile 96 and takes
-  // the newest one that has landed, which is right unless the grid swapped at one of the two starts.
-  always_ff @(posedge clk) begin
-    if (luma_capture) begin
-      luma_next <= grid_rd_data[47:0];
-    end
-  end
-
-  assign luma_ref = luma_capture ? grid_rd_data[47:0] : luma_next;
 
   // OPERANDS
   logic [11:0][31:0] acc;
@@ -381,7 +358,8 @@ module ccm_apply_coef
   logic               a2_last;
   logic [15:0]        a2_value;
 
-  assign lane_a_first = pair_mode ? history_pair[15:0] : port_word;
+  // sweep_k stays 0 until the pairs are done, so port_word is also the even word of tile 1 there.
+  assign lane_a_first = port_word;
   assign lane_a_second = pair_mode ? value_pair[15:0] : (column_single ? port_word : history_word);
 
   ccm_apply_lane #(
@@ -451,7 +429,7 @@ module ccm_apply_coef
       if (frame_begin) begin
         value_even[p] <= reference[2 * p];
       end else if (p == 5) begin
-        value_even[p] <= pair_mode ? history_pair[15:0] : a2_value;
+        value_even[p] <= pair_mode ? port_pair[15:0] : a2_value;
       end else begin
         value_even[p] <= value_even[p + 1];
       end
@@ -463,7 +441,7 @@ module ccm_apply_coef
       if (frame_begin) begin
         value_odd[p] <= reference[2 * p + 1];
       end else if (p == 5) begin
-        value_odd[p] <= pair_mode ? history_pair[31:16] : a2_value;
+        value_odd[p] <= pair_mode ? port_pair[31:16] : a2_value;
       end else begin
         value_odd[p] <= value_odd[p + 1];
       end
@@ -480,7 +458,7 @@ module ccm_apply_coef
   logic signed [33:0] lane_b_result;
 
   assign lane_b_issue = !frame_begin && (pair_mode || (a2_valid && a2_step));
-  assign lane_b_first = pair_mode ? history_pair[31:16] : a2_value;
+  assign lane_b_first = pair_mode ? port_pair[31:16] : a2_value;
   assign lane_b_second = pair_mode ? value_pair[31:16] : value_leaving;
 
   ccm_apply_lane #(

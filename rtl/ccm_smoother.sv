@@ -18,7 +18,8 @@ module ccm_smoother
   input  logic         grid_rd_req,
   input  logic [6:0]   grid_rd_tile,
   output logic [191:0] grid_rd_data,
-  output logic         grid_valid
+  output logic         grid_valid,
+  output logic [47:0]  grid_luma
 );
 
   typedef enum logic [1:0] {
@@ -276,6 +277,23 @@ module ccm_smoother
     .write_data(grid_wr_data),
     .read_data(grid_rd_data)
   );
+
+  // LUMA REFERENCE OF EACH HALF
+  // Tile 96's p, q and r are also kept in flops, one set a half, so apply needs no port read for them. A swap
+  // only copies the back set forward, which is enough because the next swap waits for the next tile 96 write.
+  logic [47:0] luma_back;
+  logic [47:0] luma_front;
+
+  always_ff @(posedge clk) begin
+    if (grid_write[0] && res_tile == 7'(LUMA_TILE)) begin
+      luma_back <= grid_wr_data[47:0];
+    end
+    if (swap) begin
+      luma_front <= luma_back;
+    end
+  end
+
+  assign grid_luma = luma_front;
 
   // RULES
   // The solver holds its result until res_ready, and sends none while a completed grid waits.

@@ -719,6 +719,28 @@ def run_disagree(terms, identity=False):
     return case
 
 
+def run_lumaswap(terms, identity=False):
+    # A two-pixel frame starts on the first grid swap and is ended at once by the next start of frame. Its pixels
+    # lie on tile 0's fit, so they must use the new grid's luma reference and stay unpulled.
+    case = Case("lumaswap", terms, identity=identity)
+    case.scene(0, drift_scene(0))
+    case.config(**SMALL, REFIT_LINE=0)
+    case.idle(150)
+    case.frame(0)
+    case.idle(BLANKING)
+    fit = case.scenes[0].tiles[0]
+
+    def on_fit(red, blue):
+        return pack_pixel(red, ((fit["a"] * red + fit["b"] * blue) >> 14) + fit["c"], blue)
+
+    beats = [(on_fit(1000, 800), 1, 0), (on_fit(1200, 600), 0, 0), (pack_pixel(1000, 1500, 1000), 1, 0)]
+    beats += [(pack_pixel(1200, 1400, 900), 0, 0)] * 3
+    case.beats(beats)
+    premise(case.swaps == [2], f"lumaswap: swaps at {case.swaps}")
+    case.end()
+    return case
+
+
 RUNS = {
     "stream": run_stream,
     "virus": run_virus,
@@ -728,6 +750,7 @@ RUNS = {
     "reset_fab": run_reset_fab,
     "refit": run_refit,
     "disagree": run_disagree,
+    "lumaswap": run_lumaswap,
 }
 
 

@@ -84,10 +84,13 @@ def main():
     # The refit of frame 9 has a large C_REF that puts Y_ref far below Y, so frame 10 reaches the limit of the
     # disagreement pull at DIS_SLOPE = 1.
     # Frame plan: size, whether the frame is cut short (lines, pixels in the last line), and its traffic (1: no
-    # input bubbles, 2: no output stalls; a frame with both has its latency measured). A refit is fed from the
-    # start of frame "start"; its tile 96 waits for the start of frame "release", so the grid swaps at frame
+    # input bubbles, 2: no output stalls, 4: the start of frame waits at the decode stage behind an output stall
+    # until the grid is complete; a frame with 1 and 2 has its latency measured). A refit is fed from the start
+    # of frame "start"; its tile 96 waits for the start of frame "release", so the grid swaps at frame
     # release + 1. Frames of one to three pixels follow each other with no gap between their starts of frame,
-    # before the first grid and with one, and one of them is followed by a swap.
+    # before the first grid and with one, and one of them is followed by a swap. At the end a two-pixel frame
+    # starts on a swap and is ended at once by the next start of frame, and another is ended two steps after its
+    # start by a start of frame that swaps, so each must keep the luma reference of its own grid.
     short = dict(dis_slope=1, dis_thr=0, clip_slope=0)
     plan = [
         dict(size=(192, 64), traffic=1, cut=(1, 1), **short),
@@ -109,6 +112,13 @@ def main():
         dict(size=(2047, 64), traffic=1, cut=(2, 100)),
         dict(size=(215, 64), traffic=0),
         dict(size=(401, 96), traffic=3),
+        dict(size=(192, 64), traffic=1, cut=(3, 20)),
+        dict(size=(192, 64), traffic=1, cut=(1, 2), **short),
+        dict(size=(203, 64), traffic=1, cut=(1, 1), **short),
+        dict(size=(192, 64), traffic=3, cut=(1, 40)),
+        dict(size=(192, 64), traffic=1, cut=(1, 2), **short),
+        dict(size=(215, 64), traffic=5, cut=(1, 1), **short),
+        dict(size=(192, 64), traffic=0, cut=(2, 30)),
     ]
     refits = [
         dict(start=-1, release=3, extreme=False, k=3),
@@ -117,6 +127,8 @@ def main():
         dict(start=9, release=9, extreme=False, c_ref=-9000, k=0),
         dict(start=11, release=14, extreme=False),
         dict(start=16, release=16, extreme=False),
+        dict(start=17, release=19, extreme=False),
+        dict(start=21, release=23, extreme=False),
     ]
 
     smoother = model.Smoother()

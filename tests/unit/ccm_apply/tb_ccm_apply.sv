@@ -38,6 +38,7 @@ module tb_ccm_apply;
   logic [6:0]   grid_rd_tile;
   logic [191:0] grid_rd_data;
   logic         grid_valid;
+  logic [47:0]  grid_luma;
 
   logic [35:0]  m_axis_tdata;
   logic         m_axis_tvalid;
@@ -62,7 +63,8 @@ module tb_ccm_apply;
     .grid_rd_req(grid_rd_req),
     .grid_rd_tile(grid_rd_tile),
     .grid_rd_data(grid_rd_data),
-    .grid_valid(grid_valid)
+    .grid_valid(grid_valid),
+    .grid_luma(grid_luma)
   );
 
   ccm_apply u_apply (
@@ -84,6 +86,7 @@ module tb_ccm_apply;
     .grid_rd_tile(grid_rd_tile),
     .grid_rd_data(grid_rd_data),
     .grid_valid(grid_valid),
+    .grid_luma(grid_luma),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tready(m_axis_tready),
@@ -101,7 +104,7 @@ module tb_ccm_apply;
   logic         pixel_last [MAX_PIXELS];
   int           pixel_frame [MAX_PIXELS];
   ccm_cfg_t     frame_cfg [MAX_FRAMES];
-  logic [1:0]   frame_traffic [MAX_FRAMES];     // 1: no input bubble, 2: no output stall
+  logic [2:0]   frame_traffic [MAX_FRAMES];     // 1: no input bubble, 2: no output stall, 4: swap behind a stall
   int           refit_start [MAX_REFITS];
   int           refit_release [MAX_REFITS];
   logic [3:0]   refit_k [MAX_REFITS];
@@ -173,7 +176,7 @@ module tb_ccm_apply;
           set.matrix[m] = matrix[m];
         end
         frame_cfg[frame_count] = set;
-        frame_traffic[frame_count] = 2'(last);
+        frame_traffic[frame_count] = 3'(last);
         frame_count++;
       end else if (kind == "R") begin
         status = $sscanf(line, "R %d %d %d %d", index, value[0], value[1], value[2]);
@@ -201,7 +204,8 @@ module tb_ccm_apply;
   endfunction
 
   // FRONT END MODEL
-  // The decode register moves on advance; a start of frame waits while the plan holds it for a refit.
+  // The decode register moves on advance; a start of frame waits while the plan holds it for a refit. A frame
+  // marked 4 is not held here but waits at the decode stage behind an output stall (see the output check).
   int   feed_index = 0;
   int   feed_frame = -1;
   logic sof_taken [MAX_FRAMES];
@@ -211,7 +215,8 @@ module tb_ccm_apply;
     hold_for_grid = 1'b0;
     if (feed_index < pixel_count && pixel_frame[feed_index] != feed_frame) begin
       for (int r = 0; r < refit_count; r++) begin
-        if (refit_release[r] + 1 == pixel_frame[feed_index] && !grid_pending) begin
+        if (refit_release[r] + 1 == pixel_frame[feed_index] && !frame_traffic[pixel_frame[feed_index]][2]
+            && !grid_pending) begin
           hold_for_grid = 1'b1;
         end
       end
@@ -380,8 +385,26 @@ module tb_ccm_apply;
     end
   end
 
+  // From the start of frame before a frame marked 4 the output stalls until the grid is complete. The
+  // pipeline then stops with that frame's start of frame at the decode stage, one or two steps after the
+  // start of frame before it, and swaps the grid when it moves on.
+  logic swap_stall = 1'b0;
+  logic swap_stall_begin;
+
+  assign swap_stall_begin = frame_start && feed_frame + 1 < frame_count && frame_traffic[feed_frame + 1][2];
+
   always @(posedge clk) begin
-    if (out_index < pixel_count && frame_traffic[pixel_frame[out_index]][1]) begin
+    if (swap_stall_begin) begin
+      swap_stall <= 1'b1;
+    end else if (grid_pending) begin
+      swap_stall <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (swap_stall_begin || (swap_stall && !grid_pending)) begin
+      m_axis_tready <= 1'b0;
+    end else if (out_index < pixel_count && frame_traffic[pixel_frame[out_index]][1]) begin
       m_axis_tready <= 1'b1;
     end else begin
       m_axis_tready <= ($urandom % 100) < 70;
@@ -393,6 +416,10 @@ module tb_ccm_apply;
   int two_row_sweeps = 0;
   int one_row_sweeps = 0;
   int frame_pairs = 0;
+  int swap_starts_short = 0;                  // a frame of one or two steps starts on a swap
+  int swap_ends_short = 0;                    // a swap ends a frame of one or two steps
+  int sof_steps = 3;                          // steps since the last start of frame, up to 3
+  logic sof_swapped = 1'b0;
 
   always @(posedge clk) begin
     if (rst_n && u_smoother.grid_due && grid_rd_req) begin
@@ -406,6 +433,20 @@ module tb_ccm_apply;
     end
     if (rst_n && advance && u_apply.u_coef.pair_mode && u_apply.u_coef.pair_index == 3'd5) begin
       frame_pairs++;
+    end
+    if (rst_n && advance) begin
+      if (frame_start) begin
+        if (sof_steps <= 2 && sof_swapped) begin
+          swap_starts_short++;
+        end
+        if (sof_steps <= 2 && u_smoother.swap) begin
+          swap_ends_short++;
+        end
+        sof_steps <= 1;
+        sof_swapped <= u_smoother.swap;
+      end else if (sof_steps < 3) begin
+        sof_steps <= sof_steps + 1;
+      end
     end
   end
 
@@ -446,6 +487,11 @@ module tb_ccm_apply;
     $display("%0d pixels compared, latency checked on %0d, %0d refits", out_index, latency_checked, refit_count);
     $display("covered: %0d grid writes held behind a read, %0d sweeps of two rows, %0d of one row, %0d frame starts",
              grid_write_waits, two_row_sweeps, one_row_sweeps, frame_pairs);
+    $display("covered: %0d short frames started on a swap, %0d ended by one", swap_starts_short, swap_ends_short);
+    if (swap_starts_short == 0 || swap_ends_short == 0) begin
+      $display("the plan no longer has a short frame at a swap");
+      errors++;
+    end
     if (errors != 0 || out_index != pixel_count || latency_checked == 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1, "apply unit bench failed");
