@@ -1,4 +1,4 @@
-// One interpolation lane: (a - b) * scale, plus b * 2^16 where the lane carries a base, the product a step later.
+// One interpolation lane that forms (a - b) * scale, plus b * 2^16 for a base, one step later.
 module ccm_apply_lane #(
   parameter int SCALE_BITS = 16,
   parameter bit WITH_BASE = 1'b1

@@ -1,4 +1,4 @@
-// Output register with one skid slot; its state alone drives the pipeline enable.
+// Output register with one skid slot, whose state alone drives the pipeline enable.
 module ccm_apply_skid (
   input  logic        clk,
   input  logic        rst_n,
