@@ -29,14 +29,15 @@ export SYNTH_SDC := $(FLOW_SDC)
 export SYNTH_DIR := $(BUILD)/synth
 
 .PHONY: ci synth floorplan scan pdn global stitch detail place timing equiv early checkfp checkfp-selftest picture clean \
-  cts route
+  cts route final gds netlist spef lib lef sdc views layout-picture signoff
 
 # A stage runs again only when the content of its inputs or its command changes: its folder
 # keeps the SHA-256 of the inputs of its last good run, and the previous stage's sum is among them.
+# The thread count is left out of the command, so that a run with other threads reuses the stages.
 # $(1) stage, $(2) input files, $(3) result, $(4) command
 define stage
 	@mkdir -p $(BUILD)/$(1)
-	@sum=$$( (cat $(2) tools/tools.mk; echo "$(4)") | sha256sum | cut -d' ' -f1); \
+	@sum=$$( (cat $(2) tools/tools.mk; echo "$(4)" | sed 's/-threads [0-9]*//g') | sha256sum | cut -d' ' -f1); \
 	if [ -f $(3) ] && [ "$$(cat $(BUILD)/$(1)/inputs.sha256 2>/dev/null)" = "$$sum" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -129,8 +130,57 @@ cts: place $(SRAM_LIBS)
 	$(call stage,cts_timing,$(BUILD)/cts/inputs.sha256 flow/report.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/cts/timing/slack_shift_fast.rpt,$(call report_runs,cts))
 	@cat $(BUILD)/cts/timing/slack_*.rpt
 
+route: cts
+	$(call stage,route,$(BUILD)/cts/inputs.sha256 flow/route.tcl $(FLOW_COMMON) $(SDCS) $(SRAM_LIBS),$(BUILD)/route/$(TOP).odb,$(PNR_RUN) flow/route.tcl)
+	$(call stage,route_timing,$(BUILD)/route/inputs.sha256 flow/report.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/route/timing/slack_shift_fast.rpt,$(call report_runs,route))
+	@cat $(BUILD)/route/timing/slack_*.rpt
+
+# FINAL LAYOUT AND HAND-OFF VIEWS
+# FINAL_FROM names the routed stage that the final database is taken from.
+FINAL_FROM ?= route
+space := $(empty) $(empty)
+comma := ,
+GDS_LEFS := $(subst $(space),$(comma),$(strip $(LEFS)))
+GDS_CELLS := $(subst $(space),$(comma),$(strip $(VIEWS)/gds/sg13g2_stdcell.gds $(addprefix $(VIEWS)/gds/,$(addsuffix .gds,$(MACROS)))))
+
+final: $(FINAL_FROM)
+	$(call stage,final,$(BUILD)/$(FINAL_FROM)/inputs.sha256 flow/final.tcl flow/merge_gds.py $(FLOW_COMMON),$(BUILD)/final/$(TOP).gds,(FLOW_FROM=$(FINAL_FROM) $(PNR_RUN) flow/final.tcl && $(KLAYOUT) -zz -rd design=$(BUILD)/final/$(TOP).def -rd top=$(TOP) -rd lefs=$(GDS_LEFS) -rd gds=$(GDS_CELLS) -rd tech=$(VIEWS)/sg13g2.lyt -rd out=$(BUILD)/final/$(TOP).gds -r flow/merge_gds.py))
+
+gds: final
+	@ls -l $(BUILD)/final/$(TOP).gds
+
+netlist: final
+	@ls -l $(BUILD)/final/$(TOP).v
+
+spef: final
+	@ls -l $(BUILD)/final/$(TOP)_*.spef
+
+$(BUILD)/views/$(TOP)_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+lib lef: final $(BUILD)/views/$(TOP)_model.sdc
+	$(call stage,views_lib,$(BUILD)/final/inputs.sha256 flow/views.tcl $(FLOW_COMMON) $(BUILD)/views/$(TOP)_model.sdc,$(BUILD)/views/$(TOP)_fast.lib,for corner in slow typ fast; do FLOW_VIEW=lib FLOW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done)
+	@ls -l $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP)_*.lib
+
+sdc: final
+	$(call stage,views_sdc,$(BUILD)/final/inputs.sha256 flow/views.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/views/$(TOP)_shift.sdc,for mode in func shift; do FLOW_VIEW=sdc FLOW_MODE=$$mode FLOW_CORNER=slow $(PNR_RUN) flow/views.tcl || exit 1; done)
+	@ls -l $(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc
+
+views: gds lef lib netlist spef sdc layout-picture
+
+layout-picture: final
+	QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$(BUILD)/final/$(TOP).png \
+	  PICTURE_WIDTH=800 $(OPENROAD) -no_init -exit scripts/picture.tcl
+	@ls -l $(BUILD)/final/$(TOP).png
+
+# The whole sign-off, on the final layout; it takes about an hour.
+signoff: final
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(FLOW_THREADS) --out build/signoff-full
+
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_shift equiv early selftest)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_shift equiv early selftest \
+	  lib cts cts_timing route route_timing final views views_lib views_sdc)
 	rm -f $(BUILD)/taps.json $(BUILD)/$(TOP).png
 
 # The test command of the README: model, unit tests, RTL sign-off, flow through placement.

@@ -3,9 +3,10 @@ Gypsophila-CCM physical design notes
 
 The block is laid out flat in IHP SG13G2 as one level, ``ccm``, with its 15 SRAMs in three groups: the STAT stack on
 the west, the STATE stack on the east and the GRID macros in the south. The logic fills the spine between the stacks,
-the crossing bus runs straight across a macro-free band at 0.4 H, and the supply enters at five TopMetal1 taps per
-rail. Every figure below was printed by the flow's own stages (``make place``) with the settings in
-``flow/settings.tcl``, and the stage that printed it is named with it.
+the crossing bus runs straight across a macro-free band at 0.35 H, and the supply enters at five TopMetal1 taps per
+rail. Every figure below was printed by the flow's own stages (``make place`` through ``make route``) with the
+settings in ``flow/settings.tcl``, and the stage or run that printed it is named with it. The runs are recorded in
+``runs/``.
 
 Core and die
 ------------
@@ -39,23 +40,26 @@ Macros
 The macros are found by master and name, not by instance path: every 256x48 macro belongs to the STATE stack, and of
 the 256x64 macros those whose name holds ``grid`` form the GRID group and those holding ``stat`` the STAT stack. Each
 group is ordered by name. In each stack a pair stands R0 over MX, so that the two pin edges (the south edge in R0)
-face each other across a 40 um channel that opens toward the spine. Pairs stand back to back 7.56 um apart, and the
-first pair is flush with the north edge. Placed by the floorplan stage (lower-left corners):
+face each other across an 84 um channel that opens toward the spine. Pairs stand back to back 7.56 um apart, and
+the first pair is flush with the north edge. The GRID pair uses all 256 of its data pins and has a 120 um channel.
+The channel widths come from global routing (``runs/channels.rst``): the mouth of a 40 um channel holds about 190
+horizontal tracks on Metal3 and Metal5, against about 210 signals from a STAT pair and more from the GRID pair.
+Placed by the floorplan stage (lower-left corners):
 
 ========  ======  ================  ========  ======  ================
 Macro     Orient  Origin (um)       Macro     Orient  Origin (um)
 ========  ======  ================  ========  ======  ================
 STAT0     R0      10.08, 1529.30    STATE0    R0      1863.52, 1529.30
-STAT1     MX      10.08, 1370.52    STATE1    MX      1863.52, 1370.52
-STAT2     R0      10.08, 1244.18    STATE2    R0      1863.52, 1244.18
-STAT3     MX      10.08, 1085.40    STATE3    MX      1863.52, 1085.40
-STAT4     R0      10.08, 959.06     STATE4    R0      1863.52, 959.06
-STAT5     MX      10.08, 800.28     STATE5    MX      1863.52, 800.28
+STAT1     MX      10.08, 1326.52    STATE1    MX      1863.52, 1326.52
+STAT2     R0      10.08, 1200.18    STATE2    R0      1863.52, 1200.18
+STAT3     MX      10.08, 997.40     STATE3    MX      1863.52, 997.40
+STAT4     R0      10.08, 871.06     STATE4    R0      1863.52, 871.06
+STAT5     MX      10.08, 668.28     STATE5    MX      1863.52, 668.28
 GRID0     MX      10.08, 11.34      GRID2     MX      1675.52, 11.34
-GRID1     R0      10.08, 170.12
+GRID1     R0      10.08, 250.12
 ========  ======  ================  ========  ======  ================
 
-The STAT and STATE stacks reach down to y = 800.28 (0.48 H), and the GRID pair up to 288.90 (0.17 H). The stage
+The STAT and STATE stacks reach down to y = 668.28 (0.40 H), and the GRID pair up to 368.90 (0.22 H). The stage
 fails if a macro leaves the core, overlaps another, sits off the 5 nm manufacturing grid or is rotated.
 
 Keep-outs
@@ -63,10 +67,17 @@ Keep-outs
 
 - Rows are cut 3.78 um (one row) short of every macro. This keeps cells off the pin edges and fills the gap between
   pairs, so no sliver of row is left there.
-- A hard placement blockage of 40 x 40 um covers the open end of each channel, 20 um into the channel and 20 um into
-  the spine. All of a channel's signals leave through that mouth, and a cell there would take the tracks they need.
-- The rest of each channel takes cells, so that the capture flops of ``A_DOUT`` and the tie cells of the constant
-  SRAM inputs sit at the pins.
+- A hard placement blockage 40 um wide covers the open end of each channel over its full height, 20 um into the
+  channel and 20 um into the spine. All of a channel's signals leave through that mouth, and a cell there would take
+  the tracks they need.
+- The rest of each channel is soft-blocked, so that global placement puts no datapath logic there. Logic in a
+  channel joins the channels of a stack to each other, round the macros and along the die's west edge. After global
+  placement the cells of the macro pins are put back one row off the pin edge and legalized there: every tie whose
+  loads are all macro pins, the buffers, gates and capture flop behind each ``A_DOUT`` pin (up to six cells deep), and
+  each macro's read enable flop at the middle of its pin edge. Hold and repair buffers may go into a channel too.
+- A soft blockage covers the core between each stack and the GRID macros on its side (x up to 794.56 um on the west,
+  from 1,863.52 um on the east, y from the GRID top plus a row to 664.50 um). Wire estimates take the macros as
+  transparent, so the placer had put the statistics datapath there, behind the stack, on routes that go round it.
 
 Pins
 ----
@@ -81,12 +92,13 @@ Edge   Ports, in order                                            Span (um)     
 North  ``scan_in``, ``scan_en``, ``test_mode``, ``clk_pix``,      814.56 .. 1,843.52   1,278.24 .. 1,380.00
        ``rst_pix_n``, ``s_axis_*``
 South  ``m_axis_*``, ``scan_out``                                 814.56 .. 1,655.52   1,188.96 .. 1,281.12
-West   ``cross_in``, ``clk_fab``, ``rst_fab_n``                   308.90 .. 780.28     608.58 .. 723.66
-East   ``cross_out``                                              150.12 .. 780.28     609.42 .. 722.82
+West   ``cross_in``, ``clk_fab``, ``rst_fab_n``                   388.90 .. 648.28     526.68 .. 641.76
+East   ``cross_out``                                              150.12 .. 648.28     527.52 .. 640.92
 =====  =========================================================  ===================  ===================
 
-The crossing band is centred on 0.4 H (y = 666.04 um), between the STAT stack and the GRID pair on the west and
-between the STATE stack and GRID2 on the east.
+The crossing band is centred on 0.35 H (y = 584.20 um), between the STAT stack and the GRID pair on the west and
+between the STATE stack and GRID2 on the east. It moved down from 0.4 H when the channels were widened, so that the
+pins keep 20 um from the lowest macro of each stack.
 
 Power grid
 ----------
@@ -105,14 +117,17 @@ TopMetal1  up         10.00        102.08 (W / 24)            9.8%
   stacks, and join TopMetal1 where they cross.
 - Each TopMetal1 pair (VDD, then VSS 5 um to its east) is centred on a multiple of W/24, so a pair straddles each of
   the five tap points, which all lie on multiples of W/12.
-- Over every SRAM a macro grid of Metal5 straps (2 um wide, 20 um pitch, 10% a rail) crosses the macro's Metal4
+- Over every SRAM a macro grid of Metal5 straps (2 um wide, 40 um pitch, 5% a rail) crosses the macro's Metal4
   supply pins: ``VDD!`` and ``VDDARRAY!`` join VDD, ``VSS!`` joins VSS. The TopMetal1 straps pass over the macros
-  and land on these straps.
+  and land on these straps. The pitch was 20 um at first; signals leave the channels over the macros on Metal5, and
+  the wider pitch gives them half of those tracks back.
 - TopMetal2 is not used.
 
 The densities start from the plan's sheet estimate (13 mV at an assumed 80 mW with 10% TopMetal1 and 5% Metal5) and
 are refined from the IR map. The power-grid stage fails if any shape of VDD or VSS is cut off from its net, macro
-pins included, and the later stages fail on any supply pin without a net.
+pins included, and the later stages fail on any supply pin without a net. On the routed block, sign-off measured
+56.9 mW on the ``virus`` workload and a worst static drop of 4.4 mV (0.37% of the supply) fed at the five taps of
+each rail, against the specification's 1.6% (run S2, ``runs/signoff_full.rst``).
 
 Taps
 ----
@@ -177,6 +192,103 @@ The netlist holds about 2.4 times the cells that the core was sized for, so the 
 60% limit instead of the planned 52%. The outline is to be sized again from the measured placed area at RTL freeze,
 or the cell count brought down. The hold misses lie on the SRAM inputs, which hold repair pads after the clock tree.
 
+With the floorplan of run G8 (``runs/channels.rst``) the netlist of 50,487 cells places as 55,796 cells (8,400 scan
+flops, 27 clock gates, 1,280 ties) on 0.967 mm2, 55.6% of the core with the macros. With ideal clocks and before any
+repair the functional mode misses by 2.18 ns (hold -0.57 ns): the capture logic is put back at the pin edges after
+global placement, and its long enable and data nets are buffered only by the next stage.
+
 ``make checkfp`` holds the placed DEF and the settings to the floorplan and scan targets (utilization at most 60%,
 keep-outs, channels, pin edges and spans, macro orientation and stacks, the nine chains and the layers), and
 ``make checkfp-selftest`` shows it failing on a copy with a narrowed channel and a pin over a macro.
+
+Clock trees
+-----------
+
+``flow/cts.tcl`` starts on the placed database with both corners' Liberty loaded, slow and fast, SRAMs included.
+Every port that switches gets a buffer that later repairs keep (373 ports), and design repair splits nets longer
+than 400 um and keeps 15% of every slew and load limit in hand. The SRAM views give the read data's load limit in
+farads where the unit is pF, so the flow reads copies with the kit's 0.064 pF, written to the build folder by the
+Makefile.
+
+Both trees are built in one call with the library's buffers (``sg13g2_buf_2`` to ``_16``), at most 8 sinks a cluster,
+the library's fanout limit, and 0.3 ns of skew as the bound. No buffer distance is given: the tree builder buffers
+the long wire from a port on its own, while a distance bounds every wire of the tree and added 2.3 ns of insertion at
+200 um (``runs/cts_tree.rst``). ``clk_pix`` has one tree over every register, clock gate and the 15 SRAM clock pins,
+with the branches behind the 27 clock gates balanced against the rest. Its root runs from the north pin through two
+buffers to (1,167.6, 708.8) um, 188 um from the core centre, and branches there. ``clk_fab`` takes the 272 crossing
+flops on both sides and its reset synchronizer on one trunk, which branches first at (1,805.5, 610.5) um after three
+buffers. Figures of the tree builder, on estimated wires at the slow corner (run R4):
+
+==========  ==========  ===========  ===========  =========  ==========================
+Clock       Sinks       Buffers      Depth        Skew       Latency
+==========  ==========  ===========  ===========  =========  ==========================
+clk_pix     8,141       1,378        6 .. 9       293 ps     1.279 .. 1.572 ns
+clk_fab     274         43           5            25 ps      0.814 .. 0.839 ns
+==========  ==========  ===========  ===========  =========  ==========================
+
+After the tree ``::clock_tree_built`` is set and the flow constraints are read again, so that the port budgets count
+from the tree's mean arrival. The test pins take a delay from each clock with ``-add_delay``, so their ideal-clock
+delays are removed first, or they stay beside the new ones. Setup is repaired with a 0.05 ns margin and hold with
+0.1 ns at both corners at once: hold into the SRAM inputs grows from placement to sign-off. The stage then legalizes
+and writes a timing report for each mode and corner, one session each (``flow/report.tcl``).
+
+On the routed database (run R4, extracted wires), over every flop and SRAM clock pin of ``clk_pix`` (8,156 pins,
+15 of them SRAMs), midway between early and late arrival:
+
+========  ==========================  =========  ==========================  =========
+Corner    clk_pix latency             Skew       clk_fab latency             Skew
+========  ==========================  =========  ==========================  =========
+slow      1.526 .. 1.945 ns           420 ps     0.915 .. 0.928 ns           13 ps
+typical   0.934 .. 1.225 ns           291 ps     0.594 .. 0.604 ns           10 ps
+fast      0.604 .. 0.843 ns           239 ps     0.411 .. 0.418 ns           7 ps
+========  ==========================  =========  ==========================  =========
+
+The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner.
+
+Routing
+-------
+
+``flow/route.tcl`` routes signals on Metal2 to Metal5; Metal1 carries pin access only, TopMetal1 only the grid, and
+TopMetal2 nothing. The tracks are those of the floorplan (0.48 um in x, 0.42 um in y on Metal1 to Metal5), on the
+cells' grid.
+
+- Global routing uses the full capacity of every layer. The channel mouths need Metal3 and Metal5 at their full
+  capacity, and any adjustment left overflow there or under the TopMetal1 via stacks (``runs/channels.rst``). The
+  stage reads the router's final congestion table and stops on any overflow that is left.
+- Timing is repaired on the global routes, in an incremental session of the router, and the stage stops if the
+  worst setup or hold slack is below -0.1 ns before it starts detailed routing.
+- Antennas are repaired on the global routes with ``sg13g2_antennanp`` diodes at a 30% margin; the detailed router
+  cures the rest with jumpers.
+- After detailed routing, timing is repaired on extracted wires in rounds that route and extract again, aiming at
+  0.45 ns of setup slack and keeping 15% of the slew and load limits in hand, for the 12% of extra capacitance at
+  which sign-off times the slow corner (``runs/route_timing.rst``). A margin of 0.6 ns gained nothing.
+- Fill is plain ``sg13g2_fill_*`` cells, placed once the repairs are done; decap cells break rule M1.b.
+- The stage fails on any router marker, antenna violation or open that is left, and writes the database and the DEF
+  before extraction, which drops the router's patches.
+
+Results of run R4 (``make route``, flow extraction):
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+Global route overflow           0 before and after repair
+Detailed route                  0 markers after 23 s, 0 antenna, 0 opens
+Cells (without fill)            64,894, of them 8,436 buffers, 609 delays
+Cell area                       1.061 mm2, 58.0% of the core with macros
+Fill cells                      144,173
+Setup WNS, func, slow           0.00 ns (worst +0.03 ns)
+Hold, worst, fast               +0.14 ns
+==============================  ==========================================
+
+Sign-off reads the same layout at +0.09 ns of setup and +0.14 ns of hold (``runs/signoff_full.rst``).
+
+Final layout and views
+----------------------
+
+``make final`` takes the last routed database (``FINAL_FROM``, ``route`` unless an ECO stage follows) and writes
+``build/flow/final``: the database, the DEF, the netlist without fill cells and each corner's SPEF. KLayout then
+merges the DEF with the cells' and SRAMs' drawn layouts into ``ccm.gds`` (``flow/merge_gds.py``). The LEF files are
+given to it in full, because the technology file would look for them beside the DEF. ``make views`` adds the
+abstract LEF and a Liberty model for each corner, one session a corner, from the functional constraints without their
+driving cells; each mode's constraints as read on the final layout; and a small picture of the layout
+(``make layout-picture``). ``make signoff`` runs the whole sign-off on ``build/flow/final``.

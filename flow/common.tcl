@@ -11,6 +11,29 @@ proc read_libraries {} {
   }
 }
 
+# With several corners each library is read for its own corner, with one as the only one.
+# The SRAM views give the read data's capacitance limit in farads where the unit is pF, so
+# the flow reads copies with the kit's 0.064 pF, which the Makefile writes to the build folder.
+proc read_corner_libraries {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    lassign [dict get $::corner_views $corner] cells macros
+    set libs [list $::views/lib/sg13g2_stdcell_$cells.lib]
+    foreach master $::macro_masters {
+      lappend libs $::build/lib/${master}_$macros.lib
+    }
+    foreach lib $libs {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
+    }
+  }
+}
+
 proc read_lefs {} {
   read_lef $::tech_lef
   read_lef $::cell_lef
@@ -38,6 +61,23 @@ proc check_constraints {label} {
   if {[regexp -line {^Warning: There (is|are) .*$} $messages found]} {
     error "$label: $found"
   }
+}
+
+# The router reports overflow but routes on, so its final congestion table is read and any
+# overflow that is left stops the stage.
+proc checked_global_route {label args} {
+  utl::teeStringBegin
+  global_route {*}$args -verbose
+  set messages [utl::teeStringEnd]
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ /\s+\d+ /\s+(\d+)$} $messages]
+  if {[llength $totals] == 0} {
+    error "$label: no congestion table in the router's report"
+  }
+  set overflow [lindex $totals end]
+  if {$overflow > 0} {
+    error "$label: global routing left an overflow of $overflow"
+  }
+  puts "$label: no overflow"
 }
 
 proc check_supply_pins {} {

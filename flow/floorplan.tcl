@@ -110,7 +110,7 @@ foreach stack [list $stat_macros $state_macros] side {west east} {
 # GRID: GRID1 R0 over GRID0 MX in the south-west, GRID2 MX alone in the south-east.
 set grid_w [microns [[[lindex $grid_macros 0] getMaster] getWidth]]
 place_macro [lindex $grid_macros 0] MX $core_x0 $core_y0
-place_macro [lindex $grid_macros 1] R0 $core_x0 [expr {$core_y0 + $macro_h + $macro_channel}]
+place_macro [lindex $grid_macros 1] R0 $core_x0 [expr {$core_y0 + $macro_h + $grid_channel}]
 place_macro [lindex $grid_macros 2] MX [expr {$core_x1 - $grid_w}] $core_y0
 
 # MACRO LEGALITY
@@ -162,13 +162,28 @@ proc block_mouth {upper lower toward} {
   puts [format "mouth blockage %.2f..%.2f x %.2f..%.2f" \
     [microns [expr {$edge - $depth}]] [microns [expr {$edge + $depth}]] [microns $y0] [microns $y1]]
 }
+
+# The channel itself is soft-blocked, which only global placement heeds: datapath logic there
+# would tie the channels of a stack to each other. The placement stage then puts the cells of
+# the macro pins back beside them.
+proc block_channel {upper lower} {
+  set upper_box [$upper getBBox]
+  set lower_box [$lower getBBox]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [$upper_box xMin] [$lower_box yMax] [$upper_box xMax] [$upper_box yMin]]
+  $blockage setSoft
+}
+
 foreach {upper lower} $stat_macros {
   block_mouth $upper $lower east
+  block_channel $upper $lower
 }
 foreach {upper lower} $state_macros {
   block_mouth $upper $lower west
+  block_channel $upper $lower
 }
 block_mouth [lindex $grid_macros 1] [lindex $grid_macros 0] east
+block_channel [lindex $grid_macros 1] [lindex $grid_macros 0]
 
 # PIN SPANS FROM THE PLACED MACROS
 proc stack_box {stack} {
@@ -190,6 +205,18 @@ set east_span [list [expr {$east_grid_y1 + $pin_clearance}] [expr {$state_y0 - $
 foreach span {north_span south_span west_span east_span} {
   puts [format "%-11s %9.2f .. %9.2f um" $span {*}[set $span]]
 }
+
+# STACK SIDES
+# The core between each stack and the GRID macros on its side is kept free of logic. Cells there
+# lie behind the stack's last macro and reach its channels only around or over the macros, which
+# the placer's wire estimate does not see. The blockages are soft, so buffers may still go there.
+proc block_side {x0 y0 x1 y1} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $blockage setSoft
+  puts [format "side blockage %.2f..%.2f x %.2f..%.2f" $x0 $x1 $y0 $y1]
+}
+block_side $core_x0 [expr {$west_grid_y1 + $macro_halo}] $stat_x1 [expr {$stat_y0 - $macro_halo}]
+block_side $state_x0 [expr {$east_grid_y1 + $macro_halo}] $core_x1 [expr {$state_y0 - $macro_halo}]
 
 # PINS
 proc bus_bits {name} {

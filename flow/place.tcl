@@ -61,6 +61,103 @@ foreach {tie port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 global_connect
 check_supply_pins
 
+# SRAM PIN CELLS
+# The channels are soft-blocked, so global placement leaves them empty. The cells that serve the
+# macro pins go back beside them, one row off the pin edge, and detailed placement legalizes them
+# there: each tie whose loads are all macro pins, and the buffers, gates and flop behind each read
+# data pin.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc channel_point {iterm} {
+  set macro [[$iterm getInst] getBBox]
+  set pin [$iterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set offset [dbu [expr {$::macro_halo + 1.0}]]
+  if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+    return [list $x [expr {[$macro yMin] - $offset - $::row_height}]]
+  }
+  return [list $x [expr {[$macro yMax] + $offset}]]
+}
+
+proc move_beside {inst point} {
+  lassign $point x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+}
+
+set moved_ties 0
+set moved_capture 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set frontier [list $net]
+      for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
+        set next {}
+        foreach load_net $frontier {
+          foreach load [$load_net getITerms] {
+            set cell [$load getInst]
+            if {![$load isInputSignal] || [[$cell getMaster] isBlock]} {
+              continue
+            }
+            move_beside $cell [channel_point $iterm]
+            incr moved_capture
+            if {![[$cell getMaster] isSequential]} {
+              foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                  lappend next [$output getNet]
+                }
+              }
+            }
+          }
+        }
+        set frontier $next
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set loads {}
+  set on_macros 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm ne $output} {
+      lappend loads $iterm
+      set on_macros [expr {$on_macros && [[[$iterm getInst] getMaster] isBlock]}]
+    }
+  }
+  if {[llength $loads] == 0 || !$on_macros} {
+    continue
+  }
+  set points [lmap iterm $loads {channel_point $iterm}]
+  set x [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double([llength $points]))}]
+  move_beside $inst [list $x [lindex [lindex $points 0] 1]]
+  incr moved_ties
+}
+
+# The read enable of the capture flops spans the whole pin edge, so its flop goes to the middle.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set wrapper [regsub {\.u_macro$} [$inst getName] ""]
+  set pending [$block findInst "$wrapper.read_pending\$_DFF_P_"]
+  set clock [$inst findITerm A_CLK]
+  if {$pending ne "NULL" && $clock ne "NULL"} {
+    move_beside $pending [channel_point $clock]
+    incr moved_capture
+  }
+}
+puts "moved $moved_ties ties and $moved_capture read data cells beside their macro pins"
+
 set unplaced 0
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {

@@ -11,6 +11,15 @@ foreach master $macro_masters {
   lappend macro_lefs $views/lef/$master.lef
   lappend slow_libs $views/lib/${master}_slow_1p08V_125C.lib
 }
+
+# Views by corner from the clock tree on, cells then SRAMs. The SRAMs' fast view is
+# characterized at -55 C.
+set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set corner_rc_scale {slow 1.12 typ 1.0 fast 0.88}  ;# spread of the kit's other extraction rule sets
 set top ccm
 set signal_layers Metal2-Metal5
 set dont_use {sg13g2_*lgcp* sg13g2_sighold sg13g2_antennanp sg13g2_ebufn* sg13g2_einvn* sg13g2_fill* sg13g2_decap*}
@@ -24,14 +33,15 @@ set site_name CoreSite
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
-set macro_channel 40.0                    ;# between the facing pin edges of a pair
+set macro_channel 84.0                    ;# between the facing pin edges of a pair
+set grid_channel 120.0                    ;# the GRID pair's, which carries the most pins
 set macro_gap 7.56                        ;# between pairs standing back to back
 set macro_halo 3.78                       ;# one row of keep-out round every macro
 set channel_mouth 20.0                    ;# blocked depth on each side of a channel's open end
 set pin_clearance 20.0                    ;# least distance from a pin to a macro edge
 set pin_pitch_tracks 4                    ;# pins on the north and south edges, in Metal2 tracks
 set side_pin_pitch_tracks 2               ;# pins on the west and east edges, in Metal3 tracks
-set crossing_height 0.4                   ;# crossing bus pins, as a share of the core height
+set crossing_height 0.35                  ;# crossing bus pins, as a share of the core height
 
 # POWER GRID
 set rail_width 0.44
@@ -41,7 +51,7 @@ set tm1_pairs_per_tap_pitch 2             ;# strap pairs in every W/12
 set m5_width 1.89
 set m5_pitch_rows 10                      ;# per rail, so 5% of Metal5 each
 set sram_m5_width 2.0
-set sram_m5_pitch 20.0
+set sram_m5_pitch 40.0
 set sram_m5_spacing 8.0
 set sram_grid_halo 2.0
 
@@ -59,3 +69,26 @@ set scan_band 60.0                        ;# height of a serpentine band when or
 set scan_enable_fanout 8
 set scan_enable_buffer sg13g2_buf_4
 set scan_out_buffer sg13g2_buf_2
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8                    ;# the library's fanout limit
+set cts_max_skew 0.30
+
+# TIMING REPAIR
+set setup_margin 0.05
+set max_wire_length 400                   ;# um, so that no long net hangs on a weak driver
+set limit_margin 15                       ;# percent of each slew and capacitance limit kept in hand
+set hold_margin 0.10                      ;# the SRAM inputs' hold grows by this much from placement to sign-off
+set routed_setup_margin 0.45              ;# on extracted wires, for sign-off's 12% more capacitance
+
+# ROUTING
+# Global routing takes every layer at its full capacity: the channel mouths need all of Metal3
+# and Metal5, and Metal2 has three tracks a gcell under the TopMetal1 via stacks.
+set route_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set route_slack_floor -0.1                ;# worst setup and hold at global route, ns
+set route_time_limit 7200                 ;# s
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30                     ;# percent below the antenna ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rc_rules $views/IHP_rcx_patterns.rules
