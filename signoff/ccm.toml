@@ -1,10 +1,18 @@
 include = "signoff/ccm.limits.toml"
 design = "design.json"
+# The block is large, so every tool of the run gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/synth/ccm.v"
 def = "build/flow/final/ccm.def"
 gds = "build/flow/final/ccm.gds"
+
+# DECKS
+# The extra rules of the kit's DRC run on one core and take over an hour at this size; they
+# are left to the release run, as sign-off does for blocks over 10,000 cells.
+[decks]
+extra_rules = false
 
 # MODES
 [[mode]]
@@ -29,6 +37,12 @@ input_pct = [0, 25]
 name = "scan_out*"
 modes = ["func"]
 output_pct = [0, 25]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "every beat of a configuration packet stands alone and the front end counts the pixels of a line itself, so s_axis_tlast is not read (interface specification, section Ports)"
 
 # MEMORIES
 [[macro]]

@@ -1,0 +1,81 @@
+Full sign-off of the routed block (S1, S2)
+==========================================
+
+Both runs are ``signoff run signoff/ccm.toml -j 8`` on ``build/flow/final`` (DEF and GDS), with the kit's extra DRC
+rules left to the release run (``[decks] extra_rules = false``) and three times the usual tool time-outs. S2 also
+recorded its figures (``--record``) to ``runs/signoff.csv``.
+
+S1: run R3
+----------
+
+S1 took 41 minutes. Every check that had a row in ``signoff/pending`` from before the layout now passed, so those
+rows failed as stale and were removed. The misses of the layout itself:
+
+.. code-block:: text
+
+   OPEN  structure    5 of 6 items passed, 80 s
+         fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": s_axis_tlast
+   OPEN  electrical   11 of 16 items passed, 317 s
+         fail slew/func/slow_1p08V_125C: 2 pins over; worst _057688_/B1 2.567 ns (at most 2.507), _049239_/Y 2.552 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _049297_/Y 312.9 fF (at most 300)
+         fail port_buffers: 5 ports meet logic with no buffer or pad between: rst_pix_n, s_axis_tdata[27], s_axis_tdata[28], s_axis_tdata[31], s_axis_tvalid
+   OPEN  record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for ccm: run once with --record, and commit it
+
+- ``s_axis_tlast`` is unread by design: the interface specification (section Ports) ignores it on pixel beats, and a
+  configuration packet's beats stand alone. It is listed under ``[[allow]]`` with that reason.
+- The slew and load misses were long statistics nets on single-strength cells (313 fF on an ``sg13g2_inv_1``), met
+  by the flow's repair on its own extraction but not with the 12% of extra capacitance of sign-off's slow corner.
+  The flow now keeps 15% of each slew and load limit in hand in every design repair.
+- The five ports had lost their placement buffers to later repairs. The clock tree stage now buffers every port
+  that switches and keeps those buffers.
+
+Figures of S1: setup +0.322 ns and hold +0.141 ns (worst over modes and corners), 55.8 mW on the ``virus``
+workload, IR drop 4.2 mV (0.35%), clock skew 211 ps over the registers, no DRC marker, LVS clean.
+
+S2: run R4
+----------
+
+S2 took 41 minutes and ended in ``SIGNOFF PASS ccm: 29 passed; not applicable: frozen, rebuilt, levels, faults,
+record``. Every check of every group passed, with DRC and LVS on the merged GDS:
+
+.. code-block:: text
+
+   PASS  electrical   16 of 16 items passed, 329 s
+   PASS  slack        33 of 33 items passed, 336 s
+   PASS  clocks       13 of 13 items passed, 560 s
+   PASS  power        4 of 4 items passed, 798 s
+   PASS  routing      6 of 6 items passed, 865 s
+   PASS  ir           2 of 2 items passed, 1088 s
+   PASS  lvs          11 of 11 items passed, 1346 s
+   PASS  drc          3 of 3 items passed, 1487 s
+   PASS  rtl          7 of 7 items passed, 2343 s
+
+======================  ===========  ==========  ===========
+Mode, corner            Setup (ns)   Hold (ns)   clk_pix mean arrival (ns)
+======================  ===========  ==========  ===========
+func, slow              +0.088       +0.373      1.798
+func, typical           +2.209       +0.245      1.130
+func, fast              +2.810       +0.142      0.749
+shift, slow             +16.133      +0.373      1.798
+shift, fast             +18.501      +0.142      0.749
+======================  ===========  ==========  ===========
+
+======================================  =====================  =====================
+Figure                                  S1 (R3)                S2 (R4)
+======================================  =====================  =====================
+Worst setup, worst hold                 +0.322, +0.141 ns      +0.088, +0.142 ns
+Clock skew over the registers           211 ps                 232 ps
+Port skew, clock slew at typical        64 ps, 95 ps           64 ps, 69 ps
+Power, virus workload                   55.8 mW                56.9 mW (12.3 clock)
+IR drop, worst rail                     4.2 mV, 0.35%          4.4 mV, 0.37%
+DRC markers, router markers             0, 0                   0, 0
+Placed cells, cell area                 66,605, 1.072 mm2      64,894, 1.061 mm2
+Utilization                             58.3%                  58.0%
+Wire length, vias                       4.92 m, 519,936        4.77 m, 510,717
+======================================  =====================  =====================
+
+Not run: the kit's extra DRC rules (left to the release run, as sign-off does for blocks over 10,000 cells), a
+``--release`` run, and the project's own checks outside sign-off (``make scan-shift``, ``make xcheck``, ``make
+clock-report``). ``runs/signoff.csv`` holds the 17 figures that S2 recorded; a run after a change that moves them
+needs ``--record`` again.
