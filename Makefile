@@ -175,8 +175,10 @@ layout-picture: final
 	@ls -l $(BUILD)/final/$(TOP).png
 
 # The whole sign-off, on the final layout; it takes about an hour.
-signoff: final
+# The whole sign-off: the command on the final layout, then the project's own checks.
+signoff: final views
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(FLOW_THREADS) --out build/signoff-full
+	$(MAKE) checkfp scan-shift xcheck clock-report
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_shift equiv early selftest \

@@ -292,3 +292,44 @@ given to it in full, because the technology file would look for them beside the 
 abstract LEF and a Liberty model for each corner, one session a corner, from the functional constraints without their
 driving cells; each mode's constraints as read on the final layout; and a small picture of the layout
 (``make layout-picture``). ``make signoff`` runs the whole sign-off on ``build/flow/final``.
+
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen at commit ``81176ad``. The outline follows from the routed design of that RTL (run R4, signed
+off as S2), which has 64,894 cells without fill in 1,060,891 um2, beside 1,263,724 um2 of macros. At 52%
+utilization, cells and macros over the core, this needs 4.4704 mm2, and the 3:2 core rounded to whole sites
+(0.48 um) and rows (3.78 um) is:
+
+=============  ===================  ===============================================
+Item           Size (um)            Derivation
+=============  ===================  ===============================================
+Core           2,589.60 x 1,727.46  5,395 sites x 457 rows, 4.4734 mm2, 51.96%
+Core origin    (10.08, 11.34)       the same margins as now
+Die            2,609.76 x 1,750.14  core plus the margins
+=============  ===================  ===============================================
+
+The floorplan and power-grid stages, run on that core with the settings of R4 in a build folder of their own, give
+these pin spans and taps (die coordinates, um). They replace the figures of the planning core once the outline joins
+the locked limits.
+
+=====  =========================  =========================
+Edge   Span                       Pins
+=====  =========================  =========================
+North  814.56 .. 1,983.20         1,347.84 .. 1,449.60
+South  814.56 .. 1,795.20         1,259.04 .. 1,351.20
+West   388.90 .. 739.00           558.60 .. 673.68
+East   150.12 .. 739.00           559.44 .. 672.84
+=====  =========================  =========================
+
+=====  ==========================  ==========================
+Point  VDD                         VSS
+=====  ==========================  ==========================
+W/6    434.18, 1,306.935           449.18, 1,306.935
+W/2    1,297.38, 1,306.935         1,312.38, 1,306.935
+5W/6   2,160.58, 1,306.935         2,175.58, 1,306.935
+W/4    649.98, 443.205             664.98, 443.205
+3W/4   1,944.78, 443.205           1,959.78, 443.205
+=====  ==========================  ==========================
+
+The signed-off layout still uses the planning core of 2,449.92 x 1,636.74 um, at 58.0%.

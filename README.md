@@ -7,40 +7,45 @@ converts every pixel with a matrix interpolated from the four nearest tiles, at 
 a 136-bit raw-capture bus across the block on its own clock. The block is one flat level, `ccm`, in IHP SG13G2 at
 133 MHz, with 15 SRAMs.
 
-![Placed layout](doc/images/ccm_placed.png)
+![Routed layout](doc/images/ccm_routed.png)
 
-*Placed layout (detailed placement, before the clock tree): STAT stack west, STATE stack east, GRID macros south,
-TopMetal1 straps running north to south.*
+*Routed layout (run R4): STAT stack west, STATE stack east, GRID macros south, TopMetal1 straps north to south, the
+crossing bus across the macro-free band on the west and east edges.*
 
 ## Status
 
-The RTL, the testbench, the constraints and the flow through detailed placement are done and run in CI. The clock
-trees, routing, GDS and the full sign-off are not done yet, so the block is **not signed off**. The outline is still
-the planning estimate and is fixed at RTL freeze, which has not been declared.
+The full sign-off passes: `signoff run signoff/ccm.toml` gave **SIGNOFF PASS** (29 checks passed, 4 not applicable)
+on the routed design of commit `7376f58`, in both modes at the slow, typical and fast corners (run S2 in
+`runs/signoff_full.rst`). The kit's extra DRC rules were left out, as the sign-off command does at a release for
+blocks over 10,000 cells. The RTL is frozen at commit `81176ad`. The layout still uses the planning core; the outline
+for 52% utilization that follows from the routed area is given in the physical design notes and is not applied yet.
+The one open item is the cell count, which is 2.1 times the requirement's estimate.
 
-Figures below come from commit `5b74b9c` (CI run of `make ci`) unless a row says otherwise.
+Figures are from sign-off run S2 unless a row says otherwise.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| pixel clock | 7.5 ns (133 MHz) | placed WNS 0.00 ns, worst setup slack +0.40 ns (ideal clocks, slow corner) | open: no tree, no routing |
-| fabric clock | 8.0 ns (125 MHz) | placed WNS 0.00 ns | open |
-| scan shift | 40 ns, both clocks | placed WNS 0.00 ns, worst setup slack +16.4 ns | open |
-| hold | 50 ps uncertainty, slow and fast corner | -0.71 ns before the tree (SRAM data inputs) | open: hold repair comes after the tree |
-| throughput | 1 pixel a clock | 1000 pixels per kcycle (bench `stream`) | met in simulation |
-| latency | at most 16 cycles | 14 cycles (bench `stream`) | met in simulation |
-| crossing bus latency | exactly 2 fabric cycles | 2 (bench `stream`) | met in simulation |
-| full-grid refit | under 86,400 cycles | at most 15,041 cycles, probed every 64 cycles (bench `stream`) | met in simulation |
-| pixel clock skew, insertion | 0.6 ns, 3.0 ns | not measured | open |
-| static IR drop | 1.6% at virus power (2% at 1.25 times) | not measured | open |
-| utilization | 52% | 55.5% (placed, on the 2,450 x 1,637 um estimate) | open until RTL freeze |
-| placed cells | about 31,000 | 55,427 placed, 50,539 at synthesis (`TERMS` = 3) | missed, see below |
+| pixel clock, setup | 7.5 ns (133 MHz), slow corner | worst slack +0.088 ns, TNS 0 | met |
+| fabric clock, setup | 8.0 ns (125 MHz) | met within the same worst slack | met |
+| scan shift | 40 ns, both clocks | worst setup slack +16.13 ns | met |
+| hold | 50 ps uncertainty, every corner | worst slack +0.142 ns (fast corner) | met |
+| pixel clock skew | 0.6 ns | 232 ps over the registers (sign-off), 420 ps with the SRAM pins (`make clock-report`) | met |
+| pixel clock insertion | 3.0 ns | mean arrival 1.80 ns, largest 1.945 ns (`make clock-report`) | met |
+| static IR drop | 1.6% at virus power (2% at 1.25 times) | 4.4 mV, 0.37% at 56.9 mW | met |
+| DRC, LVS, antennas | no marker | 0 DRC markers, LVS clean, 0 antenna violations | met |
+| throughput | 1 pixel a clock | 1000 pixels per kcycle (bench `stream`) | met |
+| latency | at most 16 cycles | 14 cycles (bench `stream`) | met |
+| crossing bus latency | exactly 2 fabric cycles | 2 (bench `stream`) | met |
+| full-grid refit | under 86,400 cycles | at most 15,041 cycles, probed every 64 cycles (bench `stream`) | met |
 | coverage | 90% lines and branches | 96.6% lines, 93.2% branches | met |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | met |
-| equivalence | placed netlist equal to RTL | EQUIVALENT (scan off, 15 macros at their pins) | met |
+| utilization | 52% | 58.0% on the planning core; 51.96% on the proposed outline | open until the outline is applied |
+| placed cells | about 31,000 | 64,894 placed, 50,472 at synthesis (`TERMS` = 3) | missed, see below |
 
-The cell count is about 1.8 times the requirement's estimate. Most of it is the apply unit (about 25,000 cells: 14
-multipliers a pixel and twelve coefficient accumulators), and `TERMS` moves it by less than 1%. The run records in
-`runs/` give the counts.
+The cell count is about twice the requirement's estimate. Most of it is the apply unit (about 25,000 cells at
+synthesis: 14 multipliers a pixel and twelve coefficient accumulators), and `TERMS` moves it by less than 1%
+(`runs/sizing.rst`). The scan shift simulation, the four-state reset check and the clock report are the project's
+own checks outside the sign-off command (`make scan-shift`, `make xcheck`, `make clock-report`).
 
 ## Layout of the repository
 
@@ -74,10 +79,15 @@ through detailed placement, the equivalence proof of the placed netlist, the ear
 the floorplan check with its selftest. Single steps: `make place`, `make equiv`, `make early`, `make checkfp`,
 `make picture`.
 
+`make signoff` builds the layout from the RTL to GDS (`make final`) with the hand-off views (`make views`: GDS, LEF,
+Liberty for each corner, netlist, SPEF and SDC), runs the sign-off command on it (41 minutes in run S2), and
+then the project's own checks: floorplan targets, scan shift through all nine chains, the four-state reset check and
+the clock tree figures.
+
 The block is one flat level, so flat timing across a hierarchy does not apply: the sign-off command times the
 whole block at once.
 
 ## Open items
 
-Every miss stands in `signoff/pending`. The main ones are the clock trees, routing, GDS, the full sign-off with
-IR drop, RTL freeze with the outline for 52% utilization, and the cell count.
+`signoff/pending` lists what is not met: the cell count (`cells`). The proposed outline for 52% utilization, with its
+pin spans and taps, waits to join the locked limits before the layout is rebuilt on it.
