@@ -90,3 +90,19 @@ max = 2
 [[goal]]
 figure = "bench_refit_cycles"
 max = 86399
+
+# Outline fixed at RTL freeze: 52% utilization of the routed area, 3:2, long side west to east
+[[goal]]
+figure = "die_area_um2"
+min = 4540000
+max = 4595000
+
+[[goal]]
+figure = "die_width_um"
+min = 2600
+max = 2620
+
+[[goal]]
+figure = "die_height_um"
+min = 1740
+max = 1760
