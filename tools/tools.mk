@@ -34,3 +34,7 @@ tools-check:
 	done; \
 	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi; \
 	echo "tools-check: $(TOOL_COMMANDS) found"
+
+# LAYOUT HOOKS
+# The flow's stages source this file for the layout tool's own commands.
+export FLOW_HOOKS := tools/hooks/layout.tcl

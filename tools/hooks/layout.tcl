@@ -1,0 +1,20 @@
+# Commands of the layout tool that OpenROAD does not have, behind procedures that the flow's
+# stages call. Another layout tool needs its own copy of this file.
+
+# EXTRACTION RULES
+proc use_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# REPAIR ON EXTRACTED WIRES
+# Each round repairs, routes again and extracts again, and a round that loses is undone.
+proc repair_extracted {setup_margin hold_margin extract_args route_args design_args} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args $extract_args -route_args $route_args -design_args $design_args
+}
+
+# WIRING CHECK
+# Opens, dead ends, rings and joints by metal alone; returns the fault count.
+proc count_wiring_faults {} {
+  return [check_wiring]
+}
