@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source $::env(FLOW_HOOKS)
 
 set build $::env(FLOW_BUILD)
 set flow_sdc $::env(FLOW_SDC)

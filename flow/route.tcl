@@ -55,12 +55,10 @@ set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top
 detailed_route {*}$route_args -droute_time_limit $route_time_limit -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-# Each round repairs, routes again and extracts again, and a round that loses is undone. The
-# margins cover the 12% more capacitance at which sign-off times the slow corner.
-set_extraction_rules_file $rc_rules
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rc_rules] -route_args $route_args \
-  -design_args [list -slew_margin $limit_margin -cap_margin $limit_margin]
+# The margins cover the 12% more capacitance at which sign-off times the slow corner.
+use_extraction_rules $rc_rules
+repair_extracted $routed_setup_margin $hold_margin [list -ext_model_file $rc_rules] $route_args \
+  [list -slew_margin $limit_margin -cap_margin $limit_margin]
 
 # FILL
 # Plain fill cells only: decap cells break the Metal1 spacing rule M1.b. They hold nothing but
@@ -71,7 +69,7 @@ check_supply_pins
 check_placement -verbose
 
 set antennas [check_antennas -report_file $build/route/antenna.rpt]
-set wiring [check_wiring]
+set wiring [count_wiring_faults]
 utl::teeStringBegin
 detailed_route {*}$route_args -check_only
 set counts [regexp -all -inline -line {Number of violations = (\d+)} [utl::teeStringEnd]]
