@@ -17,7 +17,7 @@ LIBS := $(VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
         $(VIEWS)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
 LEFS := $(VIEWS)/lef/sg13g2_tech.lef $(VIEWS)/lef/sg13g2_stdcell.lef \
         $(VIEWS)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(VIEWS)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
-FLOW_COMMON := flow/common.tcl flow/settings.tcl
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_HOOKS)
 
 export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(FLOW_SDC)
@@ -28,8 +28,8 @@ export SYNTH_SOURCES := $(SOURCES)
 export SYNTH_SDC := $(FLOW_SDC)
 export SYNTH_DIR := $(BUILD)/synth
 
-.PHONY: ci synth floorplan scan pdn global stitch detail place timing equiv early checkfp checkfp-selftest picture clean \
-  cts route final gds netlist spef lib lef sdc views layout-picture signoff
+.PHONY: ci synth floorplan scan pdn global stitch detail place timing equiv early checkfp checkfp-routed checkfp-selftest picture clean \
+  cts route eco final gds netlist spef lib lef sdc views layout-picture signoff
 
 # A stage runs again only when the content of its inputs or its command changes: its folder
 # keeps the SHA-256 of the inputs of its last good run, and the previous stage's sum is among them.
@@ -92,7 +92,13 @@ early: place
 
 checkfp: place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/detail/$(TOP).def --settings flow/settings.tcl \
-	  --chains $(BUILD)/stitch/chains.rpt
+	  --chains $(BUILD)/stitch/chains.rpt --config signoff/$(TOP).toml
+
+# The routed design against the outline's utilization and the sign-off supply sources.
+checkfp-routed:
+	@test -f $(BUILD)/final/$(TOP).def || { echo "no final layout in $(BUILD)"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/final/$(TOP).def --settings flow/settings.tcl \
+	  --chains $(BUILD)/stitch/chains.rpt --config signoff/$(TOP).toml --stage routed
 
 checkfp-selftest: place
 	@mkdir -p $(BUILD)/selftest
@@ -102,6 +108,16 @@ checkfp-selftest: place
 	  echo "check_floorplan passed a broken floorplan"; exit 1; \
 	else \
 	  echo "check_floorplan failed the broken floorplan, as it must"; \
+	fi
+	$(PYTHON) tests/cases/move_source.py signoff/$(TOP).toml $(BUILD)/selftest/moved_source.toml
+	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/detail/$(TOP).def --settings flow/settings.tcl \
+	  --chains $(BUILD)/stitch/chains.rpt --config $(BUILD)/selftest/moved_source.toml > $(BUILD)/selftest/moved_source.out; then \
+	  cat $(BUILD)/selftest/moved_source.out; echo "check_floorplan passed a moved supply source"; exit 1; \
+	elif grep -q '^FAIL supply sources' $(BUILD)/selftest/moved_source.out; then \
+	  grep -A1 '^FAIL supply sources' $(BUILD)/selftest/moved_source.out; \
+	  echo "check_floorplan failed the moved supply source, as it must"; \
+	else \
+	  cat $(BUILD)/selftest/moved_source.out; echo "check_floorplan failed for another reason"; exit 1; \
 	fi
 
 picture: place
@@ -135,9 +151,14 @@ route: cts
 	$(call stage,route_timing,$(BUILD)/route/inputs.sha256 flow/report.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/route/timing/slack_shift_fast.rpt,$(call report_runs,route))
 	@cat $(BUILD)/route/timing/slack_*.rpt
 
+# ECO ON THE ROUTED DATABASE
+eco: route
+	$(call stage,eco,$(BUILD)/route/inputs.sha256 flow/eco.tcl $(FLOW_COMMON) $(SDCS) $(SRAM_LIBS),$(BUILD)/eco/$(TOP).odb,$(PNR_RUN) flow/eco.tcl)
+	@cat $(BUILD)/eco/eco.rpt
+
 # FINAL LAYOUT AND HAND-OFF VIEWS
 # FINAL_FROM names the routed stage that the final database is taken from.
-FINAL_FROM ?= route
+FINAL_FROM ?= eco
 space := $(empty) $(empty)
 comma := ,
 GDS_LEFS := $(subst $(space),$(comma),$(strip $(LEFS)))
@@ -182,7 +203,7 @@ signoff: final views
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_shift equiv early selftest \
-	  lib cts cts_timing route route_timing final views views_lib views_sdc)
+	  lib cts cts_timing route route_timing eco final views views_lib views_sdc)
 	rm -f $(BUILD)/taps.json $(BUILD)/$(TOP).png
 
 # The test command of the README: model, unit tests, RTL sign-off, flow through placement.

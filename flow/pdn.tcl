@@ -65,14 +65,18 @@ foreach net {VDD VSS} {
 }
 
 # TAPS
-# Each rail is fed where the chip's TopMetal2 straps land: x = W/6, W/2, 5W/6 at y = 3H/4
-# and x = W/4, 3W/4 at y = H/4. A tap sits on the rail's TopMetal1 strap nearest the point.
+# Each rail is fed where the chip's TopMetal2 straps land: x = W/6, W/2, 5W/6 on the line a
+# quarter of the die height in from the north edge, and x = W/4, 3W/4 a quarter in from the
+# south edge, W and H the die's. A tap sits on the rail's TopMetal1 strap nearest the point.
+set die [$block getDieArea]
+set die_w [microns [$die dx]]
+set die_h [microns [$die dy]]
 set tap_points [list \
-  [expr {$core_w / 6.0}] [expr {0.75 * $core_h}] \
-  [expr {$core_w / 2.0}] [expr {0.75 * $core_h}] \
-  [expr {5.0 * $core_w / 6.0}] [expr {0.75 * $core_h}] \
-  [expr {$core_w / 4.0}] [expr {0.25 * $core_h}] \
-  [expr {3.0 * $core_w / 4.0}] [expr {0.25 * $core_h}]]
+  [expr {$die_w / 6.0}] [expr {0.75 * $die_h}] \
+  [expr {$die_w / 2.0}] [expr {0.75 * $die_h}] \
+  [expr {5.0 * $die_w / 6.0}] [expr {0.75 * $die_h}] \
+  [expr {$die_w / 4.0}] [expr {0.25 * $die_h}] \
+  [expr {3.0 * $die_w / 4.0}] [expr {0.25 * $die_h}]]
 set json "\{\n"
 foreach net {VDD VSS} {
   set straps {}
@@ -87,8 +91,8 @@ foreach net {VDD VSS} {
   }
   set entries {}
   foreach {x y} $tap_points {
-    set point_x [expr {$core_x0 + $x}]
-    set point_y [expr {$core_y0 + $y}]
+    set point_x [expr {[microns [$die xMin]] + $x}]
+    set point_y [expr {[microns [$die yMin]] + $y}]
     set best {}
     foreach strap $straps {
       lassign $strap center y0 y1

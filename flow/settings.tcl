@@ -25,8 +25,8 @@ set signal_layers Metal2-Metal5
 set dont_use {sg13g2_*lgcp* sg13g2_sighold sg13g2_antennanp sg13g2_ebufn* sg13g2_einvn* sg13g2_fill* sg13g2_decap*}
 
 # FLOORPLAN
-set core_width 2450.0                     ;# estimate until RTL freeze
-set core_height 1635.0
+set core_width 2589.60                    ;# fixed at RTL freeze, 52% of the routed area
+set core_height 1727.46
 set die_margin_x 10.08                    ;# 21 sites
 set die_margin_y 11.34                    ;# 3 rows
 set site_name CoreSite
@@ -92,3 +92,8 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30                     ;# percent below the antenna ratios
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rc_rules $views/IHP_rcx_patterns.rules
+
+# ECO
+# Straps over IR hot spots, each {rail layer x0 y0 x1 y1 reason} in um. The IR map at virus
+# load left every spot with margin (runs/ir_hotspots.rst), so none is added.
+set ir_straps {}

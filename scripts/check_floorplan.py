@@ -3,6 +3,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY",
           "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -16,8 +17,9 @@ EDGE_LAYERS = {"north": "Metal2", "south": "Metal2", "west": "Metal3", "east": "
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 LEAST_CHANNEL = 40.0
 LARGEST_PAIR_GAP = 20.0
-MOST_UTILIZATION = 60.0
 PLANNED_UTILIZATION = 52.0
+UTILIZATION_TOLERANCE = 1.0
+TAP_LINES = ((1 / 6, 0.75), (1 / 2, 0.75), (5 / 6, 0.75), (1 / 4, 0.25), (3 / 4, 0.25))
 
 
 class Checks:
@@ -114,8 +116,21 @@ def read_def(path):
     special = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M)
     # Wires have a width; a via is written on its lower layer with width 0.
     special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+([A-Za-z]\w*)\s+[1-9]", special.group(0))) if special else set()
+    straps = {}
+    if special:
+        for statement in special.group(0).split(";"):
+            words = statement.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            for x0, y0, x1, y1 in re.findall(
+                    r"TopMetal1 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", statement):
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                if x0 == x1:
+                    straps.setdefault(words[1], []).append(
+                        (float(x0) / unit, min(float(y0), float(y1)) / unit, max(float(y0), float(y1)) / unit))
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
-            "blockages": blockages, "special_layers": special_layers, "text": text}
+            "blockages": blockages, "special_layers": special_layers, "straps": straps, "text": text}
 
 
 def overlaps(a, b):
@@ -127,6 +142,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", help="the stitching report, for the chain count it claims")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed",
+                        help="routed: utilization within one point of the plan; placed: not above it")
+    parser.add_argument("--config", help="the sign-off configuration whose supply sources are checked against the straps")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -300,12 +318,55 @@ def main():
                  "; ".join(f"{s} {len(v)} pins in {spans[s][0]:.1f}..{spans[s][1]:.1f} um" for s, v in placed_sides.items()))
 
     # UTILIZATION
-    cell_area = sum(sizes[m][0] * sizes[m][1] for m, _ in cells.values())
+    # Filler cells only close the rows, so they are left out.
+    cell_area = sum(sizes[m][0] * sizes[m][1] for m, _ in cells.values() if not m.startswith(("sg13g2_fill", "sg13g2_decap")))
     macro_area = sum(sizes[m][0] * sizes[m][1] for m, _, _ in boxes.values())
     utilization = 100.0 * (cell_area + macro_area) / (core_w * core_h)
-    checks.judge(f"utilization at most {MOST_UTILIZATION:.0f}%",
-                 [f"{utilization:.1f}%"] if utilization > MOST_UTILIZATION else [],
-                 f"{utilization:.1f}% (planned {PLANNED_UTILIZATION:.0f}%), cells {cell_area:.0f} um2, macros {macro_area:.0f} um2")
+    detail = f"{utilization:.1f}% (planned {PLANNED_UTILIZATION:.0f}%), cells {cell_area:.0f} um2, macros {macro_area:.0f} um2"
+    if args.stage == "routed":
+        faults = [f"{utilization:.2f}%"] if abs(utilization - PLANNED_UTILIZATION) > UTILIZATION_TOLERANCE else []
+        checks.judge(f"utilization {PLANNED_UTILIZATION:.0f}% within {UTILIZATION_TOLERANCE:.0f} point", faults, detail)
+    else:
+        # The tree, repair and fill cells come later, so a placed design lies below the plan.
+        faults = [f"{utilization:.2f}%"] if utilization > PLANNED_UTILIZATION + UTILIZATION_TOLERANCE else []
+        checks.judge(f"utilization at most {PLANNED_UTILIZATION + UTILIZATION_TOLERANCE:.0f}% before the tree", faults, detail)
+
+    # SUPPLY SOURCES
+    # Every source of the sign-off configuration stands on the centre line of its rail's
+    # TopMetal1 strap nearest its tap point, on the tap line; the points are the die's.
+    if args.config:
+        with open(args.config, "rb") as handle:
+            sources = tomllib.load(handle).get("power", {}).get("sources", {})
+        die_w, die_h = die[2] - die[0], die[3] - die[1]
+        faults = []
+        placed = 0
+        for rail in ("VDD", "VSS"):
+            listed = sources.get(rail, [])
+            straps = design["straps"].get(rail, [])
+            if len(listed) != len(TAP_LINES):
+                faults.append(f"{rail} has {len(listed)} sources, not {len(TAP_LINES)}")
+                continue
+            if not straps:
+                faults.append(f"{rail} has no TopMetal1 strap in the DEF")
+                continue
+            for (share_x, share_y), source in zip(TAP_LINES, listed):
+                if len(source) != 3 or source[0] != "TopMetal1":
+                    faults.append(f"{rail} source {source} is not on TopMetal1")
+                    continue
+                point = (die[0] + share_x * die_w, die[1] + share_y * die_h)
+                crossing = [strap for strap in straps if strap[1] <= point[1] <= strap[2]]
+                if not crossing:
+                    faults.append(f"no {rail} strap crosses the tap line at y = {point[1]:.3f}")
+                    continue
+                nearest = min(crossing, key=lambda strap: abs(strap[0] - point[0]))
+                if abs(source[1] - nearest[0]) > 0.005 or abs(source[2] - point[1]) > 0.005:
+                    faults.append(f"{rail} source ({source[1]:.3f}, {source[2]:.3f}) is not on the strap nearest "
+                                  f"({point[0]:.3f}, {point[1]:.3f}), which is at x = {nearest[0]:.3f}, "
+                                  f"y = {point[1]:.3f}")
+                    continue
+                placed += 1
+        checks.judge("supply sources on the straps nearest the tap points", faults,
+                     f"{placed} sources on TopMetal1")
 
     # SCAN CHAINS
     nets = design["nets"]

@@ -79,19 +79,20 @@ reason = "test_mode bypasses both synchronizers, so each reset port drives the f
 
 # POWER
 # Each rail's five taps, on the centre line of its TopMetal1 strap nearest each tap point
-# (x = W/6, W/2, 5W/6 at 3H/4 and W/4, 3W/4 at H/4), as the power-grid stage wrote them.
+# (x = W/6, W/2, 5W/6 at 3H/4 and W/4, 3W/4 at H/4 of the die), as the power-grid stage wrote
+# them into taps.json.
 [power]
 sources.VDD = [
-    ["TopMetal1", 410.900, 1238.895],
-    ["TopMetal1", 1227.540, 1238.895],
-    ["TopMetal1", 2044.180, 1238.895],
-    ["TopMetal1", 615.060, 420.525],
-    ["TopMetal1", 1840.020, 420.525],
+    ["TopMetal1", 434.180, 1312.605],
+    ["TopMetal1", 1297.380, 1312.605],
+    ["TopMetal1", 2160.580, 1312.605],
+    ["TopMetal1", 649.980, 437.535],
+    ["TopMetal1", 1944.780, 437.535],
 ]
 sources.VSS = [
-    ["TopMetal1", 425.900, 1238.895],
-    ["TopMetal1", 1242.540, 1238.895],
-    ["TopMetal1", 2059.180, 1238.895],
-    ["TopMetal1", 630.060, 420.525],
-    ["TopMetal1", 1855.020, 420.525],
+    ["TopMetal1", 449.180, 1312.605],
+    ["TopMetal1", 1312.380, 1312.605],
+    ["TopMetal1", 2175.580, 1312.605],
+    ["TopMetal1", 664.980, 437.535],
+    ["TopMetal1", 1959.780, 437.535],
 ]
