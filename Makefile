@@ -210,6 +210,27 @@ clean:
 ci:
 	bash scripts/ci.sh
 
+# IR MAP
+# Maps and hot spots of the last whole sign-off. They read its folder and the final DEF and
+# never rebuild them, so a DEF or taps from another layout show as a failure.
+IR_SIGNOFF ?= build/signoff-full
+.PHONY: ir-map ir-map-selftest
+
+ir-map:
+	$(PYTHON) scripts/ir_map.py $(IR_SIGNOFF) $(BUILD)/final/$(TOP).def signoff/$(TOP).toml $(BUILD)/ir
+
+ir-map-selftest:
+	@mkdir -p $(BUILD)/selftest
+	$(PYTHON) tests/cases/break_voltage.py --fault column $(IR_SIGNOFF) signoff/$(TOP).toml $(BUILD)/selftest/ir
+	@if $(PYTHON) scripts/ir_map.py $(BUILD)/selftest/ir $(BUILD)/final/$(TOP).def $(BUILD)/selftest/ir/ccm.toml \
+	  $(BUILD)/selftest/ir/out > $(BUILD)/selftest/ir.out 2>&1; then \
+	  cat $(BUILD)/selftest/ir.out; echo "ir_map passed a voltage file without its Voltage column"; exit 1; \
+	elif grep -q 'no column Voltage' $(BUILD)/selftest/ir.out; then \
+	  cat $(BUILD)/selftest/ir.out; echo "ir_map failed the broken voltage file, as it must"; \
+	else \
+	  cat $(BUILD)/selftest/ir.out; echo "ir_map failed for another reason"; exit 1; \
+	fi
+
 # PROJECT CHECKS
 # Scan shift, four-state reset and clock tree figures. They read what the flow has left in
 # $(BUILD) and never rebuild it, so a missing or stale input shows as a failure, not a pass.
