@@ -167,8 +167,8 @@ refit request during a refit,    dropped
 or while a completed grid waits
 refit completion and a start of  a start-of-frame pixel taken on the cycle after the last grid write, or later,
 frame in nearby cycles           swaps; one taken earlier does not. The exact cycle of the last grid write is free.
-output stall during an SRAM read read data is captured in the memory wrapper on the cycle after the read and held, so
-                                 a stall never loses it
+output stall during an SRAM read read data is captured in the memory wrapper's clock-gated bank on the cycle after
+                                 the read and held until the next read, so a stall never loses it
 ================================ =====================================================================================
 
 Resets

@@ -28,9 +28,10 @@ crossing     ``ccm_crossing``  every ``clk_fab`` cycle                 none
 ============ ================= ======================================= =========================================
 
 Wrappers hold every cell that is not plain logic: ``ccm_sram_256x64`` and ``ccm_sram_256x48`` (the kit's
-``RM_IHPSG13_1P_*_c2_bm_bist`` macros with BIST inputs tied off and ``A_DLY`` tied to 1, read data captured in a flop
-on the cycle after the read and held until the next read), ``ccm_clock_gate`` (``sg13g2_slgcp_1``, test enable from
-``scan_en``) and ``ccm_reset_sync``.
+``RM_IHPSG13_1P_*_c2_bm_bist`` macros with BIST inputs tied off and ``A_DLY`` tied to 1, read data captured on the
+cycle after the read and held until the next read), ``ccm_clock_gate`` (``sg13g2_slgcp_1``, test enable from
+``scan_en``) and ``ccm_reset_sync``. The capture flops of a memory wrapper are a clock-gated bank whose gate is
+enabled by the registered read, because an enable on every flop would span the macro's whole pin edge.
 
 Notation
 ~~~~~~~~

@@ -160,6 +160,7 @@ module ccm_smoother
 
   ccm_sram_256x48 u_state_ram [5:0] (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(state_enable),
     .write(state_write),
     .address({1'b0, res_tile}),
@@ -271,6 +272,7 @@ module ccm_smoother
 
   ccm_sram_256x64 u_grid_ram [2:0] (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(grid_enable),
     .write(grid_write),
     .address(grid_address),

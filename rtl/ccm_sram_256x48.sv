@@ -1,6 +1,7 @@
-// One 256x48 single-port SRAM macro with its read data held in a flop.
+// One 256x48 single-port SRAM macro with its read data held in a clock-gated bank.
 module ccm_sram_256x48 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -10,6 +11,7 @@ module ccm_sram_256x48 (
 
   logic [47:0] macro_dout;
   logic        read_pending;
+  logic        capture_clk;
 
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK(clk),
@@ -32,15 +34,21 @@ module ccm_sram_256x48 (
   );
 
   // CAPTURE AT THE PIN EDGE
-  // The macro's access takes most of the period, so its output goes straight into this flop.
+  // The macro's access takes most of the period, so its output goes straight into these flops. The bank is
+  // clock-gated because a read enable on every flop would span the whole pin edge.
   always_ff @(posedge clk) begin
     read_pending <= enable & ~write;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      read_data <= macro_dout;
-    end
+  ccm_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_pending),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    read_data <= macro_dout;
   end
 
 endmodule

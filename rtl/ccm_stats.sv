@@ -436,6 +436,7 @@ module ccm_stats
   for (genvar k = 0; k < 6; k++) begin : u_stat_ram
     ccm_sram_256x64 u_ram (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(ram_enable),
       .write(rmw_write),
       .address(ram_address),
