@@ -8,6 +8,10 @@ set_wire_parasitics
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
 
+# Estimates on the global routes follow the extraction rules, so that the repair on them sees
+# the long nets from the SRAM pin edges as extraction will.
+use_extraction_rules $rc_rules
+
 # GLOBAL ROUTE
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -56,7 +60,7 @@ detailed_route {*}$route_args -droute_time_limit $route_time_limit -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
 # The margins cover the 12% more capacitance at which sign-off times the slow corner.
-use_extraction_rules $rc_rules
+price_period_in_area $routed_area_per_period
 repair_extracted $routed_setup_margin $hold_margin [list -ext_model_file $rc_rules] $route_args \
   [list -slew_margin $limit_margin -cap_margin $limit_margin]
 

@@ -81,6 +81,7 @@ set max_wire_length 400                   ;# um, so that no long net hangs on a 
 set limit_margin 15                       ;# percent of each slew and capacitance limit kept in hand
 set hold_margin 0.10                      ;# the SRAM inputs' hold grows by this much from placement to sign-off
 set routed_setup_margin 0.45              ;# on extracted wires, for sign-off's 12% more capacitance
+set routed_area_per_period 20             ;# percent of area that 1% of the period is worth; the core has room
 
 # ROUTING
 # Global routing takes every layer at its full capacity: the channel mouths need all of Metal3

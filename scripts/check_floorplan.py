@@ -19,6 +19,8 @@ LEAST_CHANNEL = 40.0
 LARGEST_PAIR_GAP = 20.0
 PLANNED_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
+REPEATERS = ("sg13g2_buf", "sg13g2_dlygate")
+INVERTERS = ("sg13g2_inv",)
 TAP_LINES = ((1 / 6, 0.75), (1 / 2, 0.75), (5 / 6, 0.75), (1 / 4, 0.25), (3 / 4, 0.25))
 
 
@@ -376,10 +378,36 @@ def main():
             pin_nets.setdefault(inst, {})[pin] = net
     scan_flops = {n for n, (m, _) in cells.items() if m.startswith("sg13g2_sdf")}
     readers = {}
+    repeaters = {}
     for net, connections in nets.items():
         for inst, pin in connections:
             if pin == "SCD":
                 readers.setdefault(net, []).append(inst)
+            elif pin == "A" and inst in cells and cells[inst][0].startswith(REPEATERS + INVERTERS):
+                repeaters.setdefault(net, []).append(inst)
+
+    # The routed design has hold and repair buffers, and pairs of inverters, on the scan paths.
+    # A flop reached through an odd number of inverters would take its scan data inverted.
+    inverted_readers = []
+
+    def scan_readers(net):
+        found = []
+        frontier = [(net, 0)]
+        for _ in range(16):
+            following = []
+            for current, parity in frontier:
+                for reader in readers.get(current, []):
+                    found.append(reader)
+                    if parity:
+                        inverted_readers.append(reader)
+                for cell in repeaters.get(current, []):
+                    output = pin_nets.get(cell, {}).get("X") or pin_nets.get(cell, {}).get("Y")
+                    if output:
+                        following.append((output, parity ^ cells[cell][0].startswith(INVERTERS)))
+            frontier = following
+            if not frontier:
+                break
+        return found
     expected = int(settings["scan_pixel_chains"] + settings["scan_fabric_chains"])
     faults = []
     lengths = []
@@ -394,7 +422,7 @@ def main():
         length = 0
         last = None
         while True:
-            flops = readers.get(net, [])
+            flops = scan_readers(net)
             if len(flops) != 1:
                 break
             flop = flops[0]
@@ -405,12 +433,27 @@ def main():
             last = flop
             length += 1
             net = pin_nets.get(flop, {}).get("Q")
-        drivers = [i for i, p in nets.get(out_net, []) if i != "PIN" and p in ("X", "Y", "Q")]
-        if length == 0 or not drivers or pin_nets.get(drivers[0], {}).get("A") != net:
+        # The routed design has buffers between the last flop and the port.
+        driven = False
+        parity = 0
+        for _ in range(12):
+            drivers = [i for i, p in nets.get(out_net, []) if i != "PIN" and p in ("X", "Y", "Q")]
+            if not drivers or drivers[0] not in cells or not cells[drivers[0]][0].startswith(REPEATERS + INVERTERS):
+                break
+            parity ^= cells[drivers[0]][0].startswith(INVERTERS)
+            source = pin_nets.get(drivers[0], {}).get("A")
+            if source == net and not parity:
+                driven = True
+                break
+            out_net = source
+        if length == 0 or not driven:
             faults.append(f"chain {index}: scan_out is not driven from the chain's last flop")
         if last and "reset_sync" in last:
             faults.append(f"chain {index} ends on synchronizer flop {last}")
         lengths.append(length)
+    if inverted_readers:
+        faults.append(f"{len(inverted_readers)} flops take their scan data through an odd number of inverters, "
+                      f"such as {inverted_readers[0]}")
     if len(seen) != len(scan_flops):
         faults.append(f"chains hold {len(seen)} of {len(scan_flops)} scan flops")
     pixel = lengths[:int(settings["scan_pixel_chains"])]
@@ -429,7 +472,7 @@ def main():
     first, last = settings["signal_layers"].split("-")
     if first not in SIGNAL_LAYERS or last not in SIGNAL_LAYERS:
         faults.append(f"signal layers {settings['signal_layers']} reach outside Metal1..Metal5")
-    if "TopMetal2" in design["text"]:
+    if re.search(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+TopMetal2\b", design["text"]):
         faults.append("the layout uses TopMetal2")
     extra = design["special_layers"] - {"Metal1", "Metal4", "Metal5", "TopMetal1"}
     if extra:
