@@ -6,6 +6,12 @@ proc use_extraction_rules {rules} {
   set_extraction_rules_file $rules
 }
 
+# REPAIR PRICE
+# Percent of cell area that repair may spend for one percent of the period.
+proc price_period_in_area {percent} {
+  set_opt_config -area_per_period $percent
+}
+
 # REPAIR ON EXTRACTED WIRES
 # Each round repairs, routes again and extracts again, and a round that loses is undone.
 proc repair_extracted {setup_margin hold_margin extract_args route_args design_args} {
