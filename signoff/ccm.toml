@@ -82,6 +82,10 @@ reason = "test_mode bypasses both synchronizers, so each reset port drives the f
 # (x = W/6, W/2, 5W/6 at 3H/4 and W/4, 3W/4 at H/4 of the die), as the power-grid stage wrote
 # them into taps.json.
 [power]
+# The virus run prints the window of the frame that runs on the first grid with the forced refit,
+# so that the grid-building set-up before it is not counted as load.
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"
 sources.VDD = [
     ["TopMetal1", 434.180, 1312.605],
     ["TopMetal1", 1297.380, 1312.605],

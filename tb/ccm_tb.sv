@@ -18,6 +18,7 @@ module ccm_tb;
   localparam logic [7:0] OP_MARK_REFIT = 8'h0E;
   localparam logic [7:0] OP_FAB_MODE = 8'h0F;
   localparam logic [7:0] OP_SCENE = 8'h10;
+  localparam logic [7:0] OP_LOAD_WINDOW = 8'h11;
   localparam logic [7:0] OP_END = 8'hFF;
   localparam logic [7:0] OP_NONE = 8'h00;
 
@@ -128,6 +129,7 @@ module ccm_tb;
     logic        measure;
     logic [1:0]  window;
     logic        divider;
+    logic        load;
     logic [63:0] take_edge;
   } entry_t;
 
@@ -217,6 +219,15 @@ module ccm_tb;
   int     crossing_measured;
   logic   crossing_consistent;
   longint crossing_checked;
+
+  // load window for power, from the first pixel taken to the last one out
+  logic   load_on;
+  logic   load_declared;
+  logic   load_sof_first;
+  longint load_taken;
+  longint load_out;
+  real    load_from_ns;
+  real    load_to_ns;
 
   // ERRORS
   int errors;
@@ -422,6 +433,13 @@ module ccm_tb;
     crossing_measured = -1;
     crossing_consistent = 1'b1;
     crossing_checked = 0;
+    load_on = 1'b0;
+    load_declared = 1'b0;
+    load_sof_first = 1'b0;
+    load_taken = 0;
+    load_out = 0;
+    load_from_ns = -1.0;
+    load_to_ns = -1.0;
     for (int w = 0; w < WINDOWS; w++) begin
       window_count[w] = 0;
       window_first[w] = -1;
@@ -613,6 +631,11 @@ module ccm_tb;
       end
     end else if (last_ready_low_edge < longint'(entry.take_edge) - 16 && latency != LATENCY) begin
       fail($sformatf("latency %0d with m_axis_tready high, expected %0d", latency, LATENCY));
+    end
+
+    if (entry.load) begin
+      load_to_ns = edge_ns();
+      load_out++;
     end
 
     if (entry.measure) begin
@@ -830,6 +853,13 @@ module ccm_tb;
             pc++;
             continue;
           end
+          OP_LOAD_WINDOW: begin
+            load_on = word[0];
+            load_declared = 1'b1;
+            op = OP_NONE;
+            pc++;
+            continue;
+          end
           OP_FAB_MODE: begin
             fab_alternating = word[0];
             op = OP_NONE;
@@ -990,8 +1020,16 @@ module ccm_tb;
       entry.measure = measure_on;
       entry.window = measure_window[1:0];
       entry.divider = frame_divider;
+      entry.load = load_on;
       entry.take_edge = pix_edge;
       scoreboard.push_back(entry);
+      if (load_on) begin
+        if (load_taken == 0) begin
+          load_from_ns = edge_ns();
+          load_sof_first = offer_user[0];
+        end
+        load_taken++;
+      end
     end
 
     case (op)
@@ -1014,9 +1052,32 @@ module ccm_tb;
   endfunction
 
   // FIGURES
+  // pix_step runs on the falling edge ahead of the rising edge whose handshakes it decides.
+  function automatic real edge_ns();
+    return $realtime + pix_period_ns / 2.0;
+  endfunction
+
+  function automatic void finish_load_window();
+    if (!load_declared) return;
+    if (load_on) begin
+      fail("the load window is still open at the end of the program");
+    end else if (load_taken == 0) begin
+      fail("no pixel was taken in the load window");
+    end else if (!load_sof_first) begin
+      fail("the load window does not open on a start of frame");
+    end else if (load_out != load_taken) begin
+      fail($sformatf("the load window took %0d pixels and returned %0d", load_taken, load_out));
+    end else begin
+      $display("load window: %0d pixels, %0.2f ns to %0.2f ns", load_taken, load_from_ns, load_to_ns);
+      $display("FIGURE load_from_ns %0d", longint'($floor(load_from_ns)));
+      $display("FIGURE load_to_ns %0d", longint'($ceil(load_to_ns)));
+    end
+  endfunction
+
   function automatic void finish_figures();
     longint rate;
     longint rate_min;
+    finish_load_window();
     rate_min = -1;
     for (int w = 0; w < WINDOWS; w++) begin
       if (window_count[w] > 0) begin

@@ -29,6 +29,7 @@ OP_MEASURE_END = 0x0D
 OP_MARK_REFIT = 0x0E
 OP_FAB_MODE = 0x0F
 OP_SCENE = 0x10
+OP_LOAD_WINDOW = 0x11
 OP_END = 0xFF
 
 # Refit bounds the schedules rely on, in clk_pix cycles. A refit ends within BLANKING_BOUND of its request or
@@ -353,6 +354,10 @@ class Case:
     def mark_refit(self):
         self.op(OP_MARK_REFIT)
 
+    def load_window(self, on):
+        """Pixels taken while the window is open set the load window that the bench prints for power."""
+        self.op(OP_LOAD_WINDOW, int(on))
+
     def end(self):
         self.op(OP_END)
         self.words[0] = (MAGIC << 32) | (self.t_hi * 5 // 4 + 5000)
@@ -458,7 +463,9 @@ def run_virus(terms, identity=False):
     case.frame(0)
     case.idle(BLANKING)
     case.config(REFIT_LINE=16)
+    case.load_window(True)
     case.frame(0)
+    case.load_window(False)
     case.idle(1500)
     premise(case.swaps == [2], "virus: the second frame must run on the first grid")
     accepted = [request for request in case.model.requests if request.outcome == "accepted"]
