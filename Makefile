@@ -181,8 +181,8 @@ $(BUILD)/views/$(TOP)_model.sdc: $(FUNC_SDC)
 	sed '/set_driving_cell/d' $< > $@
 
 lib lef: final $(BUILD)/views/$(TOP)_model.sdc
-	$(call stage,views_lib,$(BUILD)/final/inputs.sha256 flow/views.tcl $(FLOW_COMMON) $(BUILD)/views/$(TOP)_model.sdc,$(BUILD)/views/$(TOP)_fast.lib,for corner in slow typ fast; do FLOW_VIEW=lib FLOW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done)
-	@ls -l $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP)_*.lib
+	$(call stage,views_lib,$(BUILD)/final/inputs.sha256 flow/views.tcl scripts/lef_pins.py $(FLOW_COMMON) $(BUILD)/views/$(TOP)_model.sdc,$(BUILD)/views/$(TOP)_fast_ports.txt,for corner in slow typ fast; do FLOW_VIEW=lib FLOW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done)
+	@ls -l $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP)_*.lib $(BUILD)/views/$(TOP)_*_ports.txt
 
 sdc: final
 	$(call stage,views_sdc,$(BUILD)/final/inputs.sha256 flow/views.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/views/$(TOP)_shift.sdc,for mode in func shift; do FLOW_VIEW=sdc FLOW_MODE=$$mode FLOW_CORNER=slow $(PNR_RUN) flow/views.tcl || exit 1; done)
@@ -199,11 +199,11 @@ layout-picture: final
 # The whole sign-off: the command on the final layout, then the project's own checks.
 signoff: final views
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(FLOW_THREADS) --out build/signoff-full
-	$(MAKE) checkfp scan-shift xcheck clock-report
+	$(MAKE) checkfp-routed scan-shift xcheck clock-report handoff
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_shift equiv early selftest \
-	  lib cts cts_timing route route_timing eco final views views_lib views_sdc)
+	  lib cts cts_timing route route_timing eco final views views_lib views_sdc handoff ir)
 	rm -f $(BUILD)/taps.json $(BUILD)/$(TOP).png
 
 # The test command of the README: model, unit tests, RTL sign-off, flow through placement.
@@ -229,6 +229,72 @@ ir-map-selftest:
 	  cat $(BUILD)/selftest/ir.out; echo "ir_map failed the broken voltage file, as it must"; \
 	else \
 	  cat $(BUILD)/selftest/ir.out; echo "ir_map failed for another reason"; exit 1; \
+	fi
+
+# HAND-OFF
+# The hand-off set, all from the frozen database in $(BUILD)/final, is checked and then copied into
+# one folder with its manifest. The sign-off verdict in the manifest holds only for the files that
+# that run judged.
+HANDOFF ?= $(BUILD)/handoff/$(TOP)-1.0
+SIGNOFF_REPORT ?= build/signoff-full/report.json
+VIEW_CORNERS := slow typ fast
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+  $(TOP)_func.sdc $(TOP)_shift.sdc ir_VDD.png ir_VSS.png hotspots.csv
+MANIFEST_ARGS = --database $(BUILD)/final/$(TOP).odb --basis def=$(BUILD)/final/$(TOP).def synth=$(BUILD)/synth/$(TOP).v \
+  --signoff-report $(SIGNOFF_REPORT) --signoff-config signoff/$(TOP).toml --tools tools/README.rst
+HANDOFF_REQUIRE ?= --require-pass
+
+.PHONY: liberty-check lef-check handoff handoff-selftest
+
+liberty-check: lib
+	@$(PYTHON) scripts/liberty_check.py $(foreach corner,$(VIEW_CORNERS),--corner $(corner) \
+	  $(BUILD)/views/$(TOP)_$(corner).lib $(BUILD)/views/$(TOP)_$(corner)_ports.txt) > $(BUILD)/views/liberty_check.txt; \
+	  status=$$?; cat $(BUILD)/views/liberty_check.txt; exit $$status
+
+lef-check: lef
+	$(PYTHON) scripts/lef_pins.py $(BUILD)/views/$(TOP).lef
+
+handoff: gds lef lib netlist spef sdc liberty-check lef-check ir-map
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(TOP)_$(corner).spef) \
+	  $(BUILD)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) \
+	  $(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc \
+	  $(BUILD)/ir/ir_VDD.png $(BUILD)/ir/ir_VSS.png $(BUILD)/ir/hotspots.csv $(HANDOFF)/
+	$(PYTHON) scripts/manifest.py --dir $(HANDOFF) --files $(HANDOFF_FILES) $(MANIFEST_ARGS) $(HANDOFF_REQUIRE) \
+	  --out $(HANDOFF)/manifest.txt
+
+# Each hand-off check fails once on a bad input: a Liberty arc moved by 1 ns, the abstract as
+# written with its supply pins on every layer, and a hand-off folder without its LEF.
+handoff-selftest: lib
+	@mkdir -p $(BUILD)/selftest/handoff
+	$(PYTHON) tests/cases/break_liberty.py $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/selftest/$(TOP)_slow.lib \
+	  > $(BUILD)/selftest/break_liberty.log
+	@arc=$$(sed -n 's/^moved arc: \([^ ]*\) .*/\1/p' $(BUILD)/selftest/break_liberty.log); \
+	if $(PYTHON) scripts/liberty_check.py --corner slow $(BUILD)/selftest/$(TOP)_slow.lib \
+	  $(BUILD)/views/$(TOP)_slow_ports.txt > $(BUILD)/selftest/liberty_check.out; then \
+	  cat $(BUILD)/selftest/liberty_check.out; echo "liberty check passed an arc moved by 1 ns"; exit 1; \
+	elif [ -n "$$arc" ] && grep -qF "FAIL slow $$arc: " $(BUILD)/selftest/liberty_check.out; then \
+	  grep -F "$$arc" $(BUILD)/selftest/liberty_check.out; echo "liberty check failed the moved arc of $$arc, as it must"; \
+	else \
+	  cat $(BUILD)/selftest/liberty_check.out; echo "liberty check failed for another reason"; exit 1; \
+	fi
+	@if $(PYTHON) scripts/lef_pins.py $(BUILD)/views/$(TOP)_abstract.lef > $(BUILD)/selftest/lef_pins.out; then \
+	  cat $(BUILD)/selftest/lef_pins.out; echo "LEF check passed supply pins on Metal5"; exit 1; \
+	elif grep -q '^FAIL VDD: pin shapes on .*Metal5' $(BUILD)/selftest/lef_pins.out; then \
+	  grep '^FAIL' $(BUILD)/selftest/lef_pins.out; echo "LEF check failed the unprocessed abstract, as it must"; \
+	else \
+	  cat $(BUILD)/selftest/lef_pins.out; echo "LEF check failed for another reason"; exit 1; \
+	fi
+	@rm -rf $(BUILD)/selftest/handoff && mkdir -p $(BUILD)/selftest/handoff && \
+	cp $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/selftest/handoff/; \
+	if $(PYTHON) scripts/manifest.py --dir $(BUILD)/selftest/handoff --files $(TOP)_slow.lib $(TOP).lef $(MANIFEST_ARGS) \
+	  --out $(BUILD)/selftest/handoff/manifest.txt > $(BUILD)/selftest/manifest.out; then \
+	  cat $(BUILD)/selftest/manifest.out; echo "manifest passed a hand-off without its LEF"; exit 1; \
+	elif grep -q '^FAIL missing in .*: $(TOP).lef' $(BUILD)/selftest/manifest.out; then \
+	  cat $(BUILD)/selftest/manifest.out; echo "manifest failed the hand-off without its LEF, as it must"; \
+	else \
+	  cat $(BUILD)/selftest/manifest.out; echo "manifest failed for another reason"; exit 1; \
 	fi
 
 # PROJECT CHECKS
@@ -311,7 +377,7 @@ clock-report:
 	@test -f "$(CLOCK_DB)" || { echo "no database after the clock tree in $(BUILD)"; exit 1; }
 	@mkdir -p $(CHECKS)/clock
 	@failed=0; \
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  rm -f $(CHECKS)/clock/$$corner.rpt; \
 	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CHECKS)/clock/$$corner.rpt \
 	    $(PNR_RUN) scripts/clock_tree.tcl > $(CHECKS)/clock/$$corner.log 2>&1 || failed=1; \

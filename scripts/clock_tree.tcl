@@ -8,6 +8,7 @@ set insertion_limit 3.0
 set corner $::env(CLOCK_CORNER)
 set corner_views [dict create \
   slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C} \
+  typ {sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}]
 lassign [dict get $corner_views $corner] cell_view macro_suffix
 read_liberty $views/lib/$cell_view.lib
