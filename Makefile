@@ -197,8 +197,10 @@ layout-picture: final
 
 # The whole sign-off, on the final layout; it takes about an hour.
 # The whole sign-off: the command on the final layout, then the project's own checks.
+# SIGNOFF_ARGS adds options of the command, such as --release or --record.
+SIGNOFF_ARGS ?=
 signoff: final views
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(FLOW_THREADS) --out build/signoff-full
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff-full
 	$(MAKE) checkfp-routed scan-shift xcheck clock-report handoff
 
 clean:
