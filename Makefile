@@ -299,6 +299,22 @@ handoff-selftest: lib
 	  cat $(BUILD)/selftest/manifest.out; echo "manifest failed for another reason"; exit 1; \
 	fi
 
+# FORMAL PROOFS
+# Invariants that show the bench's three surviving mutants to change no output. Each job also
+# has a task that drops one premise and must fail; sby passes a job only when both come out so.
+FORMAL_JOBS := solver_result smoother_flag state_capture frontend_tile coef_lines
+.PHONY: formal
+
+formal:
+	@mkdir -p build/formal
+	@for job in $(FORMAL_JOBS); do \
+	  if sby -f --prefix build/formal/$$job tests/formal/$$job.sby > build/formal/$$job.log 2>&1; then \
+	    echo "PASS  $$job"; \
+	  else \
+	    tail -n 15 build/formal/$$job.log; echo "FAIL  $$job, see build/formal/$$job.log"; exit 1; \
+	  fi; \
+	done
+
 # PROJECT CHECKS
 # Scan shift, four-state reset and clock tree figures. They read what the flow has left in
 # $(BUILD) and never rebuild it, so a missing or stale input shows as a failure, not a pass.

@@ -34,6 +34,7 @@ reset           ``rst_pix_n`` or ``rst_fab_n`` low after a delay for a given len
 probe           short frames (a start of frame and three pixels) every 64 cycles, or back to back, until one shows
                 the new grid
 measure, mark   windows and marks for the figures of the ``stream`` run
+load            opens and closes the load window that ``virus`` prints for the power analysis
 =============== ====================================================================================================
 
 Every pixel the bench offers has an expected word (output or dropped, ``tuser``, ``tlast``, data). A taken pixel that
@@ -78,7 +79,7 @@ run             stimulus and checks                                             
 ``virus``       Full-scale random pixels with ``SAT_*`` = 4096. A frame builds the grid, 20,128 idle   IR workload,
                 cycles let it refit, then a frame with ``REFIT_LINE`` = 16 runs on the new grid while  R2
                 the forced refit of the first frame runs. ``cross_in`` toggles every cycle. 46,361
-                cycles.
+                cycles. Prints the load window below.
 ``config``      Pixels before the first start of frame, unknown addresses, junk in ``tdata[35:32]``, a R3, R5, R16
                 packet straight before a start of frame (divider wait), 40 pixels past a frame's end,
                 sizes out of range (191, 2048, 8,388,608, 63) ignored, ``REFIT_LINE`` = 2047 (no
@@ -159,6 +160,20 @@ Figures
   probe frame that shows the new grid. Probes start every 64 cycles, so the figure is an upper bound, at most 64
   cycles above the refit's true length.
 
+``virus`` prints the window over which the power analysis takes its activity, in ns of simulation time:
+
+- ``FIGURE load_from_ns``: the rising edge that takes the start of frame of the second frame, which runs on the
+  first grid while the refit forced at its line 16 runs, rounded down.
+- ``FIGURE load_to_ns``: the edge of that frame's last output handshake, rounded up.
+
+The forced refit starts a quarter of the way into the frame and outlasts it, because a refit takes about 15,000
+cycles even with no frame beside it (``refit_cycles``). The pixel path and the solver therefore work together from
+line 16 to the end of the window, and only the solver works after it, so the window closes with the frame's last
+output rather than with the refit. The program's ``load`` operation marks the frame. The run fails if the window
+opens on a pixel that does not start a frame, takes no pixel, stays open at the end of the program or returns fewer
+pixels than it took. In the bench run of ``signoff run signoff/ccm.toml --only lock,design,bench`` the window was
+244,406 to 336,664 ns, which is 12,302 of the run's 46,361 cycles.
+
 Running
 -------
 
@@ -178,9 +193,10 @@ output bit, ``s_axis_tready`` late to fall, a corrupted crossing word, reset rel
 Mutants
 -------
 
-The sign-off mutant check (``signoff run signoff/ccm.toml --only mutants``) was run on the eight runs. It caught 30
-of the 30 mutants drawn over all modules and 17 of the 20 drawn in control logic, and proved three more equivalent.
-The eight runs took 13 s of Verilator together in that check. Some stimulus is aimed at mutants that the runs had
+The sign-off mutant check (``signoff run signoff/ccm.toml --only mutants -j 8``) was run on the nine runs. It
+caught 30 of the 30 mutants drawn over all modules and 17 of the 20 drawn in control logic, proved three more
+equivalent and set one aside by its own rule (a clock gate's test enable, which is held at 0 outside scan). The nine
+runs take 12 s of Verilator together in the bench check. Some stimulus is aimed at mutants that the runs had
 left alive, and each of these was seen to fail its run with the mutant in place:
 
 - Frame H of ``refit`` catches an inverted carry between the two halves of a segment's red sum. In a 16-pixel segment
@@ -195,26 +211,59 @@ left alive, and each of these was seen to fail its run with the mutant in place:
   gives the last pixel without a grid a disagreement pull.
 - The one- and two-pixel frames of ``disagree`` catch a held luma reference that is reloaded on every cycle.
 
-Three survivors remain. No input changes an output for them, for these reasons:
+Three survivors remain in that check, whose own proof of the whole block does not decide them. Each of them is
+shown by proofs of our own to change no output. The proofs are SymbiYosys jobs in ``tests/formal``, run on
+the RTL as written with its assertions left out. The mutants themselves are never built. Every job starts in reset
+with both clock edges free (``multiclock on``), holds ``scan_en`` at 0, uses the clock-gate model of ``tb/cells`` and
+leaves every other input free, later resets included. The SRAM macros are replaced by models whose read data takes
+any value at the edge of a read and holds until the next read, as the kit's model does with its BIST port off. Each
+job has a second task that drops or weakens one premise and must fail, and the job passes only when its proof passes
+and that task fails. The proof times below are from one run of all five jobs in a row.
+
+=================== ============================================================================== ==========
+job                 property                                                                       proof time
+=================== ============================================================================== ==========
+``solver_result``   A solver result that waits for ``res_ready`` keeps ``res_valid`` and           41 s
+                    ``res_tile``.
+``smoother_flag``   In CALC, ``tile_loaded`` equals a flag that takes ``loaded[res_tile]`` in      21 s
+                    every phase but READ, when the solver keeps its result as ``solver_result``
+                    shows.
+``state_capture``   In CALC at coefficients 10 and 11, the STATE memory that holds them has been   under 1 s
+                    captured after its last read both by its wrapper and by a bank that captures
+                    on every edge but the one after a read.
+``frontend_tile``   The register set in force has a tile height (``tile_h``) of at least 8 lines.  287 s
+``coef_lines``      While ``read_bottom`` is 0, ``read_lines_left`` is below 512, for tiles of at  1 s
+                    least 8 lines as ``frontend_tile`` shows.
+=================== ============================================================================== ==========
+
+A job runs from the project root as ``sby -f --prefix build/formal/NAME tests/formal/NAME.sby``. The step from the
+proofs to each mutant rests on where the mutated signal is read:
 
 =============================================== ==================================================================
-mutant                                          reason
+mutant                                          why the proofs cover it
 =============================================== ==================================================================
-``read_pending`` of the STATE5 wrapper          The wrapper then takes the macro's output one cycle late. The
-inverted (``ccm_sram_256x48.sv``)               output changes only on a read, and STATE reads come at least 16
-                                                cycles apart, so the late word is the same word. It differs only
-                                                in the first CALC cycle, and STATE5 holds coefficients 10 and 11,
-                                                which the filter takes nine cycles later at the earliest.
-bit 9 of ``read_lines_left`` stuck at 0         The counter is loaded with at most 382 (``tile_h`` has 8 bits,
-(``ccm_apply_coef.sv``)                         ``last_h`` 9) and counts down to 0 while ``read_bottom`` is 0. It
-                                                wraps past 511 only after the last centre row, where
-                                                ``row_enter`` ignores it, and every start of frame reloads it.
-``phase == READ`` inverted in the load of       The flag then takes ``loaded[res_tile]`` on entering READ rather
-``tile_loaded`` (``ccm_smoother.sv``)           than on leaving it, and again in every CALC cycle. ``res_tile`` is
-                                                held from ``res_valid`` to ``res_ready``, and ``loaded`` changes
-                                                only with the last grid write of a tile, after its twelfth issue,
-                                                so every issue sees the same flag.
+``read_pending`` of the STATE5 wrapper          ``read_pending`` only enables the wrapper's capture gate, so the
+inverted (``ccm_sram_256x48.sv``)               mutant's bank captures on every edge but the one after a read.
+                                                The word is read only by the filter flops in CALC, at
+                                                coefficients 10 and 11. There both banks have captured after the
+                                                last read (``state_capture``), and the macro's read data has not
+                                                changed since that read, so they hold the same word.
+bit 9 of ``read_lines_left`` stuck at 0         The counter is read only by its own update and by ``row_enter``,
+(``ccm_apply_coef.sv``)                         which also needs ``read_bottom`` at 0. Bit 9 is then 0
+                                                (``coef_lines``), so the mutant reads the same value. Once
+                                                ``read_bottom`` is set it stays set until a start of frame or a
+                                                reset, which load the counter from the register set alone, so
+                                                every other register follows the design.
+``phase == READ`` inverted in the load of       ``tile_loaded`` is read only by the filter flops, whose clock
+``tile_loaded`` (``ccm_smoother.sv``)           gate opens only in CALC. There the mutant's flag equals the
+                                                design's (``smoother_flag``, with ``solver_result`` for the
+                                                solver's side).
 =============================================== ==================================================================
+
+The second tasks fail as intended. Without the solver's promise the two loaded flags part in CALC, a frame of 64 to
+71 lines gives tiles of exactly 8 lines, a tile height below 2 wraps the line counter, and at coefficient 0 the other
+bank still holds the word from before the read. ``solver_result`` is checked against a claim that also spans the
+result's handshake, which fails at once.
 
 Not covered
 -----------
@@ -238,6 +287,8 @@ Not covered
 - The shift of the centred entries (step 4 of the fit) stays 0, because the fitted tiles hold at most 225 pixels.
   Only the determinant's shift is taken through its range.
 - Gate-level runs and coverage. They reuse these runs, but neither was run with this plan.
+- The SRAM macros in the proofs. Their models take the read behaviour of the kit's simulation model, and the three
+  survivors are covered by those proofs only as far as the macros keep their read data between reads.
 
 Scan, reset and clock tree checks
 ---------------------------------
