@@ -397,7 +397,8 @@ clock-report:
 	@failed=0; \
 	for corner in slow typ fast; do \
 	  rm -f $(CHECKS)/clock/$$corner.rpt; \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CHECKS)/clock/$$corner.rpt \
+	  spef=$(dir $(CLOCK_DB))$(TOP)_$$corner.spef; [ -f $$spef ] || spef=""; \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$$spef CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(CHECKS)/clock/$$corner.rpt \
 	    $(PNR_RUN) scripts/clock_tree.tcl > $(CHECKS)/clock/$$corner.log 2>&1 || failed=1; \
 	  cat $(CHECKS)/clock/$$corner.rpt 2>/dev/null || tail -n 20 $(CHECKS)/clock/$$corner.log; \
 	done; \

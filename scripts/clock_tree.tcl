@@ -22,9 +22,17 @@ read_db $::env(CLOCK_DB)
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 unset_timing_derate
-set_wire_rc -signal -layer $wire_rc_signal_layer
-set_wire_rc -clock -layer $wire_rc_clock_layer
-estimate_parasitics -placement
+# A routed database comes with the extracted parasitics of its corner; before routing the wires
+# are estimated.
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  set wires "extracted wires ([file tail $::env(CLOCK_SPEF)])"
+} else {
+  set_wire_rc -signal -layer $wire_rc_signal_layer
+  set_wire_rc -clock -layer $wire_rc_clock_layer
+  estimate_parasitics -placement
+  set wires "wires estimated from placement"
+}
 
 # ARRIVALS
 # Every register and macro clock pin of a clock, with the late arrival of its rising edge,
@@ -80,7 +88,7 @@ proc line {text} {
   puts $text
 }
 
-line "corner $corner, [file tail $::env(CLOCK_DB)], wires estimated from placement"
+line "corner $corner, [file tail $::env(CLOCK_DB)], $wires"
 line [format "%-8s %6s %6s %9s %9s %9s %6s %11s  %s" clock sinks macros "first ns" "last ns" "skew ns" "port" \
   "spread ns" verdict]
 set misses 0
