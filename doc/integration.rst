@@ -1,0 +1,344 @@
+Gypsophila-CCM integration notes
+================================
+
+The block ``ccm`` goes into the chip as one hard macro. It carries its own clock trees, reset synchronizers, scan
+chains and power grid up to TopMetal1. The chip joins it at 377 signal pins on the die edge and at ten supply taps on
+its TopMetal1 straps, and routes over it on TopMetal2. Every figure in these notes was read off the layout of commit
+9afa411 (``make final views`` in ``build/flow``), except the power and IR figures, which come from run S3, the
+sign-off of that layout, recorded in ``runs/signoff_full.rst``.
+
+Outline
+-------
+
+The coordinates below are those of the block placed in R0, with the origin at its south-west corner. The LEF
+(``FOREIGN ccm 0 0``), the DEF and the GDS share that origin and the same extent.
+
+=============  =====================================================================
+Item           Layout of commit 9afa411
+=============  =====================================================================
+Die            2,609.76 x 1,750.14 um, 4.567 mm2
+Core           2,589.60 x 1,727.46 um, from (10.08, 11.34) to (2,599.68, 1,738.80)
+Rows           457 rows of 5,395 sites (0.48 x 3.78 um)
+Margin         10.08 um on the west and east edges, 11.34 um on the south and north
+=============  =====================================================================
+
+The north edge carries the input stream, ``clk_pix``, ``rst_pix_n`` and the test pins. The south edge carries the
+output stream and ``scan_out``, the west edge the crossing bus input with ``clk_fab`` and ``rst_fab_n``, and the east
+edge the crossing bus output.
+
+The margin is the block's own keep-out. It holds no cells, only the pins, the wires that run from them into the
+core and the ends of the TopMetal1 straps, which reach at most 0.63 um past the core edge. Inside the core the
+15 SRAMs keep their own halos and channel blockages (Gypsophila-CCM physical design notes, section Keep-outs), which
+the abstract covers with its obstruction.
+
+=========  ===============================================================  ======================================
+Layer      Use in the block                                                 Abstract
+=========  ===============================================================  ======================================
+Metal1     cell pin access, supply rails (0.44 um, every row)               obstruction over the whole outline
+Metal2     signals, pins on the north and south edges                       obstruction over the whole outline
+Metal3     signals, pins on the west and east edges                         obstruction over the whole outline
+Metal4     signals, SRAM supply pins                                        obstruction over the whole outline
+Metal5     signals, supply straps (1.89 um, 37.80 um a rail; 2.0 um over    obstruction over the whole outline
+           the SRAMs)
+TopMetal1  supply straps only                                               VDD and VSS pins on the straps,
+                                                                            obstruction everywhere else
+TopMetal2  not used                                                         free
+=========  ===============================================================  ======================================
+
+Pins
+----
+
+Every signal pin is a rectangle 0.20 um wide that reaches 0.72 um into the die from its edge, so its centre lies
+0.36 um inside the edge (y = 1,749.78 on the north, 0.36 on the south, x = 0.36 on the west, 2,609.40 on the east).
+North and south pins stand on every fourth Metal2 track (1.92 um), west and east pins on every second Metal3 track
+(0.84 um), and the tracks start at the die origin. The groups follow each other at the same pitch, so each edge is
+one unbroken row. Bit 0 of a bus comes first, from west to east or from south to north. The table gives the
+coordinate along the edge of the first and last pin centre, derived from the DEF of the layout of commit 9afa411.
+
+=================  =====  ======  =====  ==========================  ==========
+Ports              Edge   Layer   Pins   First .. last centre (um)   Pitch (um)
+=================  =====  ======  =====  ==========================  ==========
+``scan_in[8:0]``   north  Metal2  9      x 1,347.84 .. 1,363.20      1.92
+``scan_en``        north  Metal2  1      x 1,365.12
+``test_mode``      north  Metal2  1      x 1,367.04
+``clk_pix``        north  Metal2  1      x 1,368.96
+``rst_pix_n``      north  Metal2  1      x 1,370.88
+``s_axis_tready``  north  Metal2  1      x 1,372.80
+``s_axis_tvalid``  north  Metal2  1      x 1,374.72
+``s_axis_tlast``   north  Metal2  1      x 1,376.64
+``s_axis_tuser``   north  Metal2  2      x 1,378.56 .. 1,380.48      1.92
+``s_axis_tdata``   north  Metal2  36     x 1,382.40 .. 1,449.60      1.92
+``m_axis_tdata``   south  Metal2  36     x 1,259.04 .. 1,326.24      1.92
+``m_axis_tuser``   south  Metal2  1      x 1,328.16
+``m_axis_tlast``   south  Metal2  1      x 1,330.08
+``m_axis_tvalid``  south  Metal2  1      x 1,332.00
+``m_axis_tready``  south  Metal2  1      x 1,333.92
+``scan_out[8:0]``  south  Metal2  9      x 1,335.84 .. 1,351.20      1.92
+``cross_in``       west   Metal3  136    y 558.60 .. 672.00          0.84
+``clk_fab``        west   Metal3  1      y 672.84
+``rst_fab_n``      west   Metal3  1      y 673.68
+``cross_out``      east   Metal3  136    y 559.44 .. 672.84          0.84
+=================  =====  ======  =====  ==========================  ==========
+
+By edge this is 54 pins on the north (1,347.84 .. 1,449.60), 49 on the south (1,259.04 .. 1,351.20), 138 on the
+west (558.60 .. 673.68) and 136 on the east (559.44 .. 672.84). ``cross_out[k]`` lies one pitch north of
+``cross_in[k]``. The LEF pins were compared with the DEF pins by shape and layer, and all 377 are equal.
+
+Power
+-----
+
+The block has one supply domain, VDD and VSS. The SRAMs' ``VDD!`` and ``VDDARRAY!`` join VDD and ``VSS!`` joins VSS
+inside the block. The grid has no ring, and the chip joins it only through the TopMetal1 straps, which are the
+supply pins of the abstract.
+
+The TopMetal1 straps are 10.00 um wide and run north to south in pairs, VDD first and VSS 15.00 um east of it
+(5.00 um apart). The pair pitch is 107.90 um, a 24th of the core width, and the first VDD strap is centred 100.40 um
+east of the core's west edge. That gives 24 VDD straps and 23 VSS straps, because the VSS strap of the last pair
+would lie outside the core and is not drawn. Each strap ends at its last via to the grid beneath, so the straps over
+the SRAM stacks are shorter than those over the spine.
+
+=====  ======  ========================  =============================  =========================
+Rail   Straps  Centres (um)              Straps, counted from the west  Extent in y (um)
+=====  ======  ========================  =============================  =========================
+VDD    24      110.48 + n x 107.90,      1 to 7 and 19 to 24            20.34 .. 1,711.02
+               n = 0 .. 23               8 to 16                        12.285 .. 1,739.43
+                                         17 and 18                      20.34 .. 1,739.43
+VSS    23      125.48 + n x 107.90,      1 to 7 and 19 to 23            30.34 .. 1,721.02
+               n = 0 .. 22               8 to 16                        10.71 .. 1,735.65
+                                         17 and 18                      30.34 .. 1,735.65
+=====  ======  ========================  =============================  =========================
+
+Each rail is fed at five taps where the chip's TopMetal2 straps land. The tap points are x = W/6, W/2 and 5W/6 on
+y = 3H/4, and x = W/4 and 3W/4 on y = H/4, with W and H those of the die, and each tap sits on the centre line of the
+rail's strap nearest its point. The sign-off's IR analysis feeds the rails at these ten taps and nowhere else, so
+the chip's TopMetal2 straps must land on them for the block's drop to hold. From the layout of commit 9afa411, in die
+coordinates:
+
+=============  =======================  ======  =======================  ======
+Point          VDD tap (um)             Strap   VSS tap (um)             Strap
+=============  =======================  ======  =======================  ======
+W/6, 3H/4      434.18, 1,312.605        4       449.18, 1,312.605        4
+W/2, 3H/4      1,297.38, 1,312.605      12      1,312.38, 1,312.605      12
+5W/6, 3H/4     2,160.58, 1,312.605      20      2,175.58, 1,312.605      20
+W/4, H/4       649.98, 437.535          6       664.98, 437.535          6
+3W/4, H/4      1,944.78, 437.535        18      1,959.78, 437.535        18
+=============  =======================  ======  =======================  ======
+
+The specification limits the static drop to 1.6% of the supply at virus power, and to 2% at 1.25 times that power.
+The limit holds from the chip's supply to the block's cells. Drops in series add, so in a hierarchy the limit is
+shared between the levels. The block's share is what run S3 measured from the taps inward, and the chip's grid up to
+the taps may use only the rest.
+
+=====================================================  ======================================
+Figure                                                 Value
+=====================================================  ======================================
+Power, virus workload                                  see ``runs/signoff_full.rst``, run S3
+Worst static drop, VDD                                 see ``runs/signoff_full.rst``, run S3
+Worst static drop, VSS                                 see ``runs/signoff_full.rst``, run S3
+Left to the chip at virus power (1.6% less the block)  see ``runs/signoff_full.rst``, run S3
+Left to the chip at 1.25 times (2% less the block)     see ``runs/signoff_full.rst``, run S3
+=====================================================  ======================================
+
+Clocks
+------
+
+===========  ====================  ==================  ==============  ===========================  =============
+Clock        Pin                   Functional period   Shift period    Sinks                        Pin load
+===========  ====================  ==================  ==============  ===========================  =============
+``clk_pix``  north, x 1,368.96     7.5 ns (133 MHz)    40 ns (25 MHz)  8,126 flops and 15 SRAMs     100.4 fF
+``clk_fab``  west, y 672.84        8.0 ns (125 MHz)    40 ns (25 MHz)  274 flops                    38.5 fF
+===========  ====================  ==================  ==============  ===========================  =============
+
+The pin loads are the slow corner's Liberty capacitance. The two clocks are asynchronous to each other and no data
+passes between them. Both trees are built and balanced inside the block, so the chip's tree ends at one pin per clock
+and takes the block's insertion delay as the latency of that pin.
+
+The latencies below run from the edge at the pin to every flop and SRAM clock pin of the clock, midway between early
+and late arrival so that the derates cancel, on extracted wires, with the constraints' ``sg13g2_buf_4`` driving the
+pin. The minimum and maximum are those of the route stage's timing reports of the layout of commit 9afa411. The mean
+was computed over the 8,141 and 274 clock pins in one timing session a corner, on the final database and its SPEF,
+which gave the same minimum and maximum.
+
+========  ===========================  =========  =========  ===========================  =========  =========
+Corner    ``clk_pix`` min .. max (ns)  Mean (ns)  Skew (ps)  ``clk_fab`` min .. max (ns)  Mean (ns)  Skew (ps)
+========  ===========================  =========  =========  ===========================  =========  =========
+slow      1.357 .. 1.900               1.680      543        0.938 .. 0.959               0.945      20
+typical   0.852 .. 1.245               1.043      393        0.617 .. 0.629               0.621      12
+fast      0.555 .. 0.858               0.674      303        0.430 .. 0.437               0.433      7
+========  ===========================  =========  =========  ===========================  =========  =========
+
+The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner. The port
+budgets count from the register nearest the mean arrival. They hold as written when the chip's registers at the
+interface see the edge together with that register, that is, when the chip's tree delivers the edge to the block's
+pin one mean latency (1.680 ns at the slow corner) ahead of those registers.
+
+The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``, which the chip's tree
+builder reads at its own slew. At zero input slew they give 1.161 .. 1.704 ns (slow), 0.744 .. 1.136 ns (typical)
+and 0.498 .. 0.800 ns (fast) for ``clk_pix`` on the rising edge, and 0.846 .. 0.866, 0.565 .. 0.577 and
+0.401 .. 0.408 ns for ``clk_fab``. At the slow corner's port slew of 0.17 ns they lie 0.11 ns below the layout's
+figures, about the delay of the ``sg13g2_buf_4`` that the constraints place at the pin and the model leaves to the
+chip.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer clocked by their
+own domain, so their release need not be timed to the clock. No order is required between them. A reset of one
+domain leaves the other running, and SRAM contents survive a reset. The behaviour in reset is that of the
+Gypsophila-CCM interface, section Resets:
+
+=============  ===========  ============================================  ==========================================
+Reset          Domain       While low                                     After release
+=============  ===========  ============================================  ==========================================
+``rst_pix_n``  ``clk_pix``  ``s_axis_tready`` and ``m_axis_tvalid`` at    with P0 the first edge that samples the
+                            0, pixels in flight dropped, register sets    pin high, ``s_axis_tready`` rises after
+                            at reset values, grid invalid, no refit       P2 and the first beat is taken at P3
+``rst_fab_n``  ``clk_fab``  ``cross_out`` at 0                            with F0 defined alike, the word at F2 is
+                                                                          the first taken and is on ``cross_out``
+                                                                          at F4
+=============  ===========  ============================================  ==========================================
+
+In functional mode each reset has one period of its own domain (7.5 ns from ``rst_pix_n``, 8.0 ns from
+``rst_fab_n``) to reach its synchronizer, and removal is not timed from the port. With ``test_mode`` at 1 the
+synchronizers are bypassed and each port drives the flop resets of its domain directly. In shift that path is
+bounded by 20 ns, half the shift period, and the tester must change a reset only away from the shift edges.
+
+Test mode
+---------
+
+=========  ===========  =============  ===========================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  ===========================================
+func       0            0              ``clk_pix`` 7.5 ns, ``clk_fab`` 8.0 ns
+shift      1            1              both 40 ns (25 MHz)
+=========  ===========  =============  ===========================================
+
+Every flop is on one of nine chains, chain k running from ``scan_in[k]`` to ``scan_out[k]``. The lengths are those
+of the stitch stage's chain report of the layout of commit 9afa411:
+
+=====  ===========  =======
+Chain  Clock        Flops
+=====  ===========  =======
+0      ``clk_pix``  1,015
+1      ``clk_pix``  1,016
+2      ``clk_pix``  1,016
+3      ``clk_pix``  1,016
+4      ``clk_pix``  1,015
+5      ``clk_pix``  1,016
+6      ``clk_pix``  1,016
+7      ``clk_pix``  1,016
+8      ``clk_fab``  274
+=====  ===========  =======
+
+The chains were stitched by location after the first global placement. The ``clk_pix`` flops are cut from west to
+east into eight strips of equal count, and each chain runs north to south through its strip in bands 60 um tall, so
+it starts next to its ``scan_in`` pin on the north edge and ends next to its ``scan_out`` pin on the south edge. The
+ninth chain holds the 272 crossing flops and the two flops of the ``clk_fab`` synchronizer, and no chain ends on a
+synchronizer's first stage. Each chain stays inside one clock domain, as the specification plans, so the block needs
+no lockup latch and has none. A chip that joins the ``clk_fab`` chain to a ``clk_pix`` chain needs one between them.
+The netlist holds the stitched chains in their order.
+
+At stitching ``scan_en`` reached 8,442 enable pins through a tree of 1,533 buffers and inverters in 16 levels. It is
+timed in shift only, where the chip has 10 ns of the 40 ns period before the pin and the tree has the rest.
+
+Port budgets
+------------
+
+Each input delay is the time that the chip takes before the pin, and each output delay the time that it needs after
+the pin, both from the clock at the block's mean arrival. Every minimum delay is 0. Both modes assume an
+``sg13g2_buf_4`` driving every input and 20 fF on every output, with 0.25 ns of setup and 0.05 ns of hold
+uncertainty and derates of 0.95 and 1.05. The figures are those of ``constraints/ccm_func.sdc`` and
+``constraints/ccm_shift.sdc``.
+
+===============  ======================================  ===========  =============  =============
+Interface        Ports                                   Clock        func (ns)      shift (ns)
+===============  ======================================  ===========  =============  =============
+pixel in         ``s_axis_tdata``, ``tvalid``,           ``clk_pix``  in 3.0         in 10.0
+                 ``tlast``, ``tuser``
+                 ``s_axis_tready``                       ``clk_pix``  out 3.0        out 10.0
+pixel out        ``m_axis_tdata``, ``tvalid``,           ``clk_pix``  out 3.4        out 10.0
+                 ``tlast``, ``tuser``
+                 ``m_axis_tready``                       ``clk_pix``  in 3.4         in 10.0
+crossing         ``cross_in``                            ``clk_fab``  in 4.0         in 10.0
+                 ``cross_out``                           ``clk_fab``  out 3.6        out 10.0
+scan 0 to 7      ``scan_in[7:0]``, ``scan_out[7:0]``     ``clk_pix``  1.875 each     10.0 each
+scan 8           ``scan_in[8]``, ``scan_out[8]``         ``clk_fab``  2.0 each       10.0 each
+resets           ``rst_pix_n``, ``rst_fab_n``            none         7.5, 8.0 max   20.0 max
+test pins        ``scan_en``, ``test_mode``              none         held at 0      held at 1
+===============  ======================================  ===========  =============  =============
+
+The scan ports keep a quarter of the period in functional mode too, as they have in shift, because the scan flops
+check their scan inputs in every mode.
+
+Views
+-----
+
+``make handoff`` checks the views and copies them, all written from the final database, into one folder
+(``build/handoff/ccm-1.0``) with a manifest.
+
+=======================================  =========================================================  ==================
+File                                     Content                                                    Step at the chip
+=======================================  =========================================================  ==================
+``ccm.gds``                              the DEF merged with the cells' and SRAMs' drawn layouts,   GDS merge
+                                         text labels on the 377 signal pins
+``ccm.lef``                              abstract with VDD and VSS on the TopMetal1 straps,          floorplan, routing
+                                         obstruction on Metal1 to Metal5 and round the straps
+``ccm_slow.lib``, ``ccm_typ.lib``,       timing model of the functional mode at 1.08 V 125 C,       chip timing
+``ccm_fast.lib``                         1.20 V 25 C and 1.32 V -40 C (SRAMs at -55 C)
+``ccm.v``                                routed netlist without fill cells, chains stitched         LVS, simulation,
+                                                                                                    flat timing
+``ccm_slow.spef``, ``ccm_typ.spef``,     extracted parasitics, capacitance scaled by the unit       flat timing
+``ccm_fast.spef``                        (``*C_UNIT`` 1.12, 1.0 and 0.88 PF)
+``ccm_func.sdc``, ``ccm_shift.sdc``      each mode's constraints as read on the final layout,       flat timing
+                                         port budgets bound to the register nearest the mean
+``ir_VDD.png``, ``ir_VSS.png``,          IR maps and hot spots of the sign-off run (run S3)         power review
+``hotspots.csv``
+``manifest.txt``                         checksums, tool versions, the sign-off verdict and         release
+                                         whether the DEF, GDS and synthesized netlist that it
+                                         judged are those of the hand-off
+=======================================  =========================================================  ==================
+
+``make liberty-check`` compares each Liberty model with the timer's own port timing of the routed block (setup and
+hold of each input, clock-to-output minimum and maximum of each output), with a tolerance of 20 ps and 2%. On the
+layout of commit 9afa411 it passed at every corner:
+
+========  ===============  ======  ===========================================
+Corner    Values compared  Faults  Largest difference
+========  ===============  ======  ===========================================
+slow      1,482            0       4.6 ps, ``scan_out`` clock-to-output maximum
+typical   1,482            0       2.1 ps, ``scan_out`` clock-to-output maximum
+fast      1,482            0       1.9 ps, ``scan_out`` clock-to-output maximum
+========  ===============  ======  ===========================================
+
+The eight clock pin groups (minimum pulse width, minimum period and clock tree paths of each clock) are not
+compared. The models follow three conventions that the chip must keep in mind:
+
+- They carry no clock uncertainty, so the chip adds its own.
+- The resets appear as ``setup_rising`` arcs to their own clock, which time the release like a recovery check, in
+  place of the constraints' max-delay budget, which Liberty can't express.
+- Output arcs are timed without the derates, because the chip derates them as its own cell delays. The input checks
+  keep the derates.
+
+``scan_en`` and ``test_mode`` have no arcs, because the model is of the functional mode, where both are held at 0.
+``s_axis_tlast`` has none either, because the block does not read it.
+
+Limits
+------
+
+These are known and not covered by the sign-off of the block:
+
+- The Liberty check compares the models at one point of their tables, at zero clock and input slew and at the load
+  of each output's own net with its 20 fF.
+- The models are of the functional mode only. Shift timing at the chip needs the netlist, the SPEF and
+  ``ccm_shift.sdc``.
+- No capture mode is constrained. With ``scan_en`` at 0 and ``test_mode`` at 1 the block is timed by neither mode.
+- The obstruction on Metal1 to Metal5 covers the whole outline, signal pins included, so the pins can be reached
+  only from outside the die edge.
+- The TopMetal1 obstruction abuts the supply pins with no spacing gap.
+- A parent routing onto the signal pins, and TopMetal2 straps landing on the taps, were not tried.
+- The corner SPEF files differ only in ``*C_UNIT``. Resistance is the same in all three, and a reader must honour the
+  fractional unit to see the corner's capacitance.
+- The GDS carries no text label for VDD or VSS.
+- No scan description apart from the netlist is handed off.
+- The clock skew of ``clk_pix`` at the slow corner, 543 ps against the specification's 0.6 ns, leaves 57 ps. The
+  earliest pins are the SRAM clock pins, which the tree serves ahead of the flops.
