@@ -104,10 +104,12 @@ checkfp-selftest: place
 	@mkdir -p $(BUILD)/selftest
 	$(PYTHON) tests/cases/break_floorplan.py $(BUILD)/detail/$(TOP).def $(BUILD)/selftest/broken.def
 	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/selftest/broken.def --settings flow/settings.tcl \
-	  --chains $(BUILD)/stitch/chains.rpt; then \
-	  echo "check_floorplan passed a broken floorplan"; exit 1; \
+	  --chains $(BUILD)/stitch/chains.rpt > $(BUILD)/selftest/broken.out; then \
+	  cat $(BUILD)/selftest/broken.out; echo "check_floorplan passed a broken floorplan"; exit 1; \
+	elif grep -q '^FAIL channels' $(BUILD)/selftest/broken.out && grep -q '^FAIL pins' $(BUILD)/selftest/broken.out; then \
+	  grep -A1 '^FAIL' $(BUILD)/selftest/broken.out; echo "check_floorplan failed the broken floorplan, as it must"; \
 	else \
-	  echo "check_floorplan failed the broken floorplan, as it must"; \
+	  cat $(BUILD)/selftest/broken.out; echo "check_floorplan failed for another reason"; exit 1; \
 	fi
 	$(PYTHON) tests/cases/move_source.py signoff/$(TOP).toml $(BUILD)/selftest/moved_source.toml
 	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/detail/$(TOP).def --settings flow/settings.tcl \

@@ -111,8 +111,16 @@ check_supply_pins
 check_placement -verbose
 set antennas [check_antennas -report_file $build/eco/antenna.rpt]
 set wiring [count_wiring_faults]
-if {$antennas + $wiring > 0} {
-  error "the ECO left $antennas antenna violations and $wiring wiring faults"
+utl::teeStringBegin
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -check_only
+set counts [regexp -all -inline -line {Number of violations = (\d+)} [utl::teeStringEnd]]
+if {[llength $counts] == 0} {
+  error "the router's check gave no count of violations"
+}
+set markers [lindex $counts end]
+note "after the ECO: $antennas antenna violations, $wiring wiring faults, $markers router markers"
+if {$antennas + $wiring + $markers > 0} {
+  error "the ECO left the routed design unclean"
 }
 write_db $build/eco/$top.odb
 

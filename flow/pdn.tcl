@@ -22,8 +22,8 @@ check_supply_pins
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# TopMetal1 straps stand in VDD/VSS pairs centred on every W/24, so that a pair straddles
-# each of the five tap points (W/6, W/2, 5W/6, W/4, 3W/4).
+# TopMetal1 straps stand in VDD/VSS pairs centred on every W/24 of the core, so that a pair
+# stands at each of the five tap points (W/6, W/2, 5W/6, W/4, 3W/4), within the die margin.
 set tm1_pitch [expr {$core_w / (12.0 * $tm1_pairs_per_tap_pitch)}]
 set tm1_offset [expr {$tm1_pitch - ($tm1_spacing + $tm1_width) / 2.0}]
 

@@ -143,7 +143,8 @@ foreach inst [$block getInsts] {
   incr moved_ties
 }
 
-# The read enable of the capture flops spans the whole pin edge, so its flop goes to the middle.
+# The read enable register of each wrapper goes to the middle of its macro's pin edge, beside the
+# macro's clock pin.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue

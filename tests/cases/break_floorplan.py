@@ -7,7 +7,7 @@ with open(source) as handle:
     text = handle.read()
 unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 
-# STAT1 moves 15 um north, which leaves 25 um between it and STAT0.
+# STAT1 moves 15 um north, which narrows its channel to STAT0 by as much.
 placements = re.findall(r"^\s*- (\S*stat\S*) RM_IHPSG13_1P_256x64\S* \+ FIXED \( (-?\d+) (-?\d+) \) (\S+) ;", text, re.M | re.I)
 stat = sorted((p for p in placements if "grid" not in p[0].lower()), key=lambda p: p[0])
 name, x, y, orient = stat[1]
