@@ -143,7 +143,7 @@ x = W/4 and 3W/4 on y = H/4, with W and H the die's width and height. Each sourc
 rail's TopMetal1 strap nearest the point, and the stage fails when no strap of the rail lies within 15 um of it (a
 strap width and the spacing). Because the straps follow the core and the points the die, a point lies 0.78 to
 14.22 um from the strap that takes it in run R6. The power-grid stage writes the sources to ``build/flow/taps.json``,
-and the sign-off configuration takes them from there. The ten sources of run R6, in die coordinates:
+and the sign-off configuration lists the same ten. The ten sources of run R6, in die coordinates:
 
 ===========  ====================  ====================  ====================
 Point        Point (um)            VDD source (um)       VSS source (um)
@@ -338,9 +338,14 @@ does) and times the flow's constraints with the clock trees built. It fixes two 
 - endpoints that the routed repair left below zero in setup or hold, repaired with the flow's margins (0.05 ns setup,
   0.1 ns hold). Fill is removed and every placed cell locked, so that only new and resized cells move into the rows
   that fill gave up. The changed nets are routed again, fill goes back in, and the stage fails on any antenna
-  violation or wiring fault.
+  violation, wiring fault or router marker.
 - straps over IR hot spots, each listed in ``ir_straps`` in the settings with its rail, layer, box (um) and reason.
   Signal wires under a new strap are routed again. The list is empty, so the stage adds none.
+
+A hot spot is cleared when its drop exceeds the specification's limit, or when its drop at 1.25 times the virus
+power exceeds half of the 2% limit (12 mV). Drops add from the chip's bumps to the block's cells, so the half that
+the block leaves is the chip grid's share up to the taps. The hot spots of the sign-off run and their drops are in
+the IR record (IR hot spots at virus load).
 
 The stage writes what it found and did to ``build/flow/eco/eco.rpt``. When nothing is below zero and no strap is
 listed, the routed database and its parasitics go on unchanged. Otherwise it extracts again and records the timing

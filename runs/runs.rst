@@ -12,8 +12,8 @@ router's estimates. After routing they come from the flow's extraction, with the
 and DRC the router's own marker count (for ``S*``, sign-off's DRC deck). Area is standard-cell area and cells the
 instance count, both without fill. A dash is a figure that the run did not reach or did not record.
 
-Records of the runs: ``cts_tree.rst`` (C1, C2), ``channels.rst`` (G1 to G8), ``route_timing.rst`` (R1 to R4) and
-``signoff_full.rst`` (S1, S2).
+Records of the runs: ``cts_tree.rst`` (C1, C2), ``channels.rst`` (G1 to G8), ``route_timing.rst`` (R1 to R4),
+``outline_closure.rst`` (R5, R6, E1) and ``signoff_full.rst`` (S1 to S3).
 
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======
 Run  Change                                             Stage reached  Setup  TNS     Hold   Overflow  DRC  Area (um2)  Cells
@@ -33,5 +33,8 @@ R2   no adjustment, repair on extracted wires           routed         -0.21  -3
 R3   enable flops at the pins, 0.45 ns margin           routed         +0.27  0.00    +0.14  0         0    1,072,405   66,605
 S1   full sign-off on R3, see signoff_full.rst          sign-off       +0.32  0.00    +0.14  0         0    1,072,405   66,605
 R4   port buffers, 15% slew and load margins            routed         +0.03  0.00    +0.14  0         0    1,060,891   64,894
-S2   full sign-off on R4, see signoff_full.rst          sign-off       -      -       -      -         -    -           -
+S2   full sign-off on R4, see signoff_full.rst          sign-off       +0.09  0.00    +0.14  0         0    1,060,891   64,894
+R5   locked outline, gated capture banks                routed         -0.83  -30.87  +0.11  0         0    -           -
+R6   R5, global-route estimates from extraction rules   routed         +0.24  0.00    +0.12  0         0    1,081,210   67,802
+E1   ECO stage on R6: nothing below zero                ECO            +0.24  0.00    +0.12  0         0    1,081,210   67,802
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======
