@@ -353,6 +353,13 @@ Sizing parameter
 changes the statistics multipliers and word, and the solver's system size. Cells are counted at the first synthesis and
 ``TERMS`` is set to the value that comes nearest 31,000 placed cells.
 
+The trial synthesis corrected that estimate. The block synthesizes to about 50,500 cells at 2 and 3 terms and
+57,200 at 4, and places as about 55,000 before the clock tree, because the apply unit alone holds about 25,000
+cells (nine matrix products, the luma reference, blend and chroma-pull products, and twelve coefficient
+accumulators with their interpolation lanes). Two terms save 0.6% and lose the offset that follows near-infrared
+content, so ``TERMS`` stays 3, and the planned size is the measured one: about 55,000 placed cells before the clock
+tree and 65,000 routed. The synthesis ceiling of the specification's limits (62,000 cells) stands.
+
 Clocks, resets and scan
 -----------------------
 

@@ -36,6 +36,6 @@ We keep ``TERMS`` = 3. Two terms come 311 placed cells nearer to 31,000, which i
 the count, and they drop the offset term, which is how the fit follows near-infrared content (design review R1 works
 with a 400-count offset). No value comes within 20,000 cells of the estimate, so the planned size is corrected to the
 trial-synthesis count (about 55,000 placed cells before the clock tree and 65,000 routed at ``TERMS`` = 3) rather than
-met by giving up function. The block's architecture note carries the corrected figure, and the estimate is no
-longer a pending miss. With the gated capture banks of the SRAM wrappers the block synthesizes to 48,362 cells and
+met by giving up function. The specification (section Sizing parameter) carries the corrected figure, and the estimate
+is no longer a pending miss. With the gated capture banks of the SRAM wrappers the block synthesizes to 48,362 cells and
 routes to 67,802 on the locked outline (Closure on the locked outline, run R6).
