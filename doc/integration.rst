@@ -5,7 +5,8 @@ The block ``ccm`` goes into the chip as one hard macro. It carries its own clock
 chains and power grid up to TopMetal1. The chip joins it at 377 signal pins on the die edge and at ten supply taps on
 its TopMetal1 straps, and routes over it on TopMetal2. Every figure in these notes was read off the layout of commit
 9afa411 (``make final views`` in ``build/flow``), except the power and IR figures, which come from run S3, the
-sign-off of that layout, recorded in ``runs/signoff_full.rst``.
+sign-off of that layout from a clean checkout, recorded in ``runs/signoff_full.rst``. S3 rebuilt the same layout,
+with the same DEF, GDS and netlist.
 
 Outline
 -------
@@ -129,15 +130,19 @@ The limit holds from the chip's supply to the block's cells. Drops in series add
 shared between the levels. The block's share is what run S3 measured from the taps inward, and the chip's grid up to
 the taps may use only the rest.
 
-=====================================================  ======================================
-Figure                                                 Value
-=====================================================  ======================================
-Power, virus workload                                  see ``runs/signoff_full.rst``, run S3
-Worst static drop, VDD                                 see ``runs/signoff_full.rst``, run S3
-Worst static drop, VSS                                 see ``runs/signoff_full.rst``, run S3
-Left to the chip at virus power (1.6% less the block)  see ``runs/signoff_full.rst``, run S3
-Left to the chip at 1.25 times (2% less the block)     see ``runs/signoff_full.rst``, run S3
-=====================================================  ======================================
+=====================================================  ===============================================
+Figure                                                 Run S3
+=====================================================  ===============================================
+Power, virus workload over its load window             68.0 mW (11.1 mW in the clock trees)
+Worst static drop, VDD                                 5.94 mV, 0.50%
+Worst static drop, VSS                                 6.17 mV, 0.51%
+Left to the chip at virus power (1.6% less the block)  13.0 mV (19.2 less 6.2)
+Left to the chip at 1.25 times (2% less the block)     16.3 mV (24.0 less 7.7)
+=====================================================  ===============================================
+
+The hot spots lie over the apply datapath in the south of the spine, 380 to 700 um from the nearest tap (IR hot
+spots at virus load, in ``runs/ir_hotspots.rst``). The block's own drop scales with its load, so the chip may count
+on it at the virus load only when its TopMetal2 straps land on all ten taps.
 
 Clocks
 ------

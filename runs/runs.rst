@@ -37,4 +37,5 @@ S2   full sign-off on R4, see signoff_full.rst          sign-off       +0.09  0.
 R5   locked outline, gated capture banks                routed         -0.83  -30.87  +0.11  0         0    -           -
 R6   R5, global-route estimates from extraction rules   routed         +0.24  0.00    +0.12  0         0    1,081,210   67,802
 E1   ECO stage on R6: nothing below zero                ECO            +0.24  0.00    +0.12  0         0    1,081,210   67,802
+S3   make signoff, clean checkout of 0eb5fec (R6)       sign-off       +0.28  0.00    +0.12  0         0    1,081,210   67,802
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======

@@ -1,7 +1,7 @@
-Full sign-off of the routed block (S1, S2)
-==========================================
+Full sign-off of the routed block (S1 to S4)
+============================================
 
-Both runs are ``signoff run signoff/ccm.toml -j 8`` on ``build/flow/final`` (DEF and GDS), with the kit's extra DRC
+S1 and S2 are ``signoff run signoff/ccm.toml -j 8`` on ``build/flow/final`` (DEF and GDS), with the kit's extra DRC
 rules left to the release run (``[decks] extra_rules = false``) and three times the usual tool time-outs. S2 also
 recorded its figures (``--record``) to ``runs/signoff.csv``.
 
@@ -79,3 +79,61 @@ Not run: the kit's extra DRC rules (left to the release run, as sign-off does fo
 ``--release`` run, and the project's own checks outside sign-off (``make scan-shift``, ``make xcheck``, ``make
 clock-report``). ``runs/signoff.csv`` holds the 17 figures that S2 recorded; a run after a change that moves them
 needs ``--record`` again.
+
+S3: run R6 on the locked outline, from a clean checkout
+-------------------------------------------------------
+
+S3 is ``make signoff FLOW_THREADS=8`` in a fresh clone of commit ``0eb5fec`` with an empty build folder: synthesis,
+the layout through the ECO stage to GDS, the hand-off views, the sign-off command, the project's own checks and the
+hand-off. It took 40 minutes. The layout it built is R6 exactly: its DEF, GDS and synthesized netlist have the same
+SHA-256 as those of ``build/flow`` (DEF ``b2aa6b82...``, GDS ``51189ee4...``). The sign-off record had been renewed on
+that layout before (``--record`` on the groups that give its figures, commit ``0eb5fec``).
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1071 s
+   PASS  lvs          11 of 11 items passed, 1436 s
+   PASS  drc          3 of 3 items passed, 1538 s
+   PASS  rtl          7 of 7 items passed, 2140 s
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ccm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's checks that followed passed: the routed floorplan check (13 of 13, utilization 52.4%, ten sources on
+their straps), scan shift through all nine chains (8,400 flops), the four-state reset check on the RTL and the
+synthesized netlist, the clock report at the slow, typical and fast corners, and the hand-off with its manifest,
+whose verdict applies to the files handed over.
+
+======================  ===========  ==========  ===========================
+Mode, corner            Setup (ns)   Hold (ns)   clk_pix mean arrival (ns)
+======================  ===========  ==========  ===========================
+func, slow              +0.278       +0.336      1.682
+func, typical           +1.843       +0.213      1.044
+func, fast              +2.612       +0.124      0.674
+shift, slow             +15.569      +0.336      1.682
+shift, fast             +18.328      +0.124      0.674
+======================  ===========  ==========  ===========================
+
+======================================  =====================  =====================
+Figure                                  S2 (R4)                S3 (R6)
+======================================  =====================  =====================
+Worst setup, worst hold                 +0.088, +0.142 ns      +0.278, +0.124 ns
+Clock skew over the registers           232 ps                 301 ps
+Port skew, clock slew                   64 ps, 69 ps           72 ps, 72 ps
+Power, virus workload                   56.9 mW (whole run)    68.0 mW (load window)
+IR drop, worst rail                     4.4 mV, 0.37%          6.2 mV, 0.51% (VSS)
+DRC markers, router markers             0, 0                   0, 0
+Placed cells, cell area                 64,894, 1.061 mm2      67,802, 1.081 mm2
+Synthesized cells                       50,472                 48,362
+Die, utilization                        4.10 mm2, 58.0%        4.567 mm2, 52.4%
+Wire length                             4.77 m                 4.71 m
+Coverage, lines and branches            96.6%, 93.2%           96.6%, 93.2%
+Mutants, all and control                30 of 30, 17 of 20     30 of 30, 17 of 20
+======================================  =====================  =====================
+
+The own clock report, over every flop and SRAM clock pin on extracted wires, gave ``clk_pix`` 1.357 to 1.900 ns
+(543 ps of skew) at the slow corner, 0.852 to 1.245 ns at the typical one and 0.555 to 0.858 ns at the fast one,
+against 0.6 ns of skew and 3.0 ns of insertion. The IR map and its hot spots are in ``ir_hotspots.rst``.
+
+Not run in S3: the kit's extra DRC rules (``[decks] extra_rules = false``) and the density check, which sign-off
+leaves out at this size.

@@ -1,0 +1,83 @@
+IR hot spots at virus load (S3)
+===============================
+
+The IR analysis of sign-off run S3 feeds each rail at its five taps on the TopMetal1 straps and nowhere else, and
+takes its load from the virus run's window over the frame that runs on the first grid with the refit forced at line
+16 (244,406 to 336,664 ns of 347,820). The maps and the table below are drawn by ``scripts/ir_map.py`` (``make
+ir-map``) from the per-pin voltages of that run, on the DEF that it judged; the script fails on any other DEF.
+
+.. image:: ../doc/images/ir_VDD.png
+   :width: 600
+
+.. image:: ../doc/images/ir_VSS.png
+   :width: 600
+
+Power and worst drop
+--------------------
+
+The window raises the virus power by a third. Sign-off had averaged the activity over the whole run, whose first
+20,000 cycles build the grid while the pixel datapaths idle.
+
+=================================================  ==========  ==============  ==============
+Run, layout, activity                              Power (mW)  VDD worst (mV)  VSS worst (mV)
+=================================================  ==========  ==============  ==============
+S2, planning core, whole virus run                 56.9        3.94            4.43
+R6 (``--only power,ir``), whole virus run          50.2        4.26            4.45
+S3, R6 layout, load window                         68.0        5.94            6.17
+S3 at 1.25 times the virus power                   85.0        7.43            7.72
+=================================================  ==========  ==============  ==============
+
+The specification's limit is 1.6% (19.2 mV) at virus power and 2% (24 mV) at 1.25 times. The worst rail, VSS, uses
+0.51%, and 7.72 mV at 1.25 times. Static drop is linear in the load, so the 1.25 times row scales the analysis.
+
+Hot spots
+---------
+
+====  ===============  =========  ========  ==========  =================  ===================  =============================  ==================  ================
+Rail  Bin centre (um)  Drop (mV)  Drop (%)  x1.25 (mV)  Margin to 24.0 mV  Power in 50 um (mW)  Modules (mW)                   Clock buffers (mW)  Nearest tap (um)
+====  ===============  =========  ========  ==========  =================  ===================  =============================  ==================  ================
+VDD   1317, 412        5.94       0.49      7.43        16.57              0.55                 u_apply 0.53                   1 (0.01)            628
+VDD   1568, 38         5.83       0.49      7.29        16.71              0.45                 u_apply 0.38                   5 (0.07)            549
+VDD   1418, 62         5.78       0.48      7.22        16.78              0.56                 u_apply 0.46                   9 (0.10)            647
+VDD   1342, 238        5.68       0.47      7.09        16.91              0.37                 u_apply 0.37                   0 (0.00)            635
+VDD   1217, 612        5.49       0.46      6.86        17.14              0.95                 u_crossing 0.56, u_apply 0.26  8 (0.13)            594
+VDD   1568, 388        5.34       0.45      6.67        17.33              0.31                 u_smoother 0.18, u_apply 0.08  8 (0.06)            380
+VSS   1368, 62         6.17       0.51      7.72        16.28              0.44                 u_apply 0.35                   11 (0.09)           701
+VSS   1368, 388        6.13       0.51      7.67        16.33              0.57                 u_apply 0.57                   0 (0.00)            594
+VSS   1342, 238        6.08       0.51      7.60        16.40              0.37                 u_apply 0.37                   0 (0.00)            649
+VSS   1368, 562        5.64       0.47      7.05        16.95              0.31                 u_apply 0.25, u_crossing 0.02  2 (0.04)            605
+VSS   1794, 62         5.35       0.45      6.69        17.31              0.15                 u_apply 0.14                   1 (0.01)            410
+VSS   1368, 813        5.19       0.43      6.49        17.51              0.25                 u_apply 0.19                   4 (0.05)            503
+====  ===============  =========  ========  ==========  =================  ===================  =============================  ==================  ================
+
+Each row is a local maximum of the worst drop in bins of about 25 um, at least 150 um from a worse one. Power,
+modules and clock buffers count the instances within 50 um of the bin centre. Cells with generated names are given
+the module of most of their neighbours, so the module split is an estimate.
+
+- Every hot spot lies in the macro-free spine south of the middle, over the apply datapath, 380 to 700 um from the
+  nearest tap. The drop follows the distance to the taps more than the local load, which is 0.15 to 0.95 mW within
+  50 um. The two south taps at W/4 and 3W/4 stand near the GRID macros at the two ends of the south band, so the
+  apply datapath between them is fed from about 600 um away.
+- No spot sits on a cluster of clock buffers: the rows count 0 to 11 tree buffers with at most 0.13 mW.
+- The statistics datapath in the north of the spine, under the north-centre tap, shows 2 to 3 mV.
+
+Clearing
+--------
+
+A spot is cleared when it exceeds the limit or when its drop at 1.25 times the virus power exceeds half of the 2%
+limit (12 mV), which leaves the chip's grid the other half up to the taps (Gypsophila-CCM physical design notes,
+section ECO). The worst spot is 7.72 mV at 1.25 times, so no spot needs clearing, the ECO stage's strap list
+(``ir_straps`` in the settings) stays empty, and no strap was added. There is therefore no before-and-after record
+of a cleared spot.
+
+Seen in the grid model
+----------------------
+
+The VSS map shows a step of about 1.6 mV across the whole spine at y = 875 um, midway between the two tap lines,
+where the drop jumps from 4.7 mV south of it to 3.1 mV north of it. VDD shows none. The branch currents of run S3
+(``ir/VSS.current.csv``) show why: on each of the nine VSS TopMetal1 straps over the spine (x = 881.62 to
+1,744.82 um), the analysis's grid model joins the node at y = 873.18 um to the strap's north end at y = 1,733.13 um
+by one resistor and has no segment from 873.18 to 880.74 um, although the DEF draws each strap in one piece from
+y = 10.71 to 1,735.65 um. The south half is thus fed from the north over 860 um of strap rather than across the
+midline, which makes the reported VSS drop south of the midline pessimistic. The sign-off command passes the drop
+check with it, so no pending row is needed. We did not find the cause inside the analysis.
