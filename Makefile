@@ -422,6 +422,30 @@ clock-report-selftest:
 	  tail -n 20 $(CHECKS)/selftest/clock.log; echo "clock-report failed for another reason"; exit 1; \
 	fi
 
+# POWER
+# Power of the final layout at the typical corner, with the activity of a bench run on the routed
+# netlist. The virus run over its load window checks the method against the sign-off figure.
+POWER_ARGS = --pnr "$(PNR_RUN)" --threads $(FLOW_THREADS)
+STREAM_FLOW_NS ?= --from-ns 207078 --to-ns 391399
+.PHONY: stream-power virus-power power-selftest
+
+stream-power: $(CHECKS)/cells.v $(SRAM_LIBS)
+	$(PYTHON) scripts/power_activity.py stream $(POWER_ARGS)
+	$(PYTHON) scripts/power_activity.py stream --name stream_frames $(STREAM_FLOW_NS) $(POWER_ARGS)
+
+virus-power: $(CHECKS)/cells.v $(SRAM_LIBS)
+	$(PYTHON) scripts/power_activity.py virus --from-ns 244406 --to-ns 336664 $(POWER_ARGS)
+
+power-selftest: $(CHECKS)/cells.v $(SRAM_LIBS)
+	@mkdir -p build/power
+	@if $(PYTHON) scripts/power_activity.py virus --name selftest --scope ccm_tb --from-ns 244406 --to-ns 336664 \
+	  $(POWER_ARGS) > build/power/selftest.out; then \
+	  cat build/power/selftest.out; echo "power passed a SAIF read at the wrong scope"; exit 1; \
+	elif grep -q '^power: FAIL, only .* of the pins are annotated' build/power/selftest.out; then \
+	  tail -n 1 build/power/selftest.out; echo "power failed the wrong scope, as it must"; \
+	else \
+	  cat build/power/selftest.out; echo "power failed for another reason"; exit 1; fi
+
 # BENCH IN THE SIMULATOR
 # The sign-off command runs the bench in Verilator; these targets run the same runs in the simulator.
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -140,6 +140,27 @@ Left to the chip at virus power (1.6% less the block)  13.0 mV (19.2 less 6.2)
 Left to the chip at 1.25 times (2% less the block)     16.3 mV (24.0 less 7.7)
 =====================================================  ===============================================
 
+The power at the stream load was measured by the project's own script (``make stream-power``) on the routed
+netlist, over the stretch of the ``stream`` run in which pixels flow continuously (207,078 to 391,399 ns), at the
+typical corner with the typical parasitics:
+
+=================================================  ==========================  ============================
+Workload                                           Own script (``make          Sign-off method (same
+                                                   stream-power``, mW)         activity, mW)
+=================================================  ==========================  ============================
+stream, pixels flowing                             48.8                        60.0
+stream, whole run                                  40.5                        49.6
+virus, load window                                 56.9                        68.3 (sign-off S3: 68.0)
+=================================================  ==========================  ============================
+
+The right column is the same activity read by OpenROAD's power report, the engine of the sign-off command's power
+check, in a one-off session that is not kept in the repository. The two columns differ only in the flip-flops'
+internal power (19.8 against 31.2 mW on
+the virus window). In the kit's Liberty the scan flops' output has internal power tables under ``!SCE``, under
+``SCE`` and without a condition; sign-off's power engine appears to add the last to the first, which our script
+does not. We inferred that from one flop checked by hand and did not confirm it in the engine. The sign-off figure,
+and the IR drop computed from it, are therefore the higher and more cautious ones.
+
 The hot spots lie over the apply datapath in the south of the spine, 380 to 700 um from the nearest tap (IR hot
 spots at virus load, in ``runs/ir_hotspots.rst``). The block's own drop scales with its load, so the chip may count
 on it at the virus load only when its TopMetal2 straps land on all ten taps.
