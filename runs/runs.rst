@@ -13,7 +13,7 @@ and DRC the router's own marker count (for ``S*``, sign-off's DRC deck). Area is
 instance count, both without fill. A dash is a figure that the run did not reach or did not record.
 
 Records of the runs: ``cts_tree.rst`` (C1, C2), ``channels.rst`` (G1 to G8), ``route_timing.rst`` (R1 to R4),
-``outline_closure.rst`` (R5, R6, E1) and ``signoff_full.rst`` (S1 to S3).
+``outline_closure.rst`` (R5, R6, E1) and ``signoff_full.rst`` (S1 to S4).
 
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======
 Run  Change                                             Stage reached  Setup  TNS     Hold   Overflow  DRC  Area (um2)  Cells
@@ -38,4 +38,5 @@ R5   locked outline, gated capture banks                routed         -0.83  -3
 R6   R5, global-route estimates from extraction rules   routed         +0.24  0.00    +0.12  0         0    1,081,210   67,802
 E1   ECO stage on R6: nothing below zero                ECO            +0.24  0.00    +0.12  0         0    1,081,210   67,802
 S3   make signoff, clean checkout of 0eb5fec (R6)       sign-off       +0.28  0.00    +0.12  0         0    1,081,210   67,802
+S4   --release on S3's layout                           sign-off       +0.28  0.00    +0.12  0         0    1,081,210   67,802
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======

@@ -137,3 +137,22 @@ against 0.6 ns of skew and 3.0 ns of insertion. The IR map and its hot spots are
 
 Not run in S3: the kit's extra DRC rules (``[decks] extra_rules = false``) and the density check, which sign-off
 leaves out at this size.
+
+S4: the release run on S3's layout
+----------------------------------
+
+S4 is ``signoff run signoff/ccm.toml --release -j 8`` in the same clone, on the files that S3 judged. A release
+allows nothing open and compares the figures with the record. It took 45 minutes and passed every check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1789 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ccm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of S3. The manifest of release 1.0 (``runs/ccm-1.0-manifest.txt``) was written by ``make
+handoff SIGNOFF_REPORT=build/signoff-release/report.json`` in that clone, and it shows that the DEF, GDS and
+synthesized netlist that S4 judged are the ones handed over. Not run at the release: the kit's extra DRC rules and
+the density check, which the sign-off command leaves out at a release of over 10,000 cells.
