@@ -178,13 +178,20 @@ netlist: final
 spef: final
 	@ls -l $(BUILD)/final/$(TOP)_*.spef
 
-$(BUILD)/views/$(TOP)_model.sdc: $(FUNC_SDC)
+# Timing models of the functional mode at every corner and of shift at the slow and fast ones,
+# one session each, with their port tables.
+VIEW_CORNERS := slow typ fast
+SHIFT_CORNERS := slow fast
+MODELS := $(VIEW_CORNERS) $(addprefix shift_,$(SHIFT_CORNERS))
+MODEL_SDCS := $(BUILD)/views/$(TOP)_func_model.sdc $(BUILD)/views/$(TOP)_shift_model.sdc
+
+$(MODEL_SDCS): $(BUILD)/views/$(TOP)_%_model.sdc: constraints/$(TOP)_%.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-lib lef: final $(BUILD)/views/$(TOP)_model.sdc
-	$(call stage,views_lib,$(BUILD)/final/inputs.sha256 flow/views.tcl scripts/lef_pins.py $(FLOW_COMMON) $(BUILD)/views/$(TOP)_model.sdc,$(BUILD)/views/$(TOP)_fast_ports.txt,for corner in slow typ fast; do FLOW_VIEW=lib FLOW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done)
-	@ls -l $(BUILD)/views/$(TOP).lef $(BUILD)/views/$(TOP)_*.lib $(BUILD)/views/$(TOP)_*_ports.txt
+lib lef: final $(MODEL_SDCS)
+	$(call stage,views_lib,$(BUILD)/final/inputs.sha256 flow/views.tcl scripts/lef_pins.py $(FLOW_COMMON) $(MODEL_SDCS),$(BUILD)/views/$(TOP)_shift_fast_ports.txt,(for corner in $(VIEW_CORNERS); do FLOW_VIEW=lib FLOW_MODE=func FLOW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done && for corner in $(SHIFT_CORNERS); do FLOW_VIEW=lib FLOW_MODE=shift FLOW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done))
+	@ls -l $(BUILD)/views/$(TOP).lef $(foreach model,$(MODELS),$(BUILD)/views/$(TOP)_$(model).lib $(BUILD)/views/$(TOP)_$(model)_ports.txt)
 
 sdc: final
 	$(call stage,views_sdc,$(BUILD)/final/inputs.sha256 flow/views.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/views/$(TOP)_shift.sdc,for mode in func shift; do FLOW_VIEW=sdc FLOW_MODE=$$mode FLOW_CORNER=slow $(PNR_RUN) flow/views.tcl || exit 1; done)
@@ -241,9 +248,8 @@ ir-map-selftest:
 # that run judged.
 HANDOFF ?= $(BUILD)/handoff/$(TOP)-1.0
 SIGNOFF_REPORT ?= build/signoff-full/report.json
-VIEW_CORNERS := slow typ fast
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-  $(TOP)_func.sdc $(TOP)_shift.sdc ir_VDD.png ir_VSS.png hotspots.csv
+  $(foreach corner,$(SHIFT_CORNERS),$(TOP)_shift_$(corner).lib) $(TOP)_func.sdc $(TOP)_shift.sdc ir_VDD.png ir_VSS.png hotspots.csv
 MANIFEST_ARGS = --database $(BUILD)/final/$(TOP).odb --basis def=$(BUILD)/final/$(TOP).def synth=$(BUILD)/synth/$(TOP).v \
   --signoff-report $(SIGNOFF_REPORT) --signoff-config signoff/$(TOP).toml --tools tools/README.rst
 HANDOFF_REQUIRE ?= --require-pass
@@ -251,9 +257,11 @@ HANDOFF_REQUIRE ?= --require-pass
 .PHONY: liberty-check lef-check handoff handoff-selftest
 
 liberty-check: lib
-	@$(PYTHON) scripts/liberty_check.py $(foreach corner,$(VIEW_CORNERS),--corner $(corner) \
-	  $(BUILD)/views/$(TOP)_$(corner).lib $(BUILD)/views/$(TOP)_$(corner)_ports.txt) > $(BUILD)/views/liberty_check.txt; \
-	  status=$$?; cat $(BUILD)/views/liberty_check.txt; exit $$status
+	@$(PYTHON) scripts/liberty_check.py \
+	  $(foreach corner,$(VIEW_CORNERS),--model func $(corner) $(BUILD)/views/$(TOP)_$(corner).lib $(BUILD)/views/$(TOP)_$(corner)_ports.txt) \
+	  $(foreach corner,$(SHIFT_CORNERS),--model shift $(corner) \
+	    $(BUILD)/views/$(TOP)_shift_$(corner).lib $(BUILD)/views/$(TOP)_shift_$(corner)_ports.txt) \
+	  > $(BUILD)/views/liberty_check.txt; status=$$?; cat $(BUILD)/views/liberty_check.txt; exit $$status
 
 lef-check: lef
 	$(PYTHON) scripts/lef_pins.py $(BUILD)/views/$(TOP).lef
@@ -262,7 +270,7 @@ handoff: gds lef lib netlist spef sdc liberty-check lef-check ir-map
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(TOP)_$(corner).spef) \
-	  $(BUILD)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) \
+	  $(BUILD)/views/$(TOP).lef $(foreach model,$(MODELS),$(BUILD)/views/$(TOP)_$(model).lib) \
 	  $(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc \
 	  $(BUILD)/ir/ir_VDD.png $(BUILD)/ir/ir_VSS.png $(BUILD)/ir/hotspots.csv $(HANDOFF)/
 	$(PYTHON) scripts/manifest.py --dir $(HANDOFF) --files $(HANDOFF_FILES) $(MANIFEST_ARGS) $(HANDOFF_REQUIRE) \
@@ -275,10 +283,10 @@ handoff-selftest: lib
 	$(PYTHON) tests/cases/break_liberty.py $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/selftest/$(TOP)_slow.lib \
 	  > $(BUILD)/selftest/break_liberty.log
 	@arc=$$(sed -n 's/^moved arc: \([^ ]*\) .*/\1/p' $(BUILD)/selftest/break_liberty.log); \
-	if $(PYTHON) scripts/liberty_check.py --corner slow $(BUILD)/selftest/$(TOP)_slow.lib \
+	if $(PYTHON) scripts/liberty_check.py --model func slow $(BUILD)/selftest/$(TOP)_slow.lib \
 	  $(BUILD)/views/$(TOP)_slow_ports.txt > $(BUILD)/selftest/liberty_check.out; then \
 	  cat $(BUILD)/selftest/liberty_check.out; echo "liberty check passed an arc moved by 1 ns"; exit 1; \
-	elif [ -n "$$arc" ] && grep -qF "FAIL slow $$arc: " $(BUILD)/selftest/liberty_check.out; then \
+	elif [ -n "$$arc" ] && grep -qF "FAIL func slow $$arc: " $(BUILD)/selftest/liberty_check.out; then \
 	  grep -F "$$arc" $(BUILD)/selftest/liberty_check.out; echo "liberty check failed the moved arc of $$arc, as it must"; \
 	else \
 	  cat $(BUILD)/selftest/liberty_check.out; echo "liberty check failed for another reason"; exit 1; \

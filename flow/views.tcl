@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 # One session a corner or mode. With several corners loaded, a timing model takes the slow
 # corner's clock-to-output at the fast one too, which hides hold at the parent.
 set view $::env(FLOW_VIEW)
+set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
 read_corner_libraries [list $corner]
 read_db $build/final/$top.odb
@@ -11,18 +12,20 @@ set ::clock_tree_built 1
 file mkdir $build/views
 
 # TIMING MODEL AND ABSTRACT
-# The model's constraints are the functional ones without their driving cells, which it would
-# count into every arc.
+# The model's constraints are the mode's own without their driving cells, which it would count
+# into every arc. A shift model carries the mode in its file and library names, so that the chip
+# can load it beside the functional one.
 if {$view eq "lib"} {
-  read_checked_sdc $build/views/${top}_model.sdc
+  set model [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${mode}_$corner"}]
+  read_checked_sdc $build/views/${top}_${mode}_model.sdc
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${top}_$corner $build/views/${top}_$corner.lib
+  write_timing_model -library_name $model $build/views/$model.lib
 }
 
 # The abstract writer puts the supply pins on every layer of the grid. The chip joins the block
 # from TopMetal2 onto the TopMetal1 straps only, so the pins are cut down to those and the rest
 # of TopMetal1 is blocked.
-if {$view eq "lib" && $corner eq "slow"} {
+if {$view eq "lib" && $mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/${top}_abstract.lef
   puts [exec python3 [file join [file dirname [info script]] .. scripts lef_pins.py] \
     $build/views/${top}_abstract.lef --out $build/views/$top.lef --pin-layer TopMetal1 --free-layer TopMetal2]
@@ -53,7 +56,7 @@ proc port_row {port check clock edge value clock_slew port_slew load} {
 }
 
 if {$view eq "lib"} {
-  set port_table [open $build/views/${top}_${corner}_ports.txt w]
+  set port_table [open $build/views/${model}_ports.txt w]
   set port_checks {}
   puts $port_table [join {port check clock edge value_ns clock_slew_ns port_slew_ns net_load_pf} \t]
   set_clock_uncertainty 0 [all_clocks]
@@ -107,14 +110,13 @@ if {$view eq "lib"} {
     }
   }
   close $port_table
-  puts "port timing: [dict size $port_checks] ports in $build/views/${top}_${corner}_ports.txt"
+  puts "port timing: [dict size $port_checks] ports in $build/views/${model}_ports.txt"
 }
 
 # CONSTRAINTS
 # Each mode's constraints as the timer reads them on the final layout, port budgets resolved
 # against the tree's mean arrival.
 if {$view eq "sdc"} {
-  set mode $::env(FLOW_MODE)
   read_checked_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
   write_sdc $build/views/${top}_$mode.sdc
 }

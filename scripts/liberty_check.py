@@ -204,6 +204,8 @@ def timing_kind(group):
 
 def read_model(path):
     library = parse_liberty(path)
+    if not library.name():
+        raise InputError(f"{path}: the library has no name")
     time_unit = library.attributes.get("time_unit")
     if time_unit not in TIME_UNITS:
         raise InputError(f"{path}: time unit {time_unit!r} is not read")
@@ -254,7 +256,7 @@ def read_model(path):
     for (name, kind, clock), tables in list(arcs.items()):
         if kind == "clock_to_output_max" and (name, "clock_to_output_min", clock) not in arcs:
             arcs[(name, "clock_to_output_min", clock)] = tables
-    return ports, arcs, time_scale, load_scale, clock_pin_groups
+    return library.name(), ports, arcs, time_scale, load_scale, clock_pin_groups
 
 
 # PORT TABLE
@@ -291,8 +293,8 @@ def port_group(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def compare(corner, lib_path, table_path):
-    ports, arcs, time_scale, load_scale, clock_pin_groups = read_model(lib_path)
+def compare(label, lib_path, table_path):
+    library, ports, arcs, time_scale, load_scale, clock_pin_groups = read_model(lib_path)
     rows = read_ports(table_path)
     faults = []
     results = defaultdict(list)
@@ -337,7 +339,7 @@ def compare(corner, lib_path, table_path):
             if (port, check, clock, edge) not in table_keys:
                 faults.append(f"{port}: {check} {edge} from {clock} in the Liberty, missing in the port table")
 
-    print(f"{corner}: {lib_path} against {table_path}")
+    print(f"{label}: library {library} in {lib_path} against {table_path}")
     print(f"{'group':<16} {'check':<20} {'values':>6} {'worst ps':>9} {'mean ps':>9} {'over':>5}")
     for (group, check), pairs in sorted(results.items()):
         differences = [difference for difference, _ in pairs]
@@ -345,26 +347,38 @@ def compare(corner, lib_path, table_path):
         mean = sum(differences) / len(differences)
         over = sum(1 for difference, bound in pairs if abs(difference) > bound)
         print(f"{group:<16} {check:<20} {len(pairs):>6} {worst * 1000:>+9.1f} {mean * 1000:>+9.1f} {over:>5}")
-    print(f"{corner}: {sum(len(pairs) for pairs in results.values())} values compared, {clock_pin_groups} clock pin groups "
+    print(f"{label}: {sum(len(pairs) for pairs in results.values())} values compared, {clock_pin_groups} clock pin groups "
           f"not compared, {len(faults)} faults")
     for fault in faults:
-        print(f"FAIL {corner} {fault}")
-    return len(faults)
+        print(f"FAIL {label} {fault}")
+    return library, len(faults)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compares each corner's Liberty model with the timer's port table.")
-    parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "LIBERTY", "PORTS"))
+    parser = argparse.ArgumentParser(description="Compares each Liberty model with the timer's port table of its mode "
+                                     "and corner.")
+    parser.add_argument("--model", nargs=4, action="append", required=True,
+                        metavar=("MODE", "CORNER", "LIBERTY", "PORTS"))
     args = parser.parse_args()
     print(f"tolerance: a difference fails where it exceeds {TOLERANCE_NS * 1000:.0f} ps and "
           f"{TOLERANCE_SHARE * 100:.0f}% of the timer's value")
     faults = 0
-    for corner, lib_path, table_path in args.corner:
+    owners = {}
+    for mode, corner, lib_path, table_path in args.model:
+        label = f"{mode} {corner}"
         try:
-            faults += compare(corner, lib_path, table_path)
+            library, found = compare(label, lib_path, table_path)
         except (InputError, OSError) as error:
-            print(f"FAIL {corner} {error}")
+            print(f"FAIL {label} {error}")
             faults += 1
+            continue
+        faults += found
+
+        # The chip's timer loads the models side by side, so their library names must differ.
+        if library in owners:
+            print(f"FAIL {label} library {library} has the name of the {owners[library]} model")
+            faults += 1
+        owners.setdefault(library, label)
     if faults:
         print(f"liberty_check: FAIL, {faults} faults")
         return 1
