@@ -46,15 +46,12 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 foreach clock {clk_pix clk_fab} {
+  # The SRAM clock pins are among the registers' clock pins already.
   set pins [all_registers -clock $clock -clock_pins -edge_triggered]
   set macros 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set pin [get_pins -quiet "[$inst getName]/A_CLK"]
-      if {[llength $pin] == 1 && [lsearch [get_full_name [get_property $pin clocks]] $clock] >= 0} {
-        lappend pins $pin
-        incr macros
-      }
+  foreach pin $pins {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+      incr macros
     }
   }
   set latencies {}
