@@ -338,7 +338,7 @@ LAYOUT_DBS = $(foreach stage,$(1),$(wildcard $(BUILD)/$(stage)/$(TOP).odb))
 SCAN_DB ?= $(firstword $(call LAYOUT_DBS,final route cts detail))
 CLOCK_DB ?= $(firstword $(call LAYOUT_DBS,final route cts))
 
-.PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest clock-report clock-report-selftest
+.PHONY: scan-shift scan-shift-selftest xcheck xcheck-selftest clock-report clock-report-selftest clock-causes
 
 # Liberty leaves the clock gate without a function, so its model comes from tb/cells.
 $(CHECKS)/cells.v: $(CELL_LIB)
@@ -414,6 +414,26 @@ clock-report:
 	done; \
 	if [ $$failed = 0 ]; then echo "clock-report: PASS"; else echo "clock-report: FAIL, see $(CHECKS)/clock"; fi; \
 	exit $$failed
+
+# Where the arrivals spread: each clk_pix sink and tree net of the routed layout at every corner,
+# beside the same tree on estimated wires after the clock tree stage.
+CAUSES := $(CHECKS)/clock/causes
+clock-causes:
+	@test -f "$(CLOCK_DB)" || { echo "no database after the clock tree in $(BUILD)"; exit 1; }
+	@test -f "$(BUILD)/cts/$(TOP).odb" || { echo "no clock tree stage in $(BUILD)"; exit 1; }
+	@mkdir -p $(CAUSES)
+	@for corner in slow typ fast; do \
+	  spef=$(dir $(CLOCK_DB))$(TOP)_$$corner.spef; [ -f $$spef ] || { echo "no $$spef"; exit 1; }; \
+	  CLOCK_CORNER=$$corner CLOCK_NAME=clk_pix CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$$spef CLOCK_SDC=$(FUNC_SDC) \
+	    CLOCK_SINKS=$(CAUSES)/routed_$${corner}_sinks.csv CLOCK_NETS=$(CAUSES)/routed_$${corner}_nets.csv \
+	    $(PNR_RUN) scripts/clock_sinks.tcl > $(CAUSES)/routed_$$corner.log 2>&1 || { tail -n 5 $(CAUSES)/routed_$$corner.log; exit 1; }; \
+	  CLOCK_CORNER=$$corner CLOCK_NAME=clk_pix CLOCK_DB=$(BUILD)/cts/$(TOP).odb CLOCK_SPEF= CLOCK_SDC=$(FUNC_SDC) \
+	    CLOCK_SINKS=$(CAUSES)/tree_$${corner}_sinks.csv CLOCK_NETS=$(CAUSES)/tree_$${corner}_nets.csv \
+	    $(PNR_RUN) scripts/clock_sinks.tcl > $(CAUSES)/tree_$$corner.log 2>&1 || { tail -n 5 $(CAUSES)/tree_$$corner.log; exit 1; }; \
+	  echo "corner $$corner" | tee $(CAUSES)/$$corner.rpt; \
+	  $(PYTHON) scripts/clock_analysis.py --sinks $(CAUSES)/routed_$${corner}_sinks.csv --nets $(CAUSES)/routed_$${corner}_nets.csv \
+	    --tree-nets $(CAUSES)/tree_$${corner}_nets.csv --def $(dir $(CLOCK_DB))$(TOP).def | tee -a $(CAUSES)/$$corner.rpt || exit 1; \
+	done
 
 clock-report-selftest:
 	@test -f "$(CLOCK_DB)" || { echo "no database after the clock tree in $(BUILD)"; exit 1; }

@@ -1,0 +1,141 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+# One corner a session, as in the clock report.
+set corner $::env(CLOCK_CORNER)
+set corner_views [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C} \
+  typ {sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}]
+lassign [dict get $corner_views $corner] cell_view macro_suffix
+read_liberty $views/lib/$cell_view.lib
+foreach master $macro_masters {
+  read_liberty $views/lib/$master$macro_suffix.lib
+}
+read_db $::env(CLOCK_DB)
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+unset_timing_derate
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+} else {
+  set_wire_rc -signal -layer $wire_rc_signal_layer
+  set_wire_rc -clock -layer $wire_rc_clock_layer
+  estimate_parasitics -placement
+}
+
+set block [ord::get_db_block]
+set clock $::env(CLOCK_NAME)
+set port_arrival [get_property [get_ports $clock] arrival_max_rise]
+
+proc arrival {name} {
+  set value [get_property [get_pins $name] arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "no arrival at $name"
+  }
+  return [expr {$value - $::port_arrival}]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# TREE WALK
+# Nets of the tree level by level from the port; buffers, inverters and clock gates pass the
+# clock on, every other load is a sink.
+set sinks [open $::env(CLOCK_SINKS) w]
+puts $sinks "pin,kind,x,y,arrival_ns,leaf_net,leaf_driver,driver_x,driver_y,level,gated,parent_net"
+set nets [open $::env(CLOCK_NETS) w]
+puts $nets "net,level,driver,driver_cell,loads,sinks,driver_x,driver_y,driver_arrival_ns,first_load_ns,last_load_ns,parent_net,gated,hpwl_um"
+
+set frontier [list [list [[$block findBTerm $clock] getNet] 0 "" 0]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach entry $frontier {
+    lassign $entry net level parent gated
+    set driver ""
+    set driver_cell port
+    set driver_x 0.0
+    set driver_y 0.0
+    set driver_arrival 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        set driver [$inst getName]
+        set driver_cell [[$inst getMaster] getName]
+        lassign [center $inst] driver_x driver_y
+        set driver_arrival [arrival "$driver/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set load_arrivals {}
+    set sink_count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {$master eq $::antenna_diode} {
+        continue
+      }
+      if {[get_property [get_pins $pin] is_register_clock]} {
+        set value [arrival $pin]
+        lappend load_arrivals $value
+        set kind [expr {[string match RM_IHPSG13_* $master] ? "sram" : "flop"}]
+        lassign [center $inst] x y
+        puts $sinks [format "%s,%s,%.2f,%.2f,%.4f,%s,%s,%.2f,%.2f,%d,%d,%s" $pin $kind $x $y $value \
+          [$net getName] $driver $driver_x $driver_y $level $gated $parent]
+        incr sink_count
+        continue
+      }
+      if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master] || $master eq "sg13g2_slgcp_1"} {
+        if {[[$iterm getMTerm] getName] ni {A CLK}} {
+          continue
+        }
+        lappend load_arrivals [arrival $pin]
+        set output [output_iterm $inst]
+        if {$output ne ""} {
+          lappend next [list [$output getNet] [expr {$level + 1}] [$net getName] \
+            [expr {$gated || $master eq "sg13g2_slgcp_1"}]]
+        }
+        continue
+      }
+      error "clock net [$net getName] reaches $pin ($master)"
+    }
+    set sorted [lsort -real $load_arrivals]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [center [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [microns [$box xMin]]
+      lappend ys [microns [$box yMin]]
+    }
+    set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    puts $nets [format "%s,%d,%s,%s,%d,%d,%.2f,%.2f,%.4f,%.4f,%.4f,%s,%d,%.1f" [$net getName] $level $driver $driver_cell \
+      [llength $load_arrivals] $sink_count $driver_x $driver_y $driver_arrival [lindex $sorted 0] [lindex $sorted end] \
+      $parent $gated $hpwl]
+  }
+  set frontier $next
+}
+close $sinks
+close $nets
+puts "clock sinks of $clock at the $corner corner written"
