@@ -1,4 +1,4 @@
-read_db $::env(FLOW_BUILD)/detail/ccm.odb
+read_db $::env(FLOW_BUILD)/$::env(EQUIV_FROM)/ccm.odb
 
 # The RTL ties the scan outputs low, so both sides of the proof leave them out.
 set block [ord::get_db_block]

@@ -7,7 +7,11 @@ views=$FLOW_HOME/platforms/ihp-sg13g2/lib
 libs="$views/sg13g2_stdcell_slow_1p08V_125C.lib
       $views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
       $views/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib"
-work=$(realpath "$FLOW_BUILD")/equiv/work
+# EQUIV_FROM names the layout stage whose netlist is compared: detail (placed) or final.
+export EQUIV_FROM=${EQUIV_FROM:-detail}
+stage_dir=equiv
+[ "$EQUIV_FROM" = detail ] || stage_dir=equiv_$EQUIV_FROM
+work=$(realpath "$FLOW_BUILD")/$stage_dir/work
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -19,7 +23,7 @@ done
 gatesyn ref --top ccm $lib_flags --all-boxes --remove-port scan_out --findings "$work/in/ref.findings" \
   -o "$work/in/ref.v" $SYNTH_SOURCES
 
-# CANDIDATE: the placed netlist without its scan outputs
+# CANDIDATE: the stage's netlist without its scan outputs
 EQUIV_DIR=$work laypnr -threads "$FLOW_THREADS" -no_init -no_splash -exit tools/equiv/netlist.tcl
 
 cp $libs "$work/in/"
