@@ -28,7 +28,7 @@ export SYNTH_SOURCES := $(SOURCES)
 export SYNTH_SDC := $(FLOW_SDC)
 export SYNTH_DIR := $(BUILD)/synth
 
-.PHONY: ci synth floorplan scan pdn global stitch detail place timing equiv early checkfp checkfp-routed checkfp-selftest picture clean \
+.PHONY: ci synth floorplan scan pdn global stitch detail place timing equiv equiv-final early checkfp checkfp-routed checkfp-selftest picture clean \
   cts route eco final gds netlist spef lib lef sdc views layout-picture signoff
 
 # A stage runs again only when the content of its inputs or its command changes: its folder
@@ -85,6 +85,10 @@ place: timing
 
 equiv: place
 	$(call stage,equiv,$(BUILD)/detail/inputs.sha256 $(SOURCES) tools/equiv/run.sh tools/equiv/job.yaml tools/equiv/netlist.tcl,$(BUILD)/equiv/work/report.json,$(EQUIV_RUN))
+
+# The final netlist, clock trees, routed repair and ECO stage included, against the RTL.
+equiv-final: final
+	$(call stage,equiv_final,$(BUILD)/final/inputs.sha256 $(SOURCES) tools/equiv/run.sh tools/equiv/job.yaml tools/equiv/netlist.tcl,$(BUILD)/equiv_final/work/report.json,EQUIV_FROM=final $(EQUIV_RUN))
 
 early: place
 	@rm -rf $(BUILD)/early
@@ -493,3 +497,45 @@ bench: $(BENCH_DIR)/bench.f
 	  $(call sim_check,ccm_tb,$(BENCH_DIR)/bench.f) +test=$$run +period_ns=7.5 > $(BENCH_DIR)/$$run.log 2>&1; \
 	  tail -n 1 $(BENCH_DIR)/$$run.log | grep -q '^BENCH PASS' && echo "PASS  $$run" || { echo "FAIL  $$run"; exit 1; }; \
 	done
+
+# HOLD CELLS
+# Hold cells of the final layout by the pins that they feed, and the clock tree distance of the
+# scan pairs that needed them, at the fast corner.
+HOLD_DB ?= $(BUILD)/final/$(TOP).odb
+HOLD_SPEF ?= $(BUILD)/final/$(TOP)_fast.spef
+HOLD_DIR ?= $(CHECKS)/hold
+.PHONY: hold-report hold-report-selftest
+
+hold-report:
+	@mkdir -p $(HOLD_DIR)
+	@rm -f $(HOLD_DIR)/hold.rpt
+	@CHECK_DB=$(HOLD_DB) CHECK_SPEF=$(HOLD_SPEF) CHECK_REPORT=$(HOLD_DIR)/hold.rpt \
+	  $(PNR_RUN) scripts/hold_buffers.tcl > $(HOLD_DIR)/hold.log 2>&1; status=$$?; \
+	cat $(HOLD_DIR)/hold.rpt 2>/dev/null || tail -n 20 $(HOLD_DIR)/hold.log; \
+	grep '^hold buffers:' $(HOLD_DIR)/hold.log || echo "hold buffers: FAIL, see $(HOLD_DIR)/hold.log"; \
+	exit $$status
+
+# One hold cell cut off from its loads, then the parasitics missing.
+hold-report-selftest:
+	@test -f "$(HOLD_DB)" || { echo "no final database in $(BUILD)"; exit 1; }
+	@mkdir -p $(CHECKS)/selftest
+	CHECK_DB=$(HOLD_DB) CHECK_BROKEN_DB=$(CHECKS)/selftest/hold.odb $(PNR_RUN) tests/cases/cut_hold.tcl \
+	  > $(CHECKS)/selftest/cut_hold.log 2>&1
+	@cell=$$(sed -n 's/^cut hold cell: //p' $(CHECKS)/selftest/cut_hold.log); \
+	if CHECK_DB=$(CHECKS)/selftest/hold.odb CHECK_SPEF=$(HOLD_SPEF) CHECK_REPORT=$(CHECKS)/selftest/hold.rpt \
+	  $(PNR_RUN) scripts/hold_buffers.tcl > $(CHECKS)/selftest/hold.log 2>&1; then \
+	  cat $(CHECKS)/selftest/hold.rpt; echo "hold-report passed a hold cell that feeds nothing"; exit 1; \
+	elif [ -n "$$cell" ] && grep -q "^hold buffers: FAIL, $$cell reaches no pin" $(CHECKS)/selftest/hold.log; then \
+	  grep '^hold buffers:' $(CHECKS)/selftest/hold.log; echo "hold-report failed the cut hold cell $$cell, as it must"; \
+	else \
+	  tail -n 20 $(CHECKS)/selftest/hold.log; echo "hold-report failed for another reason"; exit 1; \
+	fi
+	@rm -f $(CHECKS)/selftest/missing.spef; \
+	if CHECK_DB=$(HOLD_DB) CHECK_SPEF=$(CHECKS)/selftest/missing.spef CHECK_REPORT=$(CHECKS)/selftest/hold.rpt \
+	  $(PNR_RUN) scripts/hold_buffers.tcl > $(CHECKS)/selftest/hold_spef.log 2>&1; then \
+	  cat $(CHECKS)/selftest/hold.rpt; echo "hold-report passed a database without parasitics"; exit 1; \
+	elif grep -q '^hold buffers: FAIL, no parasitics' $(CHECKS)/selftest/hold_spef.log; then \
+	  grep '^hold buffers:' $(CHECKS)/selftest/hold_spef.log; echo "hold-report failed the missing parasitics, as it must"; \
+	else \
+	  tail -n 20 $(CHECKS)/selftest/hold_spef.log; echo "hold-report failed for another reason"; exit 1; \
+	fi
