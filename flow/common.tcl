@@ -132,3 +132,18 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# The crossing check reads a chain that ends on a synchronizer's first stage as a second
+# path out of that stage, so the last flop that is no synchronizer stage is moved to the end.
+proc end_clear_of_synchronizers {chain} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match $::synchronizer_flops [[lindex $chain $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "a chain holds only synchronizer flops"
+  }
+  set flop [lindex $chain $index]
+  return [concat [lreplace $chain $index $index] [list $flop]]
+}

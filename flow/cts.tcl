@@ -18,7 +18,22 @@ repair_design -max_wire_length $max_wire_length -slew_margin $limit_margin -cap_
 detailed_placement
 
 # CLOCK TREES
-clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# From here on the estimates follow the extraction rules, so that the tree is balanced on the
+# wires that it will get. On the flow's own wire values (Metal4) the tree met 0.32 ns of skew
+# before routing and 0.54 ns once extracted: the clock nets route mostly on Metal2 and Metal3.
+# Design repair above keeps the flow's values, on which it splits every long net; on the rules'
+# estimates it left the crossing inputs as single 1.8 mm wires from one buffer at the west edge.
+use_extraction_rules $rc_rules
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
+  -sink_clustering_buffer $cts_leaf_buffers
+
+# The fabric tree is built again from the smaller buffers. On the extraction rules' estimates
+# the tree builder drove the 34 leaves of the crossing flops with sg13g2_buf_8 and the trunk with
+# sg13g2_buf_16, for 49 ps of slew at the flops, where 1.0's tree had sg13g2_buf_4 leaves and
+# 73 ps.
+clock_tree_synthesis -clk_nets clk_fab -buf_list $cts_fabric_buffers -sink_clustering_size $cts_cluster_size \
+  -max_skew $cts_max_skew
 
 # ROOT PATH
 # From each clock port the tree runs through single buffers until its first branch.
@@ -50,6 +65,266 @@ foreach port {clk_pix clk_fab} {
     $port $stages [$net getName] [llength [$net getITerms]] $x $y [expr {abs($x - $center_x) + abs($y - $center_y)}]]
 }
 
+# SCAN ORDER
+# The chains were stitched by location before the tree existed, so neighbours in a chain can
+# hang on distant leaves, and the shift path between them then needs hold padding. Each chain
+# keeps its flops and is ordered again along its clock tree, so that consecutive flops share a
+# leaf or hang on sibling leaves and the whole common path of their clocks counts for hold.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne [$::db findMaster $::antenna_diode]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc inst_y {inst} {
+  set box [$inst getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Chain order from the stitching: from scan_in through each flop's SCD, across any buffer
+# that repair put on a link.
+proc scan_data_load {net} {
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" || [string match scan_out_buffer_* [$inst getName]]} {
+          return $inst
+        }
+        if {[regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+          lappend next [output_net $inst]
+        }
+      }
+    }
+    set frontier $next
+  }
+  error "[$net getName] reaches no scan data pin"
+}
+
+proc chain_flops {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  while {1} {
+    set inst [scan_data_load $net]
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      return $flops
+    }
+    lappend flops $inst
+    set net [[$inst findITerm Q] getNet]
+  }
+}
+
+proc link_relations {chain leaf_of} {
+  set same 0
+  set sibling 0
+  set other 0
+  set length 0.0
+  foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+    set leaf_from [dict get $leaf_of [$from getName]]
+    set leaf_to [dict get $leaf_of [$to getName]]
+    if {$leaf_from eq $leaf_to} {
+      incr same
+    } elseif {[clock_parent $leaf_from] eq [clock_parent $leaf_to]} {
+      incr sibling
+    } else {
+      incr other
+    }
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    set length [expr {$length + [microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]}]
+  }
+  return [list $same $sibling $other $length]
+}
+
+proc clock_parent {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input eq "NULL"} {
+        set input [[$iterm getInst] findITerm CLK]
+      }
+      return [[$input getNet] getName]
+    }
+  }
+  return ""
+}
+
+set db [ord::get_db]
+set leaf_of [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    dict set leaf_of [$inst getName] [[[$inst findITerm CLK] getNet] getName]
+  }
+}
+
+# Tree order of one chain: from the scan input, the walk takes at each net of the tree the
+# nearest branch that holds flops of the chain, and within a leaf the nearest flop.
+proc net_path {net_name} {
+  if {![info exists ::net_paths($net_name)]} {
+    set parent [clock_parent $net_name]
+    set ::net_paths($net_name) [expr {$parent eq "" ? [list $net_name] : [concat [net_path $parent] [list $net_name]]}]
+  }
+  return $::net_paths($net_name)
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc nearest {items here} {
+  set best ""
+  set best_distance inf
+  foreach {item place} $items {
+    set d [distance $place $here]
+    if {$d < $best_distance} {
+      set best $item
+      set best_distance $d
+    }
+  }
+  return $best
+}
+
+proc walk_branch {net} {
+  set order {}
+  if {[dict exists $::branch_flops $net]} {
+    set remaining {}
+    foreach flop [dict get $::branch_flops $net] {
+      lappend remaining $flop [$flop getLocation]
+    }
+    while {[llength $remaining] > 0} {
+      set flop [nearest $remaining $::here]
+      lappend order $flop
+      set ::here [dict get $remaining $flop]
+      dict unset remaining $flop
+    }
+  }
+  set remaining {}
+  foreach child [dict get $::branch_children $net] {
+    lappend remaining $child [dict get $::branch_center $child]
+  }
+  while {[llength $remaining] > 0} {
+    set child [nearest $remaining $::here]
+    lappend order {*}[walk_branch $child]
+    dict unset remaining $child
+  }
+  return $order
+}
+
+proc tree_order {chain start} {
+  set ::branch_flops [dict create]
+  set ::branch_children [dict create]
+  set sums [dict create]
+  foreach flop $chain {
+    set path [net_path [dict get $::leaf_of [$flop getName]]]
+    dict lappend ::branch_flops [lindex $path end] $flop
+    lassign [$flop getLocation] x y
+    set parent ""
+    foreach net $path {
+      if {![dict exists $::branch_children $net]} {
+        dict set ::branch_children $net {}
+        dict set sums $net {0 0 0}
+        if {$parent ne ""} {
+          dict lappend ::branch_children $parent $net
+        }
+      }
+      lassign [dict get $sums $net] sx sy count
+      dict set sums $net [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
+      set parent $net
+    }
+  }
+  set ::branch_center [dict create]
+  dict for {net sum} $sums {
+    lassign $sum sx sy count
+    dict set ::branch_center $net [list [expr {$sx / $count}] [expr {$sy / $count}]]
+  }
+  set ::here $start
+  return [walk_branch [lindex [net_path [dict get $::leaf_of [[lindex $chain 0] getName]]] 0]]
+}
+
+set chain_report [open $build/cts/chains.rpt w]
+puts $chain_report [format "%-5s %6s  %-20s  %-20s  %6s  %s" chain flops "links before" "links after" "to pin" "last flop"]
+puts $chain_report [format "%-5s %6s  %-20s  %-20s  %6s" "" "" "leaf/sibling/other" "leaf/sibling/other" "um"]
+set index 0
+set orphans {}
+while {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {
+  set chain [chain_flops $index]
+  set before [link_relations $chain $leaf_of]
+  set in_box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+  set out_box [[$block findBTerm "scan_out\[$index\]"] getBBox]
+  set out_pin [list [$out_box xMin] [$out_box yMin]]
+  set ordered [end_clear_of_synchronizers [tree_order $chain [list [$in_box xMin] [$in_box yMin]]]]
+  if {[llength $ordered] != [llength $chain]} {
+    error "chain $index: the tree order holds [llength $ordered] of [llength $chain] flops"
+  }
+
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach flop $ordered {
+    set scan_data [$flop findITerm SCD]
+    set old [$scan_data getNet]
+    $scan_data disconnect
+    $scan_data connect $previous
+    lappend orphans $old
+    set previous [[$flop findITerm Q] getNet]
+  }
+  set out_buffer [$block findInst "scan_out_buffer_$index"]
+  set out_input [$out_buffer findITerm A]
+  lappend orphans [$out_input getNet]
+  $out_input disconnect
+  $out_input connect $previous
+  $out_buffer setLocation {*}[[lindex $ordered end] getLocation]
+
+  set after [link_relations $ordered $leaf_of]
+  set tail [microns [distance [[lindex $ordered end] getLocation] $out_pin]]
+  puts $chain_report [format "%-5d %6d  %-20s  %-20s  %6.0f  %s" $index [llength $ordered] \
+    [format "%d/%d/%d %.0f um" {*}$before] [format "%d/%d/%d %.0f um" {*}$after] $tail [[lindex $ordered end] getName]]
+  incr index
+}
+close $chain_report
+
+# Buffers that only served an old link are taken out.
+set removed 0
+while {[llength $orphans] > 0} {
+  set next {}
+  foreach net $orphans {
+    if {[llength [clock_loads $net]] > 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        lappend next $input
+        incr removed
+      }
+    }
+  }
+  set orphans $next
+}
+puts "scan order: $index chains ordered along the clock trees, $removed buffers of old links removed"
+puts [exec cat $build/cts/chains.rpt]
+
 # TIMING REPAIR
 # The port budgets follow the tree once it is built, so the constraints are read again. The
 # test pins take a delay from each clock with -add_delay, so the ideal ones go first.
@@ -60,6 +335,12 @@ foreach clock {clk_pix clk_fab} {
 read_checked_sdc $flow_sdc
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair on the rules' estimates takes repeaters off long nets (4,029 in one run), which
+# left each crossing input as a 1.6 mm wire from one buffer near the west pins. Their switching
+# current then all enters at the edge, and the drop there rose from 2.9 to 7.2 mV at virus load.
+# Design repair splits the long nets again before hold is repaired.
+repair_design -max_wire_length $max_wire_length -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

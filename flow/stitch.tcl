@@ -103,21 +103,6 @@ proc serpentine {entries} {
   return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
 }
 
-# The crossing check reads a chain that ends on a synchronizer's first stage as a second
-# path out of that stage, so the last flop that is no synchronizer stage is moved to the end.
-proc end_clear_of_synchronizers {chain} {
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match *reset_sync* [[lindex $chain $index] getName]]} {
-      break
-    }
-  }
-  if {$index < 0} {
-    error "a chain holds only synchronizer flops"
-  }
-  set flop [lindex $chain $index]
-  return [concat [lreplace $chain $index $index] [list $flop]]
-}
-
 set chains {}
 set pixel [lsort -real -index 1 $flops(clk_pix)]
 set count [llength $pixel]
