@@ -208,17 +208,16 @@ layout-picture: final
 	  PICTURE_WIDTH=800 $(OPENROAD) -no_init -exit scripts/picture.tcl
 	@ls -l $(BUILD)/final/$(TOP).png
 
-# The whole sign-off, on the final layout; it takes about an hour.
-# The whole sign-off: the command on the final layout, then the project's own checks.
+# The whole sign-off: the command on the final layout, then the project's own checks and figures.
 # SIGNOFF_ARGS adds options of the command, such as --release or --record.
 SIGNOFF_ARGS ?=
 signoff: final views
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff-full
-	$(MAKE) checkfp-routed scan-shift xcheck clock-report handoff
+	$(MAKE) checkfp-routed scan-shift xcheck clock-report clock-causes hold-report equiv-final handoff
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_shift equiv early selftest \
-	  lib cts cts_timing route route_timing eco final views views_lib views_sdc handoff ir)
+	  lib cts cts_timing route route_timing eco final equiv_final views views_lib views_sdc handoff ir)
 	rm -f $(BUILD)/taps.json $(BUILD)/$(TOP).png
 
 # The test command of the README: model, unit tests, RTL sign-off, flow through placement.
@@ -250,7 +249,7 @@ ir-map-selftest:
 # The hand-off set, all from the frozen database in $(BUILD)/final, is checked and then copied into
 # one folder with its manifest. The sign-off verdict in the manifest holds only for the files that
 # that run judged.
-HANDOFF ?= $(BUILD)/handoff/$(TOP)-1.0
+HANDOFF ?= $(BUILD)/handoff/$(TOP)-1.1
 SIGNOFF_REPORT ?= build/signoff-full/report.json
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
   $(foreach corner,$(SHIFT_CORNERS),$(TOP)_shift_$(corner).lib) $(TOP)_func.sdc $(TOP)_shift.sdc ir_VDD.png ir_VSS.png hotspots.csv
