@@ -25,15 +25,13 @@ detailed_placement
 # estimates it left the crossing inputs as single 1.8 mm wires from one buffer at the west edge.
 use_extraction_rules $rc_rules
 estimate_parasitics -placement
+
+# The sink clusters are driven by the two smaller buffers. On the rules' estimates the builder
+# drove 304 of the 1,092 clk_pix clusters with sg13g2_buf_8 and only 22 with sg13g2_buf_2, where
+# 1.0 had 92 and 417, and the crossing flops' 34 clusters with sg13g2_buf_8 where 1.0 had
+# sg13g2_buf_4: 0.7 mW more in the trees at virus load.
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
   -sink_clustering_buffer $cts_leaf_buffers
-
-# The fabric tree is built again from the smaller buffers. On the extraction rules' estimates
-# the tree builder drove the 34 leaves of the crossing flops with sg13g2_buf_8 and the trunk with
-# sg13g2_buf_16, for 49 ps of slew at the flops, where 1.0's tree had sg13g2_buf_4 leaves and
-# 73 ps.
-clock_tree_synthesis -clk_nets clk_fab -buf_list $cts_fabric_buffers -sink_clustering_size $cts_cluster_size \
-  -max_skew $cts_max_skew
 
 # ROOT PATH
 # From each clock port the tree runs through single buffers until its first branch.

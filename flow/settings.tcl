@@ -74,7 +74,6 @@ set synchronizer_flops {u_reset_*.stage*}  ;# no chain may end on one
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4}     ;# drivers of the sink clusters
-set cts_fabric_buffers {sg13g2_buf_2 sg13g2_buf_4}
 set cts_cluster_size 8                    ;# the library's fanout limit
 set cts_max_skew 0.30
 
