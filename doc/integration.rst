@@ -3,10 +3,11 @@ Gypsophila-CCM integration notes
 
 The block ``ccm`` goes into the chip as one hard macro. It carries its own clock trees, reset synchronizers, scan
 chains and power grid up to TopMetal1. The chip joins it at 377 signal pins on the die edge and at ten supply taps on
-its TopMetal1 straps, and routes over it on TopMetal2. Every figure in these notes was read off the layout of commit
-9afa411 (``make final views`` in ``build/flow``), except the power and IR figures, which come from run S3, the
-sign-off of that layout from a clean checkout, recorded in ``runs/signoff_full.rst``. S3 rebuilt the same layout,
-with the same DEF, GDS and netlist.
+its TopMetal1 straps, and routes over it on TopMetal2. These notes describe release 1.1. Every figure in them was
+read off the layout that run S7 built with ``make signoff`` from a clean checkout of commit ``bfc4eea`` and signed off
+(the run record Full sign-off of the routed block, section S7), power and IR included. Release 1.1 changed only the
+clock trees, the scan order and the cells that timing repair put in, so the outline, the pins, the straps and the
+taps are those of release 1.0: S7's DEF has the same pins and special nets as 1.0's, and the same ten supply sources.
 
 Outline
 -------
@@ -15,7 +16,7 @@ The coordinates below are those of the block placed in R0, with the origin at it
 (``FOREIGN ccm 0 0``), the DEF and the GDS share that origin and the same extent.
 
 =============  =====================================================================
-Item           Layout of commit 9afa411
+Item           Release 1.1 (run S7)
 =============  =====================================================================
 Die            2,609.76 x 1,750.14 um, 4.567 mm2
 Core           2,589.60 x 1,727.46 um, from (10.08, 11.34) to (2,599.68, 1,738.80)
@@ -54,7 +55,7 @@ Every signal pin is a rectangle 0.20 um wide that reaches 0.72 um into the die f
 North and south pins stand on every fourth Metal2 track (1.92 um), west and east pins on every second Metal3 track
 (0.84 um), and the tracks start at the die origin. The groups follow each other at the same pitch, so each edge is
 one unbroken row. Bit 0 of a bus comes first, from west to east or from south to north. The table gives the
-coordinate along the edge of the first and last pin centre, derived from the DEF of the layout of commit 9afa411.
+coordinate along the edge of the first and last pin centre, derived from the DEF of run S7.
 
 =================  =====  ======  =====  ==========================  ==========
 Ports              Edge   Layer   Pins   First .. last centre (um)   Pitch (um)
@@ -112,7 +113,7 @@ VSS    23      125.48 + n x 107.90,      1 to 7 and 19 to 23            30.34 ..
 Each rail is fed at five taps where the chip's TopMetal2 straps land. The tap points are x = W/6, W/2 and 5W/6 on
 y = 3H/4, and x = W/4 and 3W/4 on y = H/4, with W and H those of the die, and each tap sits on the centre line of the
 rail's strap nearest its point. The sign-off's IR analysis feeds the rails at these ten taps and nowhere else, so
-the chip's TopMetal2 straps must land on them for the block's drop to hold. From the layout of commit 9afa411, in die
+the chip's TopMetal2 straps must land on them for the block's drop to hold. From the layout of run S7, in die
 coordinates:
 
 =============  =======================  ======  =======================  ======
@@ -131,38 +132,43 @@ shared between the levels. The block's share is what run S3 measured from the ta
 the taps may use only the rest.
 
 =====================================================  ===============================================
-Figure                                                 Run S3
+Figure                                                 Run S7
 =====================================================  ===============================================
-Power, virus workload over its load window             68.0 mW (11.1 mW in the clock trees)
-Worst static drop, VDD                                 5.94 mV, 0.50%
-Worst static drop, VSS                                 6.17 mV, 0.51%
-Left to the chip at virus power (1.6% less the block)  13.0 mV (19.2 less 6.2)
-Left to the chip at 1.25 times (2% less the block)     16.3 mV (24.0 less 7.7)
+Power, virus workload over its load window             67.3 mW (11.0 mW in the clock trees)
+Worst static drop, VDD                                 5.76 mV, 0.48%
+Worst static drop, VSS                                 6.00 mV, 0.50%
+Left to the chip at virus power (1.6% less the block)  13.2 mV (19.2 less 6.0)
+Left to the chip at 1.25 times (2% less the block)     16.5 mV (24.0 less 7.5)
 =====================================================  ===============================================
 
 The power at the stream load was measured by the project's own script (``make stream-power``) on the routed
-netlist, over the stretch of the ``stream`` run in which pixels flow continuously (207,078 to 391,399 ns), at the
-typical corner with the typical parasitics:
+netlist of run S7, over the whole ``stream`` run and over the stretch in which pixels flow continuously (207,078 to
+391,399 ns), and the same script gives the virus run's load window (``make virus-power``), all at the typical corner
+with the typical parasitics:
 
 =================================================  ==========================  ============================
-Workload                                           Own script (``make          Sign-off method (same
-                                                   stream-power``, mW)         activity, mW)
+Workload                                           Release 1.1, own script     Release 1.0, own script
+                                                   (run S7, mW)                (run S3's layout, mW)
 =================================================  ==========================  ============================
-stream, pixels flowing                             48.8                        60.0
-stream, whole run                                  40.5                        49.6
-virus, load window                                 56.9                        68.3 (sign-off S3: 68.0)
+stream, pixels flowing                             47.9                        48.8
+stream, whole run                                  39.9                        40.5
+virus, load window                                 56.1                        56.9
 =================================================  ==========================  ============================
 
-The right column is the same activity read by OpenROAD's power report, the engine of the sign-off command's power
-check, in a one-off session that is not kept in the repository. The two columns differ only in the flip-flops'
-internal power (19.8 against 31.2 mW on
-the virus window). In the kit's Liberty the scan flops' output has internal power tables under ``!SCE``, under
-``SCE`` and without a condition; sign-off's power engine appears to add the last to the first, which our script
-does not. We inferred that from one flop checked by hand and did not confirm it in the engine. The sign-off figure,
-and the IR drop computed from it, are therefore the higher and more cautious ones.
+The sign-off command's power check reads the same virus activity about 20% higher (68.0 against 56.9 mW on 1.0's
+layout, 67.3 against 56.1 mW on 1.1's). Its engine is OpenROAD's power report, and on 1.0's inputs the two differ only in the scan
+flops' internal power (31.2 against 19.8 mW on the virus window). In the kit's Liberty each pin of the scan flops has
+internal power groups under ``when`` conditions and one more group without a condition. Our script uses that last
+group only for the states that no condition covers. Sign-off's engine adds it at full weight on every input pin, on
+top of the conditioned groups, and on the output it gives it a third of the transitions, although it holds the
+``SCE`` values, about twice the ``!SCE`` ones. The clock pins carry 8.9 mW of the 11.3 mW excess. We confirmed this
+on three flops with the engine's own per-group figures and the Liberty tables worked by hand, and given a Liberty copy
+that it can only read as stated, the engine gave 19.9 mW in the flops and 56.7 mW in all on sign-off's activity of
+run S3 (run record Scan-flop internal power in sign-off's power engine). The sign-off figure, and the IR drop computed
+from it, are therefore about 11 mW (20%) high and on the cautious side.
 
-The hot spots lie over the apply datapath in the south of the spine, 380 to 700 um from the nearest tap (IR hot
-spots at virus load, in ``runs/ir_hotspots.rst``). The block's own drop scales with its load, so the chip may count
+The hot spots lie over the apply datapath in the south of the spine, 400 to 740 um from the nearest tap (the run
+record IR hot spots at virus load, section S7). The block's own drop scales with its load, so the chip may count
 on it at the virus load only when its TopMetal2 straps land on all ten taps.
 
 Clocks
@@ -171,39 +177,40 @@ Clocks
 ===========  ====================  ==================  ==============  ===========================  =============
 Clock        Pin                   Functional period   Shift period    Sinks                        Pin load
 ===========  ====================  ==================  ==============  ===========================  =============
-``clk_pix``  north, x 1,368.96     7.5 ns (133 MHz)    40 ns (25 MHz)  8,126 flops and 15 SRAMs     100.4 fF
-``clk_fab``  west, y 672.84        8.0 ns (125 MHz)    40 ns (25 MHz)  274 flops                    38.5 fF
+``clk_pix``  north, x 1,368.96     7.5 ns (133 MHz)    40 ns (25 MHz)  8,126 flops and 15 SRAMs     85.8 fF
+``clk_fab``  west, y 672.84        8.0 ns (125 MHz)    40 ns (25 MHz)  274 flops                    16.8 fF
 ===========  ====================  ==================  ==============  ===========================  =============
 
-The pin loads are the slow corner's Liberty capacitance. The two clocks are asynchronous to each other and no data
+The pin loads are the slow corner's Liberty capacitance (release 1.0: 100.4 and 38.5 fF). The two clocks are asynchronous to each other and no data
 passes between them. Both trees are built and balanced inside the block, so the chip's tree ends at one pin per clock
 and takes the block's insertion delay as the latency of that pin.
 
-The latencies below run from the edge at the pin to every flop and SRAM clock pin of the clock, midway between early
-and late arrival so that the derates cancel, on extracted wires, with the constraints' ``sg13g2_buf_4`` driving the
-pin. The minimum and maximum are those of the route stage's timing reports of the layout of commit 9afa411. The mean
-was computed over the 8,141 and 274 clock pins in one timing session a corner, on the final database and its SPEF,
-which gave the same minimum and maximum.
+The latencies below run from the edge at the pin to every flop and SRAM clock pin of the clock, the late arrival
+without derates, on extracted wires, with the constraints' ``sg13g2_buf_4`` driving the pin. The minimum and maximum
+are those of ``make clock-report`` on the final database of run S7 and its SPEF, one timing session a corner, and the
+mean was computed over the 8,141 and 274 clock pins in the same way (``scripts/clock_sinks.tcl``).
 
 ========  ===========================  =========  =========  ===========================  =========  =========
 Corner    ``clk_pix`` min .. max (ns)  Mean (ns)  Skew (ps)  ``clk_fab`` min .. max (ns)  Mean (ns)  Skew (ps)
 ========  ===========================  =========  =========  ===========================  =========  =========
-slow      1.357 .. 1.900               1.680      543        0.938 .. 0.959               0.945      20
-typical   0.852 .. 1.245               1.043      393        0.617 .. 0.629               0.621      12
-fast      0.555 .. 0.858               0.674      303        0.430 .. 0.437               0.433      7
+slow      1.627 .. 1.997               1.902      370        0.868 .. 0.882               0.876      14
+typical   0.980 .. 1.235               1.169      256        0.558 .. 0.574               0.568      16
+fast      0.611 .. 0.797               0.748      186        0.375 .. 0.393               0.388      17
 ========  ===========================  =========  =========  ===========================  =========  =========
 
-The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner. The port
-budgets count from the register nearest the mean arrival. They hold as written when the chip's registers at the
-interface see the edge together with that register, that is, when the chip's tree delivers the edge to the block's
-pin one mean latency (1.680 ns at the slow corner) ahead of those registers.
+The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner. The earliest
+``clk_pix`` pins are the SRAM clock pins, which the tree serves about 0.14 ns ahead of the flops at the slow corner.
+Against release 1.0 the ``clk_pix`` tree is about 0.2 ns later on the mean (1.0: 1.357 .. 1.900 ns at the slow corner,
+mean 1.680 ns midway between early and late arrival) and the ``clk_fab`` tree about 0.07 ns earlier. The port budgets count from the register nearest the mean arrival. They hold
+as written when the chip's registers at the interface see the edge together with that register, that is, when the
+chip's tree delivers the edge to the block's pin about one mean latency (1.902 ns at the slow corner) ahead of those
+registers.
 
 The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``, which the chip's tree
-builder reads at its own slew. At zero input slew they give 1.161 .. 1.704 ns (slow), 0.744 .. 1.136 ns (typical)
-and 0.498 .. 0.800 ns (fast) for ``clk_pix`` on the rising edge, and 0.846 .. 0.866, 0.565 .. 0.577 and
-0.401 .. 0.408 ns for ``clk_fab``. At the slow corner's port slew of 0.17 ns they lie 0.11 ns below the layout's
-figures, about the delay of the ``sg13g2_buf_4`` that the constraints place at the pin and the model leaves to the
-chip.
+builder reads at its own slew. At zero input slew they give 1.459 .. 1.829 ns (slow), 0.888 .. 1.144 ns (typical)
+and 0.564 .. 0.750 ns (fast) for ``clk_pix`` on the rising edge, and 0.818 .. 0.832, 0.529 .. 0.545 and
+0.359 .. 0.376 ns for ``clk_fab``. They lie 0.02 to 0.17 ns below the layout's figures, about the delay of the
+``sg13g2_buf_4`` that the constraints place at the pin and the model leaves to the chip.
 
 Resets
 ------
@@ -240,7 +247,7 @@ shift      1            1              both 40 ns (25 MHz)
 =========  ===========  =============  ===========================================
 
 Every flop is on one of nine chains, chain k running from ``scan_in[k]`` to ``scan_out[k]``. The lengths are those
-of the stitch stage's chain report of the layout of commit 9afa411:
+of the chain report of run S7, the same as in release 1.0:
 
 =====  ===========  =======
 Chain  Clock        Flops
@@ -256,11 +263,12 @@ Chain  Clock        Flops
 8      ``clk_fab``  274
 =====  ===========  =======
 
-The chains were stitched by location after the first global placement. The ``clk_pix`` flops are cut from west to
-east into eight strips of equal count, and each chain runs north to south through its strip in bands 60 um tall, so
-it starts next to its ``scan_in`` pin on the north edge and ends next to its ``scan_out`` pin on the south edge. The
-ninth chain holds the 272 crossing flops and the two flops of the ``clk_fab`` synchronizer, and no chain ends on a
-synchronizer's first stage. Each chain stays inside one clock domain, as the specification plans, so the block needs
+The chains were stitched by location after the first global placement: the ``clk_pix`` flops are cut from west to
+east into eight strips of equal count, one chain a strip. The ninth chain holds the 272 crossing flops and the two
+flops of the ``clk_fab`` synchronizer. Since release 1.1 each chain is ordered again once the clock tree is built,
+along the tree, so that consecutive flops share a leaf of the tree (6,709 of the 8,391 links). The walk starts from the
+chain's ``scan_in`` pin on the north edge, and the chain's last flop now stands 480 to 1,910 um from its ``scan_out``
+pin on the south edge, with the net between them buffered inside the block. No chain ends on a stage of a synchronizer. Each chain stays inside one clock domain, as the specification plans, so the block needs
 no lockup latch and has none. A chip that joins the ``clk_fab`` chain to a ``clk_pix`` chain needs one between them.
 The netlist holds the stitched chains in their order.
 
@@ -300,7 +308,7 @@ Views
 -----
 
 ``make handoff`` checks the views and copies them, all written from the final database, into one folder
-(``build/handoff/ccm-1.0``) with a manifest.
+(``build/handoff/ccm-1.1``) with a manifest.
 
 =======================================  =========================================================  ==================
 File                                     Content                                                    Step at the chip
@@ -311,13 +319,15 @@ File                                     Content                                
                                          obstruction on Metal1 to Metal5 and round the straps
 ``ccm_slow.lib``, ``ccm_typ.lib``,       timing model of the functional mode at 1.08 V 125 C,       chip timing
 ``ccm_fast.lib``                         1.20 V 25 C and 1.32 V -40 C (SRAMs at -55 C)
+``ccm_shift_slow.lib``,                  timing model of the shift mode at 1.08 V 125 C and         chip timing
+``ccm_shift_fast.lib``                   1.32 V -40 C, library names of their own                   in shift
 ``ccm.v``                                routed netlist without fill cells, chains stitched         LVS, simulation,
                                                                                                     flat timing
 ``ccm_slow.spef``, ``ccm_typ.spef``,     extracted parasitics, capacitance scaled by the unit       flat timing
 ``ccm_fast.spef``                        (``*C_UNIT`` 1.12, 1.0 and 0.88 PF)
 ``ccm_func.sdc``, ``ccm_shift.sdc``      each mode's constraints as read on the final layout,       flat timing
                                          port budgets bound to the register nearest the mean
-``ir_VDD.png``, ``ir_VSS.png``,          IR maps and hot spots of the sign-off run (run S3)         power review
+``ir_VDD.png``, ``ir_VSS.png``,          IR maps and hot spots of the sign-off run (run S7)         power review
 ``hotspots.csv``
 ``manifest.txt``                         checksums, tool versions, the sign-off verdict and         release
                                          whether the DEF, GDS and synthesized netlist that it
@@ -325,16 +335,19 @@ File                                     Content                                
 =======================================  =========================================================  ==================
 
 ``make liberty-check`` compares each Liberty model with the timer's own port timing of the routed block (setup and
-hold of each input, clock-to-output minimum and maximum of each output), with a tolerance of 20 ps and 2%. On the
-layout of commit 9afa411 it passed at every corner:
+hold of each input, clock-to-output minimum and maximum of each output), with a tolerance of 20 ps and 2%. The shift
+models are written and checked the same way, from ``ccm_shift.sdc`` without its driving cells, one session a corner.
+On the layout of run S7 it passed for every model:
 
-========  ===============  ======  ===========================================
-Corner    Values compared  Faults  Largest difference
-========  ===============  ======  ===========================================
-slow      1,482            0       4.6 ps, ``scan_out`` clock-to-output maximum
-typical   1,482            0       2.1 ps, ``scan_out`` clock-to-output maximum
-fast      1,482            0       1.9 ps, ``scan_out`` clock-to-output maximum
-========  ===============  ======  ===========================================
+==============  ===============  ======  ===========================================
+Model           Values compared  Faults  Largest difference
+==============  ===============  ======  ===========================================
+func, slow      1,482            0       4.5 ps, ``scan_out`` clock-to-output maximum
+func, typical   1,482            0       2.5 ps, ``scan_out`` clock-to-output maximum
+func, fast      1,482            0       2.0 ps, ``scan_out`` clock-to-output maximum
+shift, slow     1,483            0       4.5 ps, ``scan_out`` clock-to-output maximum
+shift, fast     1,483            0       2.0 ps, ``scan_out`` clock-to-output maximum
+==============  ===============  ======  ===========================================
 
 The eight clock pin groups (minimum pulse width, minimum period and clock tree paths of each clock) are not
 compared. The models follow three conventions that the chip must keep in mind:
@@ -345,8 +358,12 @@ compared. The models follow three conventions that the chip must keep in mind:
 - Output arcs are timed without the derates, because the chip derates them as its own cell delays. The input checks
   keep the derates.
 
-``scan_en`` and ``test_mode`` have no arcs, because the model is of the functional mode, where both are held at 0.
-``s_axis_tlast`` has none either, because the block does not read it.
+``scan_en`` and ``test_mode`` have no arcs, because each mode holds both at a constant, 0 in the functional mode and 1
+in shift. ``s_axis_tlast`` has none either, because the block does not read it. The shift models hold no clock
+period, so the chip's own shift constraints give the 40 ns. Their arcs equal the functional ones within a fraction of
+a picosecond, except the resets: with the synchronizers bypassed, ``rst_pix_n`` and ``rst_fab_n`` reach the flops
+directly, and the shift models time them into the flops themselves, ``rst_pix_n`` on both edges (one arc more than
+the functional model).
 
 Limits
 ------
@@ -355,8 +372,6 @@ These are known and not covered by the sign-off of the block:
 
 - The Liberty check compares the models at one point of their tables, at zero clock and input slew and at the load
   of each output's own net with its 20 fF.
-- The models are of the functional mode only. Shift timing at the chip needs the netlist, the SPEF and
-  ``ccm_shift.sdc``.
 - No capture mode is constrained. With ``scan_en`` at 0 and ``test_mode`` at 1 the block is timed by neither mode.
 - The obstruction on Metal1 to Metal5 covers the whole outline, signal pins included, so the pins can be reached
   only from outside the die edge.
@@ -366,5 +381,8 @@ These are known and not covered by the sign-off of the block:
   fractional unit to see the corner's capacitance.
 - The GDS carries no text label for VDD or VSS.
 - No scan description apart from the netlist is handed off.
-- The clock skew of ``clk_pix`` at the slow corner, 543 ps against the specification's 0.6 ns, leaves 57 ps. The
-  earliest pins are the SRAM clock pins, which the tree serves ahead of the flops.
+- The clock skew of ``clk_pix`` at the slow corner is 370 ps against the specification's 0.6 ns (543 ps in release
+  1.0). The earliest pins are the SRAM clock pins, which the tree serves ahead of the flops.
+- Both stages of the crossing bus stand near the east pins, so every ``cross_in`` bit runs 1.6 to 1.8 mm inside the
+  block, through six or seven buffers, before its first flop. The chip's 4.0 ns input budget covers it (+0.45 ns in
+  release 1.0's sign-off).

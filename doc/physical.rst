@@ -4,9 +4,10 @@ Gypsophila-CCM physical design notes
 The block is laid out flat in IHP SG13G2 as one level, ``ccm``, with its 15 SRAMs in three groups: the STAT stack on
 the west, the STATE stack on the east and the GRID macros in the south. The logic fills the spine between the stacks,
 the crossing bus runs straight across a macro-free band at 0.35 H, and the supply enters at five TopMetal1 taps per
-rail. The layout in force is run R6, the layout of commit ``9afa411``, built with ``make final`` in ``build/flow``
-from the settings in ``flow/settings.tcl``. Every figure below names the run that printed it, and the runs are listed
-in Layout runs.
+rail. The layout in force is run R17, signed off as run S7 (release 1.1), built with ``make final`` in
+``build/flow`` from the settings in ``flow/settings.tcl``. Release 1.1 changed the clock tree stage only, so the
+floorplan, grid and placement are those of run R6 (release 1.0), and the figures of those stages name R6. Every figure
+below names the run that printed it, and the runs are listed in Layout runs.
 
 Core and die
 ------------
@@ -34,9 +35,9 @@ has to hold the pins and give the router room to turn from a pin into the core. 
 whole number of sites and rows, so rows, tracks (0.48 um in x and 0.42 um in y on Metal1 to Metal5, from the die
 origin) and pins share one grid. The core size is set once, in ``flow/settings.tcl``.
 
-On this outline the routed design of run R6 has 67,802 cells without fill on 1,081,210 um2, which with the macros is
-52.4% of the core. The routed floorplan check (``make checkfp-routed``) holds this figure within one point of 52%,
-and run R6 passes it.
+On this outline the routed design of run R6 (release 1.0) had 67,802 cells without fill on 1,081,210 um2, which with
+the macros is 52.4% of the core, and that of run R17 has 63,900 cells on 1,045,232 um2, 51.6%. The routed floorplan
+check (``make checkfp-routed``) holds this figure within one point of 52%, and both runs pass it.
 
 Macros
 ------
@@ -171,10 +172,40 @@ After global placement the flops are traced back through clock gates and buffers
 ``clk_pix`` flops are sorted west to east and cut into eight strips of equal count. Within a strip the chain runs
 from north to south in bands 60 um tall, west to east and east to west by turns, so it starts next to its
 ``scan_in`` pin and ends next to its ``scan_out`` pin. The ``clk_fab`` flops form the ninth chain the same way. If a
-chain would end on a reset synchronizer, its last other flop is moved to the end. The RTL's tie-low on each
-``scan_out`` is removed and replaced by a buffer from the last flop. ``scan_en`` keeps the buffer tree that placement
-builds for its fanout, and a tree split by location (at most 8 loads a buffer) is added where none was built. In run
-R6 the eight ``clk_pix`` chains hold 1,015 or 1,016 flops each and the ``clk_fab`` chain 274.
+chain would end on a stage of a reset synchronizer (``u_reset_*.stage*``), its last other flop is moved to the end.
+The RTL's tie-low on each ``scan_out`` is removed and replaced by a buffer from the last flop. ``scan_en`` keeps the
+buffer tree that placement builds for its fanout, and a tree split by location (at most 8 loads a buffer) is added
+where none was built. The eight ``clk_pix`` chains hold 1,015 or 1,016 flops each and the ``clk_fab`` chain 274.
+
+This order comes before the clock tree, so neighbours in a chain can hang on distant leaves. Their shift path then
+has little common clock path to credit against the derates, and in release 1.0 the routed repair padded 1,268 such
+paths with hold cells (Clock skew and scan hold on release 1.0). The clock tree stage therefore orders every chain
+again once the tree is built, before timing repair. A chain keeps its flops, so the chain lengths and the strips
+stay, and only the order within it changes. From the chain's ``scan_in`` pin the walk goes down the clock tree and
+takes at each net the nearest branch that holds flops of the chain, and within a leaf the nearest flop. The
+synchronizer rule is applied again, and buffers that served only an old link are removed. The stage writes
+``build/flow/cts/chains.rpt`` with each chain's links before and after, by the tree relation of the two flops. In run
+R17:
+
+=====  ======  ==========================  ==========================  ============
+Chain  Flops   Links before, leaf/sibling  Links after, leaf/sibling   Last flop to
+               /other, length              /other, length              its pin (um)
+=====  ======  ==========================  ==========================  ============
+0      1,015   405/212/397, 35,409 um      778/162/74, 32,481 um       821
+1      1,016   221/139/655, 26,230 um      789/161/65, 34,689 um       1,567
+2      1,016   230/125/660, 26,574 um      782/163/70, 36,129 um       1,914
+3      1,016   318/151/546, 25,251 um      811/139/65, 34,037 um       730
+4      1,015   355/236/423, 26,305 um      833/131/50, 30,041 um       1,441
+5      1,016   339/214/462, 25,583 um      817/137/61, 30,039 um       1,677
+6      1,016   348/194/473, 24,531 um      826/138/51, 27,154 um       906
+7      1,016   522/201/292, 30,742 um      838/132/45, 29,364 um       475
+8      274     116/83/74, 6,266 um         235/33/5, 4,392 um          1,078
+=====  ======  ==========================  ==========================  ============
+
+The links grow from 226.9 to 258.3 mm in all, and 6,709 of the 8,391 now join flops of one leaf
+(2,854 before). A walk that kept the branch nearest the ``scan_out`` pin for last
+(run R10) ended the chains 110 to 820 um from their pins but made the links 308 mm long, so the chains now end where
+the walk ends, and the repair buffers the one long net from the last flop to its pin.
 
 Placement and capture
 ---------------------
@@ -235,47 +266,94 @@ Clock trees
 -----------
 
 ``flow/cts.tcl`` starts on the placed database with both corners' Liberty loaded, slow and fast, SRAMs included.
-Every port that switches gets a buffer that later repairs keep (373 ports in run R6), and design repair splits nets
-longer than 400 um and keeps 15% of every slew and load limit in hand. The SRAM views give the read data's load limit
-in farads where the unit is pF, so the flow reads copies with the kit's 0.064 pF, written to the build folder by the
+Every port that switches gets a buffer that later repairs keep (373 ports), and design repair splits nets longer
+than 400 um and keeps 15% of every slew and load limit in hand. The SRAM views give the read data's load limit in
+farads where the unit is pF, so the flow reads copies with the kit's 0.064 pF, written to the build folder by the
 Makefile.
 
-Both trees are built in one call with the library's buffers (``sg13g2_buf_2`` to ``_16``), at most 8 sinks a cluster,
-the library's fanout limit, and 0.3 ns of skew as the bound. No buffer distance is given. The tree builder buffers
-the long wire from a port on its own, while a distance bounds every wire of the tree and added 2.3 ns of insertion at
-200 um (Clock tree: buffer distance and the test-pin delays). ``clk_pix`` has one tree over every register, clock gate
-and the 15 SRAM clock pins, with the branches behind the 42 clock gates balanced against the rest. In run R6 its root
-runs from the north pin through one buffer to (1,298.2, 1,086.8) um, 218 um from the core centre, and branches there.
-``clk_fab`` takes the 272 crossing flops on both sides and its reset synchronizer on one trunk, which branches first
-at (1,857.4, 610.5) um after three buffers. Figures of the tree builder, on estimated wires at the slow corner (run
-R6):
+From the tree on, the stage's estimates follow the extraction rules, as the routing stage's do. The flow's own clock
+wire values are Metal4's (0.63 ohm/um, 0.17 fF/um), and on them release 1.0's tree met 323 ps of skew before routing
+and 543 ps once extracted, because routing added 0.18 to 0.45 ns to a sink, unevenly: the clock nets route mostly on
+Metal2 and Metal3, with a via stack at every sink (Clock skew and scan hold on release 1.0). On the rules' estimates
+routing adds 18 to 50 ps a level and at most 94 ps on any net, where it had added up to 127 ps. Design repair before
+the tree keeps the flow's values: on the rules' estimates it left most crossing inputs as single 1.8 mm wires (run
+R11).
+
+Both trees are built in one call with ``sg13g2_buf_2``, ``_4`` and ``_8``, at most 8 sinks a cluster, the library's
+fanout limit, and 0.3 ns of skew as the bound. The clusters themselves are driven by ``sg13g2_buf_2`` or ``_4``. On
+the rules' estimates the builder had driven 304 of 1,092 ``clk_pix`` clusters with ``sg13g2_buf_8`` and only 22 with
+``_2``, where 1.0 had 92 and 417, and the tree drew 11.30 mW at virus load against 10.50 mW (run R14). It had also
+driven the 34 clusters of the crossing flops with ``sg13g2_buf_8``, for 0.86 mW in the fabric tree against 0.62 mW
+(run R11). With the cluster drivers limited, the trunks' ``sg13g2_buf_16`` still left both trees 0.04 mW above 1.0's
+(run R16), and without them the trees draw 10.98 mW (run R17). No buffer distance is given; the tree builder buffers
+the long wire from a port on its own (Clock tree: buffer distance and the test-pin delays). ``clk_pix`` has one tree
+over every register, clock gate and the 15 SRAM clock pins, with the branches behind the 42 clock gates balanced
+against the rest. Its root runs from the north pin through one buffer to (1,438.8, 1,147.2) um, 406 um from the core
+centre, and branches there. The crossing flops of both stages stand together near the east pins (x = 1,724 to
+1,988 um), so the fabric tree is small. It runs from the west pin through two buffers and branches first at
+(1,801.7, 693.6) um. A fabric tree built a second time from ``sg13g2_buf_2`` and ``_4`` alone (runs R12 and R15)
+left its pin driving 1.8 mm of wire to the first buffer, 186 fF at the pin against 38.5 fF in 1.0. Figures of the
+tree builder, on estimated wires at the slow corner (run R17):
 
 ==========  ==========  ===========  ===========  =========  ==========================
-Clock       Sinks       Buffers      Depth        Skew       Latency
+Clock       Sinks       Leaf         Depth        Skew       Latency
+                        buffers
 ==========  ==========  ===========  ===========  =========  ==========================
-clk_pix     8,141       1,567        6 .. 8       323 ps     1.156 .. 1.479 ns
-clk_fab     274         45           5            12 ps      0.824 .. 0.836 ns
+clk_pix     8,141       1,368        5 .. 9       325 ps     1.644 .. 1.969 ns
+clk_fab     274         39           4            12 ps      0.856 .. 0.868 ns
 ==========  ==========  ===========  ===========  =========  ==========================
 
-After the tree ``::clock_tree_built`` is set and the flow constraints are read again, so that the port budgets count
-from the tree's mean arrival. The test pins take a delay from each clock with ``-add_delay``, so their ideal-clock
-delays are removed first, or they stay beside the new ones. Setup is repaired with a 0.05 ns margin and hold with
-0.1 ns, at both corners at once. The hold margin covers the growth of hold into the SRAM inputs from placement to
-sign-off. The stage then legalizes and writes a timing report for each mode and corner, one session each
+Most of ``clk_pix``'s 325 ps is the SRAM clock pins, which the tree builder hangs on shorter branches: on the routed
+layout they arrive 0.14 ns before the first flop at the slow corner. We leave them early. Their inputs' hold at the
+fast corner is among the design's worst, and about 460 hold cells already stand on ``A_DIN``, while the read data,
+which launches at that clock, keeps more than 1 ns of setup slack (1.05 ns in the flow's timing of run R17).
+
+Once the tree is built the chains are ordered along it (section Scan). Then ``::clock_tree_built`` is set and the
+flow constraints are read again, so that the port budgets count from the tree's mean arrival. The test pins take a
+delay from each clock with ``-add_delay``, so their ideal-clock delays are removed first, or they stay beside the new
+ones. Setup is repaired with a 0.05 ns margin. On the rules' estimates that repair takes repeaters off long nets
+(4,029 in run R13), and the crossing inputs were left as 1.6 mm wires from one buffer near the west pins, whose
+current all enters there. Design repair therefore splits long nets again before hold is repaired with 0.1 ns, at
+both corners at once. The hold margin covers the growth of hold into the SRAM inputs from placement to sign-off.
+The stage then legalizes and writes a timing report for each mode and corner, one session each
 (``flow/report.tcl``).
 
-On the routed database (run R6, extracted wires), over every flop and SRAM clock pin of ``clk_pix`` (8,156 pins,
-15 of them SRAMs), midway between early and late arrival:
+On the routed database (run R17, extracted wires), over every flop and SRAM clock pin of ``clk_pix`` (8,141 pins, 15
+of them SRAMs), late arrival without derates (``make clock-report``):
 
 ========  ==========================  =========  ==========================  =========
 Corner    clk_pix latency             Skew       clk_fab latency             Skew
 ========  ==========================  =========  ==========================  =========
-slow      1.357 .. 1.900 ns           543 ps     0.938 .. 0.959 ns           20 ps
-typical   0.852 .. 1.245 ns           393 ps     0.617 .. 0.629 ns           12 ps
-fast      0.555 .. 0.858 ns           303 ps     0.430 .. 0.437 ns           7 ps
+slow      1.627 .. 1.997 ns           370 ps     0.868 .. 0.882 ns           14 ps
+typical   0.980 .. 1.235 ns           256 ps     0.558 .. 0.574 ns           16 ps
+fast      0.611 .. 0.797 ns           186 ps     0.375 .. 0.393 ns           17 ps
 ========  ==========================  =========  ==========================  =========
 
-The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner.
+The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner, and the flops
+alone spread over 232 ps at the slow corner. The smaller cells make the last sink 0.10 ns later than in 1.0.
+``make clock-causes`` lists every sink and tree level behind these figures.
+
+Hold cells of the final database by the pins that they feed (``make hold-report``, fast corner):
+
+=====================  ==================  ==================
+Class                  Release 1.0 (R6)    Run R17
+=====================  ==================  ==================
+Scan path              1,268               65
+Functional data        654                 1,195
+SRAM inputs            618                 448
+Reset and test pins    0                   4
+Output ports           0                   35
+Mixed                  276                 22
+Total                  2,816, 24,008 um2   1,769, 14,452 um2
+=====================  ==================  ==================
+
+The scan class fell to 5% of 1.0's, because consecutive flops of a chain now share a leaf. The functional class grew.
+Its largest groups stand between register banks behind different clock gates: 486 cells between the
+configuration's shadow and live registers (``u_frontend.written`` to ``u_frontend.cfg``), whose gates' branches part
+seven levels up, and 218 between the coefficient slopes and the step registers of the apply unit
+(``u_coef.slope_even`` and ``slope_odd`` to ``u_coef.step``), six levels up. In 1.0 these two groups had 662 and 95
+cells. Their clocks differ by at most 31 ps, so what they pay for is the derates on a long uncommon path and the
+margins, as the scan paths did. Where the clock gates of such a pair stand in the tree is left to the tree builder.
 
 Routing
 -------
@@ -309,24 +387,24 @@ left them alone. The repair on extracted wires then gained only 0.07 ns, and R5 
 corner. A higher price of period in area alone gave exactly the same round. With the rules loaded, the repair on the
 global routes mends these nets while cells can still move.
 
-Results of run R6 (``make route``, flow extraction):
+Results of run R17 (``make route``, flow extraction):
 
 ==============================  ==================================================================
 Figure                          Value
 ==============================  ==================================================================
 Global route overflow           0 before and after repair
-Global route, worst setup       -0.98 ns before repair, +0.30 ns after
-Global route, worst hold        -0.03 ns before repair, +0.10 ns after
+Global route, worst setup       -0.02 ns before repair, +0.46 ns after
+Global route, worst hold        +0.06 ns before repair, +0.10 ns after
 Detailed route                  0 markers, 0 antenna violations, 0 wiring faults
-Cells (without fill)            67,802, of them 14,173 buffers (clock trees included), 422 delays
-Cell area                       1,081,210 um2, 52.4% of the core with macros
-Fill cells                      175,656
-Setup WNS, func, slow           0.00 ns (worst +0.24 ns)
-Hold, worst, fast               +0.12 ns
+Cells (without fill)            63,900, of them 11,090 buffers (clock trees included), 183 delays
+Cell area                       1,045,232 um2, 51.6% of the core with macros
+Fill cells                      178,531
+Setup WNS, func, slow           0.00 ns (worst +0.26 ns)
+Hold, worst, fast               +0.14 ns
 ==============================  ==================================================================
 
-The sign-off command's timing groups read R6 at +0.278 ns of setup and +0.124 ns of hold over all modes and corners
-(Closure on the locked outline, section R6). The full sign-off of this layout is run S3.
+Release 1.0's layout (run R6) had 67,802 cells on 1,081,210 um2, 52.4% with the macros, and +0.24 ns and +0.12 ns
+in the same report. The full sign-off of run R17's layout is run S7.
 
 ECO
 ---
@@ -349,12 +427,13 @@ the IR record (IR hot spots at virus load).
 
 The stage writes what it found and did to ``build/flow/eco/eco.rpt``. When nothing is below zero and no strap is
 listed, the routed database and its parasitics go on unchanged. Otherwise it extracts again and records the timing
-after. Run E1 read R6 and found nothing to fix:
+after. Run E1 read R6, and the same stage in run R17 read that layout, and neither found anything to fix:
 
 .. code-block:: text
 
-   before   worst setup +0.235 ns (0 endpoints below 0), worst hold +0.125 ns (0 below 0)
-   nothing to fix: the routed database goes on unchanged
+   R6    before   worst setup +0.235 ns (0 endpoints below 0), worst hold +0.125 ns (0 below 0)
+   R17   before   worst setup +0.264 ns (0 endpoints below 0), worst hold +0.140 ns (0 below 0)
+         nothing to fix: the routed database goes on unchanged
 
 On R5 the same stage had mended 158 of 163 failing endpoints. A class of that size is more than an ECO round should
 carry, and its cause was mended in the routing stage instead (Closure on the locked outline, section E1).
@@ -367,8 +446,9 @@ the database, the DEF, the netlist without fill cells and each corner's SPEF. KL
 cells' and SRAMs' drawn layouts into ``ccm.gds`` (``flow/merge_gds.py``). The LEF files are given to it in full,
 because the technology file would look for them beside the DEF.
 
-``make views`` adds the abstract LEF, a Liberty model and a port-timing table for each corner, each mode's
-constraints as read on the final layout, and a small picture of the layout (``make layout-picture``). Each corner and
+``make views`` adds the abstract LEF, a Liberty model and a port-timing table for each corner of the functional mode
+and for the slow and fast corners of the shift mode, each mode's constraints as read on the final layout, and a
+small picture of the layout (``make layout-picture``). Each corner and
 mode is written in a session of its own, because with several corners loaded a timing model takes the slow corner's
 clock-to-output at the fast one too.
 
@@ -376,8 +456,9 @@ clock-to-output at the fast one too.
   the TopMetal1 straps only, so ``scripts/lef_pins.py`` cuts the pins down to the TopMetal1 straps and blocks the
   rest of TopMetal1. TopMetal2 is left free and named nowhere in the LEF. ``make lef-check`` fails on a LEF that
   breaks this.
-- The Liberty models (slow, typical, fast) are written from the functional constraints without their driving cells,
-  which the model would count into every arc.
+- The Liberty models (functional slow, typical, fast; shift slow and fast) are written from each mode's constraints
+  without their driving cells, which the model would count into every arc. The shift models have library names of
+  their own (``ccm_shift_slow``, ``ccm_shift_fast``), so that the chip can load both modes.
 - Each corner's port table gives every input's setup and hold and every output's clock-to-output delay from the edge
   at the clock port, each port timed against each clock in turn with a delay of 0, as the model is.
 
@@ -390,11 +471,11 @@ more than 20 ps and by more than 2%. The table follows the model's conventions:
 - output arcs timed without the derates, since the parent derates the model's cell delays as its own, while the
   input checks keep them
 
-On the views of run R6 every corner compares 1,482 values with no fault, and the largest difference is 4.6 ps
-(``scan_out`` clock-to-output at the slow corner).
+On the views of run S7 every functional model compares 1,482 values and every shift model 1,483 with no fault, and
+the largest difference is 4.5 ps (``scan_out`` clock-to-output at the slow corner, in both modes).
 
 ``make handoff`` runs these checks and the IR map, and copies the hand-off set into one folder: GDS, LEF, netlist,
-Liberty and SPEF for each corner, SDC for each mode and the IR maps with their hot-spot table. Its manifest lists each
+Liberty and SPEF for each corner, the shift models, SDC for each mode and the IR maps with their hot-spot table. Its manifest lists each
 file's size and SHA-256, the database's SHA-256, the commit, the tool versions and the verdict of the sign-off run.
 That verdict holds only for the files that the sign-off run judged, that is when its final DEF, GDS and synthesized
 netlist are exactly those of the hand-off, and ``make handoff`` fails unless they are and the run passed.

@@ -367,5 +367,6 @@ Clocks, resets and scan
 reset synchronizer. No data crosses between them. Register banks with an enable sit behind ``ccm_clock_gate``
 instances (statistics accumulators, solver, smoother, apply coefficients, configuration). Full scan stitches every
 flop onto nine chains by location after the first global placement, eight on ``clk_pix`` of about equal length and
-one on ``clk_fab``. No chain ends on a synchronizer's first stage. The physical plan, with the floorplan, power grid,
+one on ``clk_fab``, and orders each chain again along the clock tree once that is built. No chain ends on a
+synchronizer's first stage. The physical plan, with the floorplan, power grid,
 taps and clock trees, is in the Gypsophila-CCM physical design notes.

@@ -392,3 +392,84 @@ Not covered
 - Unknown values inside the block and on ``m_axis_tdata``, and any traffic beyond the one sequence above. The
   netlist run uses the synthesized netlist, not the routed one.
 - Extracted parasitics and on-chip variation in the clock figures, which rest on wire estimates from placement.
+
+Netlist against the RTL
+-----------------------
+
+Two proofs compare a netlist with the RTL. The sign-off command's ``rtl`` check compares the final netlist with its
+own reading of the RTL, register by register. Our equivalence job (``make equiv``, ``tools/equiv/run.sh``) compares
+the placed, scan-stitched netlist with the RTL as synthesis reads it, at the block's outputs and macro pins, and
+``make equiv-final`` does the same for the final netlist.
+
+In sign-off runs S3, S4 and S7 (the record Full sign-off of the routed block, sections S3, S4 and S7) the ``rtl``
+check proved all 176 outputs, all 3,846 macro inputs and every register's clock, edge, reset and set, but the next
+state of only 8,126 of the 8,400 registers. Its proof left 274 registers undecided, and for these the check rests on 64
+random runs of 20,000 cycles, which found no difference from the RTL. The check passed, and only a note in its report
+says so:
+
+.. code-block:: text
+
+   not a full proof: 274 of 29222 compare points rest on 20000 random cycles (u_apply.s2_clip[2], u_apply.s2_clip[3], u_apply.s2_clip[4] and 271 more)
+
+The three runs list the same 274 bits. The release run S8, on S7's files, left 433 points to random cycles: these
+274 and 159 bits of the statistics unit's partial products (``u_stats.g_product[*].u_product.partial_0`` to ``_2``),
+which the other runs' proofs had decided. Every one of the 274 is loaded from a product or a sum of products:
+
+=========================================  =============================  ==========  ============================
+register                                   bits not proved                share       loaded from
+=========================================  =============================  ==========  ============================
+``u_apply.s2_clip``                        2 to 5                         4 of 9      ``clip_product``
+``u_apply.s3_reference``                   0 to 18                        19 of 19    ``reference_sum``
+``u_apply.s4_primary``                     0 to 56                        57 of 57    ``primary``
+``u_apply.s5_luma``                        0 to 18                        19 of 19    ``luma_sum``
+``u_apply.s8_keep``                        0 to 7                         8 of 9      ``keep``
+``u_apply.s9_pulled``                      0 to 61                        62 of 63    ``pulled``
+``u_apply.u_coef.a2_value``                0 to 15                        16 of 16    ``lane_a_result``
+``u_apply.u_coef.slope_even``              151 to 173 (entry 5, 6 to 28)  23 of 174   lane A or lane B result
+``u_apply.u_coef.slope_odd``               151 to 173 (entry 5, 6 to 28)  23 of 174   ``lane_b_result``
+``u_solver.u_datapath.u_multiplier.part``  6 to 48                        43 of 49    ``x_hold * digit``
+total                                                                     274
+=========================================  =============================  ==========  ============================
+
+Our job matches registers freely instead of pairing them, so it proves the outputs and the macro input pins and
+says nothing of any one register. Its report gives totals only (176 outputs and 3,846 macro pins compared, no
+difference) and names none of the 274 registers. A fault in one of them that reached an output or a macro pin would
+fail the job. Its claim is bounded by these settings:
+
+- ``scan_en`` and ``test_mode`` are held at 0, and the scan outputs are taken off both sides, so only the functional
+  mode is proved. ``test_mode`` also selects the bypass of the reset synchronizers, which the sign-off check leaves
+  free. The sign-off check holds ``scan_en`` at 0 as well.
+- The proof starts with both resets asserted together for four cycles.
+- An unknown value of the reference may stand for any value. Synthesis leaves three in the 1.0 RTL, the defaults of
+  the case multiplexers in front of ``u_solver.running``, ``u_smoother.count`` and ``u_smoother.issuing``. Each is
+  selected only where the next multiplexer keeps the register's old value, so none reaches a register, and the
+  setting changes nothing in this build.
+- Both clocks are listed, so glitches on clocks and resets and the clock-domain crossings are not checked.
+- The reference is written by synthesis from the RTL. A misreading that synthesis and its reference share would not
+  show. For the 274 registers only the random runs compare with the sign-off command's own reading.
+
+``make equiv`` reads the placed database, so the clock trees, the routed repair and the ECO stage lie outside it.
+``make equiv-final`` runs the same job on the final database that sign-off judges, and ``make signoff`` runs it
+after the sign-off command. We first ran the job on both databases of S3 on 2026-12-21, from an export of tag
+``v1.0``, with ``FLOW_BUILD`` pointing to copies of S3's database and synthesis stages, ``FLOW_THREADS=2`` and the job
+file's thread count and time budget lowered to 2 and 1,800 s, with a copy of the netlist script that read
+``final/ccm.odb`` for the final one. Apart from 175,656 fill cells, which the job drops, that netlist held the same
+67,817 instances, by name and cell, as sign-off's export of the final DEF. Run S7 then ran ``make equiv-final`` on
+release 1.1's final database as part of ``make signoff``.
+
+===============================================  ==========================  ======  ==========
+netlist                                          compared                    result  check time
+===============================================  ==========================  ======  ==========
+placed database of S3, 53,688 instances          176 outputs, 3,846 macro    pass    41 s
+                                                 pins
+final database of S3, 67,817 instances           176 outputs, 3,846 macro    pass    160 s
+                                                 pins
+final database of S7 (``make equiv-final``),     176 outputs, 3,846 macro    pass    121 s
+63,900 instances                                 pins
+===============================================  ==========================  ======  ==========
+
+So what the 274 registers can show at an output or a macro pin of the final netlist is proved, under the settings
+above, by these runs. Two things stay open:
+
+- A proof of the 274 registers' next states one by one. Neither proof has one.
+- A comparison of these registers with the sign-off command's own reading of the RTL other than random cycles.

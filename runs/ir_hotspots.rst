@@ -1,10 +1,11 @@
-IR hot spots at virus load (S3)
-===============================
+IR hot spots at virus load (S3, S7)
+===================================
 
-The IR analysis of sign-off run S3 feeds each rail at its five taps on the TopMetal1 straps and nowhere else, and
-takes its load from the virus run's window over the frame that runs on the first grid with the refit forced at line
-16 (244,406 to 336,664 ns of 347,820). The maps and the table below are drawn by ``scripts/ir_map.py`` (``make
-ir-map``) from the per-pin voltages of that run, on the DEF that it judged; the script fails on any other DEF.
+The IR analysis of sign-off runs S3 (release 1.0) and S7 (release 1.1) feeds each rail at its five taps on the
+TopMetal1 straps and nowhere else, and takes its load from the virus run's window over the frame that runs on the
+first grid with the refit forced at line 16 (244,406 to 336,664 ns of 347,820). The maps and the tables below are
+drawn by ``scripts/ir_map.py`` (``make ir-map``) from the per-pin voltages of each run, on the DEF that it judged; the
+script fails on any other DEF. The maps are those of S7.
 
 .. image:: ../doc/images/ir_VDD.png
    :width: 600
@@ -12,8 +13,8 @@ ir-map``) from the per-pin voltages of that run, on the DEF that it judged; the 
 .. image:: ../doc/images/ir_VSS.png
    :width: 600
 
-Power and worst drop
---------------------
+Power and worst drop (S3)
+-------------------------
 
 The window raises the virus power by a third. Sign-off had averaged the activity over the whole run, whose first
 20,000 cycles build the grid while the pixel datapaths idle.
@@ -30,8 +31,8 @@ S3 at 1.25 times the virus power                   85.0        7.43            7
 The specification's limit is 1.6% (19.2 mV) at virus power and 2% (24 mV) at 1.25 times. The worst rail, VSS, uses
 0.51%, and 7.72 mV at 1.25 times. Static drop is linear in the load, so the 1.25 times row scales the analysis.
 
-Hot spots
----------
+Hot spots (S3)
+--------------
 
 ====  ===============  =========  ========  ==========  =================  ===================  =============================  ==================  ================
 Rail  Bin centre (um)  Drop (mV)  Drop (%)  x1.25 (mV)  Margin to 24.0 mV  Power in 50 um (mW)  Modules (mW)                   Clock buffers (mW)  Nearest tap (um)
@@ -70,6 +71,41 @@ section ECO). The worst spot is 7.72 mV at 1.25 times, so no spot needs clearing
 (``ir_straps`` in the settings) stays empty, and no strap was added. There is therefore no before-and-after record
 of a cleared spot.
 
+Release 1.1 (S7)
+----------------
+
+Release 1.1 changed the clock trees and the cells that timing repair put in, not the grid, the taps or the
+placement of the datapaths. On S7's layout the virus load draws 67.3 mW, 10.98 mW of it in the clock trees (S3:
+68.0 and 11.12 mW), and the worst drops are 5.76 mV on VDD and 6.00 mV on VSS (0.50%), 7.50 mV at 1.25 times.
+
+====  ===============  =========  ========  ==========  =================  ===================  =============================  ==================  ================
+Rail  Bin centre (um)  Drop (mV)  Drop (%)  x1.25 (mV)  Margin to 24.0 mV  Power in 50 um (mW)  Modules (mW)                   Clock buffers (mW)  Nearest tap (um)
+====  ===============  =========  ========  ==========  =================  ===================  =============================  ==================  ================
+VDD   1342, 412        5.76       0.48      7.20        16.80              0.48                 u_apply 0.47                   1 (0.01)            603
+VDD   1342, 12         5.65       0.47      7.06        16.94              0.28                 u_apply 0.23                   4 (0.05)            737
+VDD   1443, 162        5.54       0.46      6.93        17.07              0.51                 u_apply 0.46                   4 (0.05)            572
+VDD   1267, 212        5.41       0.45      6.76        17.24              0.40                 u_apply 0.36                   1 (0.04)            657
+VDD   1443, 538        5.31       0.44      6.63        17.36              0.30                 u_apply 0.23                   2 (0.07)            512
+VDD   1242, 638        5.16       0.43      6.45        17.55              0.70                 u_apply 0.31, u_crossing 0.31  11 (0.08)           625
+VSS   1217, 212        6.00       0.50      7.50        16.50              0.38                 u_apply 0.33                   1 (0.04)            596
+VSS   1368, 188        5.94       0.49      7.42        16.58              0.30                 u_apply 0.30                   0 (0.00)            643
+VSS   1292, 38         5.87       0.49      7.34        16.66              0.48                 u_apply 0.40                   6 (0.08)            744
+VSS   1368, 388        5.74       0.48      7.17        16.83              0.48                 u_apply 0.47                   1 (0.01)            594
+VSS   1568, 512        5.52       0.46      6.90        17.10              0.30                 u_apply 0.21, u_crossing 0.03  3 (0.07)            398
+VSS   1368, 562        5.49       0.46      6.86        17.14              0.38                 u_apply 0.24, u_crossing 0.02  9 (0.11)            605
+====  ===============  =========  ========  ==========  =================  ===================  =============================  ==================  ================
+
+- The hot spots lie where they lay in S3, in the spine south of the middle over the apply datapath, 400 to 740 um
+  from the nearest tap. The worst VSS spot sits beside the leaf buffer ``clkbuf_6_4_0_clk_pix`` at (1,221.1,
+  215.8) um, with one clock buffer and 0.38 mW within 50 um, so it is the distance to the taps, not a cluster of clock
+  buffers, that sets it.
+- No spot is over half the 2% limit at 1.25 times (12 mV), so none needs clearing, and ``ir_straps`` stays empty.
+- Run R11, a trial layout of this release, had put its worst drop on the west edge (7.48 mV on VSS), where single
+  buffers drove the 1.8 mm crossing inputs. The flow splits those nets again since, and the west edge holds no hot
+  spot in S7 (Clock tree and scan hold recovery, section To the final layout).
+- The VSS map keeps the step at mid-height that S3's showed. The database has every VSS strap over the spine whole
+  there (VSS straps over the spine at mid-height).
+
 Seen in the grid model
 ----------------------
 
@@ -80,4 +116,5 @@ where the drop jumps from 4.7 mV south of it to 3.1 mV north of it. VDD shows no
 by one resistor and has no segment from 873.18 to 880.74 um, although the DEF draws each strap in one piece from
 y = 10.71 to 1,735.65 um. The south half is thus fed from the north over 860 um of strap rather than across the
 midline, which makes the reported VSS drop south of the midline pessimistic. The sign-off command passes the drop
-check with it, so no pending row is needed. We did not find the cause inside the analysis.
+check with it, so no pending row is needed. We did not find the cause inside the analysis. The database itself holds
+each of these straps whole, with full via stacks across the break (VSS straps over the spine at mid-height).

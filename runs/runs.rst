@@ -12,8 +12,11 @@ router's estimates. After routing they come from the flow's extraction, with the
 and DRC the router's own marker count (for ``S*``, sign-off's DRC deck). Area is standard-cell area and cells the
 instance count, both without fill. A dash is a figure that the run did not reach or did not record.
 
-Records of the runs: ``cts_tree.rst`` (C1, C2), ``channels.rst`` (G1 to G8), ``route_timing.rst`` (R1 to R4),
-``outline_closure.rst`` (R5, R6, E1) and ``signoff_full.rst`` (S1 to S4).
+Runs R7 to R18 were made in build folders of their own, each from a copy of the flow with the change in its row,
+and S5 to S8 from clean checkouts; for ``S*`` rows of release 1.1 setup and hold are sign-off's. Records of the runs: ``cts_tree.rst`` (C1, C2), ``channels.rst`` (G1 to G8),
+``route_timing.rst`` (R1 to R4), ``outline_closure.rst`` (R5, R6, E1), ``clock_causes.rst`` (A1, the 1.0 layout read
+again), ``clock_recovery.rst`` (R7 to R18 and the partial sign-offs P1 to P7), ``signoff_full.rst`` (S1 to S8),
+``ir_hotspots.rst``, ``vss_spine_straps.rst`` and ``scan_flop_power.rst`` (IR and power of the sign-off runs).
 
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======
 Run  Change                                             Stage reached  Setup  TNS     Hold   Overflow  DRC  Area (um2)  Cells
@@ -39,4 +42,20 @@ R6   R5, global-route estimates from extraction rules   routed         +0.24  0.
 E1   ECO stage on R6: nothing below zero                ECO            +0.24  0.00    +0.12  0         0    1,081,210   67,802
 S3   make signoff, clean checkout of 0eb5fec (R6)       sign-off       +0.28  0.00    +0.12  0         0    1,081,210   67,802
 S4   --release on S3's layout                           sign-off       +0.28  0.00    +0.12  0         0    1,081,210   67,802
+R7   tree on the extraction rules' estimates            routed         +0.29  0.00    +0.12  0         0    1,029,641   61,977
+R8   R7, chains ordered along the tree, north first     routed         +0.25  0.00    +0.12  0         0    1,027,482   61,669
+R9   R7, chains along the tree, nearest branch          routed         +0.26  0.00    +0.13  0         0    1,028,772   61,599
+R10  R9, branch nearest scan_out kept for last          routed         +0.33  0.00    +0.13  0         0    1,026,731   61,345
+R11  R9, synchronizer names; sign-off P1                final          +0.26  0.00    +0.13  0         0    1,028,772   61,599
+R12  R11, fabric tree rebuilt, small buffers; P2        final          +0.30  0.00    +0.14  0         0    1,028,211   61,729
+R13  R12, design repair on flow values; P3              final          +0.24  0.00    +0.10  0         0    1,026,479   61,225
+R14  R13, long nets split after setup repair; P4        final          +0.28  0.00    +0.13  0         0    1,045,484   63,364
+R15  R14, small cluster drivers; P5                     final          +0.39  0.00    +0.13  0         0    1,045,147   63,727
+R16  R15, both trees in one call; P6                    final          +0.35  0.00    +0.14  0         0    1,045,303   63,713
+R17  R16 without sg13g2_buf_16; P7                      final          +0.26  0.00    +0.14  0         0    1,045,232   63,900
+R18  R16, root limited to sg13g2_buf_8                  final          +0.46  0.00    +0.14  0         0    1,045,494   63,540
+S5   make signoff, clean checkout of 6ce72ea (R15)      stopped        -      -       -      -         -    -           -
+S6   make signoff, clean checkout of 4b333a2 (R16)      sign-off       +0.41  0.00    +0.14  0         0    1,045,303   63,713
+S7   make signoff, clean checkout of bfc4eea (R17)      sign-off       +0.30  0.00    +0.14  0         0    1,045,232   63,900
+S8   --release on S7's layout                           sign-off       +0.30  0.00    +0.14  0         0    1,045,232   63,900
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======

@@ -1,4 +1,4 @@
-Full sign-off of the routed block (S1 to S4)
+Full sign-off of the routed block (S1 to S8)
 ============================================
 
 S1 and S2 are ``signoff run signoff/ccm.toml -j 8`` on ``build/flow/final`` (DEF and GDS), with the kit's extra DRC
@@ -156,3 +156,109 @@ Its figures equal those of S3. The manifest of release 1.0 (``runs/ccm-1.0-manif
 handoff SIGNOFF_REPORT=build/signoff-release/report.json`` in that clone, and it shows that the DEF, GDS and
 synthesized netlist that S4 judged are the ones handed over. Not run at the release: the kit's extra DRC rules and
 the density check, which the sign-off command leaves out at a release of over 10,000 cells.
+
+S5 and S6: trial layouts of release 1.1
+---------------------------------------
+
+S5 was ``make signoff FLOW_THREADS=8`` in a fresh clone of commit ``6ce72ea`` (trial layout R15). It was stopped
+during the sign-off command, once the views it had written showed 186.4 fF on the ``clk_fab`` pin (Clock tree and
+scan hold recovery, section R16, R17).
+
+S6 was the same in a fresh clone of commit ``4b333a2`` (trial layout R16). The command passed 29 checks and failed one,
+and the project's checks after it did not run:
+
+.. code-block:: text
+
+   FAIL  record       18 of 21 items passed, 0 s
+           fail cell_area_um2: 1.0453e+06, recorded as 1.0812e+06 (within 2.16e+04)
+           fail excepted_endpoints: 3430, recorded as 3434 (within 0.02)
+           fail wire_length_um: 4.4645e+06, recorded as 4.7079e+06 (within 9.42e+04)
+   SIGNOFF FAIL ccm (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The record still held release 1.0's figures. R16 then gave way to R17 for its clock tree power, and the record was
+renewed on R17's files before S7 (``signoff run --record --only
+bench,size,placement,slack,exceptions,constrained,power,routing``, commit ``bfc4eea``).
+
+S7: release 1.1 from a clean checkout
+-------------------------------------
+
+S7 is ``make signoff FLOW_THREADS=8`` in a fresh clone of commit ``bfc4eea`` with an empty build folder. It took
+55 minutes, beside other runs on the machine. The layout it built is trial run R17 exactly: its DEF and GDS have the
+same SHA-256 as R17's (DEF ``13998edf...``, GDS ``8b20cafd...``), and the record it compares with was written on
+R17's files.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1500 s
+   PASS  lvs          11 of 11 items passed, 1629 s
+   PASS  drc          3 of 3 items passed, 1699 s
+   PASS  rtl          7 of 7 items passed, 2829 s
+           note: not a full proof: 274 of 29222 compare points rest on 20000 random cycles (u_apply.s2_clip[2], ...)
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ccm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's checks and figures that followed passed: the routed floorplan check (13 of 13, utilization 51.6%, ten
+sources on their straps, nine chains), scan shift through all nine chains (8,400 flops), the four-state reset check
+on the RTL and the synthesized netlist, the clock report at the slow, typical and fast corners, the clock tables by
+sink and level, the hold cell report (1,769 cells classed), the equivalence of the final netlist with the RTL
+(``make equiv-final``, 121 s) and the hand-off, whose manifest shows that S7 judged the files handed over.
+
+======================  ===========  ==========  ===========================
+Mode, corner            Setup (ns)   Hold (ns)   clk_pix mean arrival (ns)
+======================  ===========  ==========  ===========================
+func, slow              +0.297       +0.360      1.904
+func, typical           +2.064       +0.237      1.170
+func, fast              +2.742       +0.140      0.748
+shift, slow             +15.369      +0.360      1.904
+shift, fast             +18.178      +0.140      0.748
+======================  ===========  ==========  ===========================
+
+======================================  =====================  =====================
+Figure                                  S3 (R6, release 1.0)   S7 (R17, release 1.1)
+======================================  =====================  =====================
+Worst setup, worst hold                 +0.278, +0.124 ns      +0.297, +0.140 ns
+Clock skew over the registers           301 ps                 239 ps
+Port skew, clock slew                   72 ps, 72 ps           67 ps, 67 ps
+Power, virus workload (load window)     68.0 mW                67.3 mW
+Clock tree power, virus workload        11.12 mW               10.98 mW
+IR drop, worst rail                     6.2 mV, 0.51% (VSS)    6.0 mV, 0.50% (VSS)
+DRC markers, router markers             0, 0                   0, 0
+Placed cells, cell area                 67,802, 1.081 mm2      63,900, 1.045 mm2
+Synthesized cells                       48,362                 48,362
+Die, utilization                        4.567 mm2, 52.4%       4.567 mm2, 51.6%
+Wire length                             4.71 m                 4.46 m
+Coverage, lines and branches            96.6%, 93.2%           96.6%, 93.2%
+Mutants, all and control                30 of 30, 17 of 20     30 of 30, 17 of 20
+======================================  =====================  =====================
+
+The own clock report gave ``clk_pix`` 1.627 to 1.997 ns (370 ps of skew) at the slow corner, 0.980 to 1.235 ns at the
+typical one and 0.611 to 0.797 ns at the fast one. The IR map and its hot spots are in IR hot spots at virus load,
+section S7. Not run in S7: the kit's extra DRC rules and the density check, which sign-off leaves out at this size.
+
+S8: the release run on S7's layout
+----------------------------------
+
+S8 is ``signoff run signoff/ccm.toml --release -j 8`` in S7's clone, on the files that S7 judged. It took 47
+minutes and passed every check:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1918 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  rtl          7 of 7 items passed, 2821 s
+           note: not a full proof: 433 of 29222 compare points rest on 20000 random cycles (u_apply.s2_clip[0], ...)
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ccm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of S7. Its ``rtl`` check left 433 compare points to random cycles where S7's left 274: the
+same 274 and 159 bits of the statistics unit's partial products (``u_stats.g_product[*].u_product.partial_0`` to
+``_2``), which S7's proof had decided (verification plan, section Netlist against the RTL). The manifest of release
+1.1 (``runs/ccm-1.1-manifest.txt``) was written by ``make handoff SIGNOFF_REPORT=build/signoff-release/report.json``
+in that clone, and it shows that the DEF, GDS and synthesized netlist that S8 judged are the ones handed over. Not run
+at the release: the kit's extra DRC rules and the density check, which the sign-off command leaves out at a release
+of over 10,000 cells.
+
+Release 1.0 still rebuilds: ``make final FLOW_THREADS=3`` in a clean checkout of commit ``74ad699`` (tag ``v1.0``)
+gave the DEF and GDS of S3 (SHA-256 ``b2aa6b82...`` and ``51189ee4...``).
