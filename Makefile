@@ -213,7 +213,7 @@ layout-picture: final
 SIGNOFF_ARGS ?=
 signoff: final views
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff-full
-	$(MAKE) checkfp-routed scan-shift xcheck clock-report clock-causes hold-report equiv-final handoff
+	$(MAKE) checkfp-routed scan-shift xcheck clock-report clock-causes hold-report chain-ends equiv-final handoff
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_shift equiv early selftest \
@@ -537,4 +537,40 @@ hold-report-selftest:
 	  grep '^hold buffers:' $(CHECKS)/selftest/hold_spef.log; echo "hold-report failed the missing parasitics, as it must"; \
 	else \
 	  tail -n 20 $(CHECKS)/selftest/hold_spef.log; echo "hold-report failed for another reason"; exit 1; \
+	fi
+
+# SCAN CHAIN ENDS
+# The path from each chain's last flop to its scan_out pin and from scan_in to the first flop,
+# beside the chain's own links, in shift: setup at the slow corner, hold at the fast one.
+CHAINS_DB ?= $(BUILD)/final/$(TOP).odb
+CHAINS_DIR ?= $(CHECKS)/chains
+.PHONY: chain-ends chain-ends-selftest
+
+chain-ends:
+	@mkdir -p $(CHAINS_DIR)
+	@failed=0; \
+	for corner in slow fast; do \
+	  rm -f $(CHAINS_DIR)/$$corner.rpt; \
+	  CHECK_CORNER=$$corner CHECK_DB=$(CHAINS_DB) CHECK_SPEF=$(dir $(CHAINS_DB))$(TOP)_$$corner.spef \
+	    CHECK_CHAINS=$(BUILD)/cts/chains.rpt CHECK_SDC=$(SHIFT_SDC) CHECK_REPORT=$(CHAINS_DIR)/$$corner.rpt \
+	    $(PNR_RUN) scripts/chain_ends.tcl > $(CHAINS_DIR)/$$corner.log 2>&1 || failed=1; \
+	  cat $(CHAINS_DIR)/$$corner.rpt 2>/dev/null; \
+	  grep '^chain ends:' $(CHAINS_DIR)/$$corner.log || \
+	    { tail -n 20 $(CHAINS_DIR)/$$corner.log; echo "chain ends: FAIL, see $(CHAINS_DIR)/$$corner.log"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The report on a database whose parasitics are missing must fail, not print a partial table.
+chain-ends-selftest:
+	@test -f "$(CHAINS_DB)" || { echo "no final database in $(BUILD)"; exit 1; }
+	@mkdir -p $(CHECKS)/selftest
+	@rm -f $(CHECKS)/selftest/missing.spef; \
+	if CHECK_CORNER=slow CHECK_DB=$(CHAINS_DB) CHECK_SPEF=$(CHECKS)/selftest/missing.spef CHECK_CHAINS=$(BUILD)/cts/chains.rpt \
+	  CHECK_SDC=$(SHIFT_SDC) CHECK_REPORT=$(CHECKS)/selftest/chains.rpt $(PNR_RUN) scripts/chain_ends.tcl \
+	  > $(CHECKS)/selftest/chains.log 2>&1; then \
+	  echo "chain-ends passed a database without parasitics"; exit 1; \
+	elif grep -q '^chain ends: FAIL, no parasitics' $(CHECKS)/selftest/chains.log; then \
+	  grep '^chain ends:' $(CHECKS)/selftest/chains.log; echo "chain-ends failed the missing parasitics, as it must"; \
+	else \
+	  tail -n 20 $(CHECKS)/selftest/chains.log; echo "chain-ends failed for another reason"; exit 1; \
 	fi
