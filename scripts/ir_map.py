@@ -50,6 +50,7 @@ def read_configuration(path, root):
     tables = []
     pending = [require_file(path)]
     seen = set()
+    variables = {}
     while pending:
         name = pending.pop()
         if name in seen:
@@ -61,8 +62,11 @@ def read_configuration(path, root):
         except tomllib.TOMLDecodeError as error:
             raise InputError(f"{name}: {error}")
         tables.append((name, table))
+        variables.update(table.get("vars", {}))
         included = table.get("include", [])
         for item in [included] if isinstance(included, str) else included:
+            for key, value in variables.items():
+                item = item.replace(f"${key}", str(value))
             pending.append(require_file(os.path.join(root, item)))
 
     limits = [(name, t["limits"]["ir_drop_pct"]) for name, t in tables if "ir_drop_pct" in t.get("limits", {})]

@@ -1,4 +1,4 @@
-include = "signoff/ccm.limits.toml"
+include = ["signoff/ccm.limits.toml", "signoff/decks/$decks.toml"]
 design = "design.json"
 # The block is large, so every tool of the run gets three times its usual time.
 patience = 3
@@ -9,10 +9,9 @@ def = "build/flow/final/ccm.def"
 gds = "build/flow/final/ccm.gds"
 
 # DECKS
-# The extra rules of the kit's DRC run on one core and take over an hour at this size; they
-# are left to the release run, as sign-off does for blocks over 10,000 cells.
-[decks]
-extra_rules = false
+# The whole DRC deck, the kit's extra rules and density included, runs with -D decks=full.
+[vars]
+decks = "main"
 
 # MODES
 [[mode]]
