@@ -213,7 +213,7 @@ layout-picture: final
 SIGNOFF_ARGS ?=
 signoff: final views
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff-full
-	$(MAKE) checkfp-routed scan-shift xcheck clock-report clock-causes hold-report chain-ends equiv-final handoff
+	$(MAKE) checkfp-routed scan-shift xcheck clock-report clock-causes hold-report chain-ends crossing-report equiv-final handoff
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_shift equiv early selftest \
@@ -451,6 +451,58 @@ clock-report-selftest:
 	  cat $(CHECKS)/selftest/clock.rpt; echo "clock-report failed the delayed register $$register, as it must"; \
 	else \
 	  tail -n 20 $(CHECKS)/selftest/clock.log; echo "clock-report failed for another reason"; exit 1; \
+	fi
+
+# CROSSING BUS
+# Both clk_fab banks of the crossing bus against their core edges, and the routed wire between
+# each bank and its pins, on the final DEF. The setup, hold and clock-to-output figures of the
+# hand-off views are printed beside them for information.
+CROSSING_DEF ?= $(BUILD)/final/$(TOP).def
+CROSSING_LIB_SLOW ?= $(BUILD)/views/$(TOP)_slow.lib
+CROSSING_LIB_FAST ?= $(BUILD)/views/$(TOP)_fast.lib
+CROSSING_DIR := $(CHECKS)/crossing
+CROSSING_ARGS = --lef $(VIEWS)/lef/sg13g2_stdcell.lef --tech-lef $(VIEWS)/lef/sg13g2_tech.lef \
+  --cell-lib $(CELL_LIB) --settings flow/settings.tcl --sdc $(FUNC_SDC) \
+  --lib-slow $(CROSSING_LIB_SLOW) --lib-fast $(CROSSING_LIB_FAST)
+.PHONY: crossing-report crossing-report-selftest
+
+crossing-report:
+	@test -f "$(CROSSING_DEF)" || { echo "no final layout in $(BUILD)"; exit 1; }
+	@mkdir -p $(CROSSING_DIR)
+	$(PYTHON) scripts/crossing_report.py --def $(CROSSING_DEF) $(CROSSING_ARGS) \
+	  --report $(CROSSING_DIR)/crossing.rpt --csv $(CROSSING_DIR)/crossing.csv
+
+# The stage-1 flop nearest the west edge moved to the core centre, away from its routed D wire,
+# then the stage-2 flop of bit 0 taken out of the DEF.
+crossing-report-selftest:
+	@test -f "$(CROSSING_DEF)" || { echo "no final layout in $(BUILD)"; exit 1; }
+	@mkdir -p $(CHECKS)/selftest
+	$(PYTHON) tests/cases/move_crossing_flop.py $(CROSSING_DEF) $(CHECKS)/selftest/crossing_moved.def \
+	  > $(CHECKS)/selftest/move_crossing_flop.log
+	@flop=$$(sed -n 's/^moved flop: \([^ ]*\) .*/\1/p' $(CHECKS)/selftest/move_crossing_flop.log); \
+	out=$(CHECKS)/selftest/crossing_moved.out; \
+	if $(PYTHON) scripts/crossing_report.py --def $(CHECKS)/selftest/crossing_moved.def $(CROSSING_ARGS) \
+	  --report $(CHECKS)/selftest/crossing_moved.rpt --csv $(CHECKS)/selftest/crossing_moved.csv > $$out; then \
+	  cat $$out; echo "crossing-report passed a stage-1 flop at the core centre"; exit 1; \
+	elif [ -n "$$flop" ] && [ "$$(grep -c '^FAIL stage 1 placement: ' $$out)" = 1 ] && \
+	  grep -qF "FAIL stage 1 placement: $$flop extends to " $$out && \
+	  grep '^FAIL input path: ' $$out | grep -qF "has no wire on the shapes of $$flop/D"; then \
+	  grep -F "FAIL stage 1 placement: " $$out; grep '^FAIL input path: ' $$out; \
+	  echo "crossing-report failed the moved flop $$flop, as it must"; \
+	else \
+	  grep '^FAIL\|^crossing:' $$out | tail -n 20; echo "crossing-report failed for another reason"; exit 1; \
+	fi
+	$(PYTHON) tests/cases/drop_crossing_flop.py $(CROSSING_DEF) $(CHECKS)/selftest/crossing_dropped.def \
+	  > $(CHECKS)/selftest/drop_crossing_flop.log
+	@flop=$$(sed -n 's/^dropped flop: \([^ ]*\) .*/\1/p' $(CHECKS)/selftest/drop_crossing_flop.log); \
+	out=$(CHECKS)/selftest/crossing_dropped.out; \
+	if $(PYTHON) scripts/crossing_report.py --def $(CHECKS)/selftest/crossing_dropped.def $(CROSSING_ARGS) \
+	  --report $(CHECKS)/selftest/crossing_dropped.rpt --csv $(CHECKS)/selftest/crossing_dropped.csv > $$out; then \
+	  cat $$out; echo "crossing-report passed a stage-2 bank without $$flop"; exit 1; \
+	elif [ -n "$$flop" ] && grep -qF "FAIL stage 2 bank: 135 flops, not 136, missing $$flop" $$out; then \
+	  grep '^FAIL stage 2 bank' $$out; echo "crossing-report failed the bank without $$flop, as it must"; \
+	else \
+	  grep '^FAIL\|^crossing:' $$out | tail -n 20; echo "crossing-report failed for another reason"; exit 1; \
 	fi
 
 # POWER
