@@ -33,6 +33,18 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
   -sink_clustering_buffer $cts_leaf_buffers
 
+# FABRIC TREE LEAVES
+# The crossing flops stand packed in their two regions, so each cluster of the fabric tree spans
+# a few microns, and sg13g2_buf_2 drives it. The builder picks sg13g2_buf_4, which draws about a
+# fifth more at 125 MHz with every crossing bit toggling. All leaves change alike, so the tree
+# stays balanced.
+set fabric_leaves 0
+foreach leaf [get_cells -quiet -filter "ref_name == sg13g2_buf_4" clkbuf_leaf_*_clk_fab] {
+  replace_cell [get_full_name $leaf] sg13g2_buf_2
+  incr fabric_leaves
+}
+puts "fabric tree: $fabric_leaves leaf drivers changed to sg13g2_buf_2"
+
 # ROOT PATH
 # From each clock port the tree runs through single buffers until its first branch.
 set block [ord::get_db_block]

@@ -215,8 +215,9 @@ proc block_side {x0 y0 x1 y1} {
   $blockage setSoft
   puts [format "side blockage %.2f..%.2f x %.2f..%.2f" $x0 $x1 $y0 $y1]
 }
-block_side $core_x0 [expr {$west_grid_y1 + $macro_halo}] $stat_x1 [expr {$stat_y0 - $macro_halo}]
-block_side $state_x0 [expr {$east_grid_y1 + $macro_halo}] $core_x1 [expr {$state_y0 - $macro_halo}]
+# A strip along each core edge stays open: the crossing stages stand there, at their pins.
+block_side [expr {$core_x0 + $crossing_strip}] [expr {$west_grid_y1 + $macro_halo}] $stat_x1 [expr {$stat_y0 - $macro_halo}]
+block_side $state_x0 [expr {$east_grid_y1 + $macro_halo}] [expr {$core_x1 - $crossing_strip}] [expr {$state_y0 - $macro_halo}]
 
 # PINS
 proc bus_bits {name} {

@@ -16,6 +16,60 @@ foreach {tie port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 global_connect
 check_supply_pins
 
+# CROSSING STAGES
+# Stage 1 of the crossing bus stands at the cross_in pins on the west edge and stage 2 at the
+# cross_out pins on the east edge, so that the long run between them has a whole clk_fab cycle
+# and each pin reaches its flop on a short wire. Each bank goes into a region at its core edge,
+# centred on its pins and sized for its flops at crossing_density; nothing else in the netlist
+# says where the banks belong. The legalizer keeps every other cell out of a region, so the
+# region stands crossing_gap off the edge, where the port buffers then sit beside their pins.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set gap [expr {round($crossing_gap * [$block getDbUnitsPerMicron] / $site_width) * $site_width}]
+set depth [expr {round($crossing_depth * [$block getDbUnitsPerMicron] / $site_width) * $site_width}]
+foreach {bank port edge} {stage1 cross_in west stage2 cross_out east} {
+  set flops {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match "u_crossing.$bank*" [$inst getName]]} {
+      lappend flops $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set pin_ys {}
+  foreach bterm [$block getBTerms] {
+    if {[string match "$port*" [$bterm getName]]} {
+      set box [$bterm getBBox]
+      lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $flops] == 0 || [llength $flops] != [llength $pin_ys]} {
+    error "crossing $bank: [llength $flops] flops for [llength $pin_ys] $port pins"
+  }
+  set center_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+  set height [dbu [expr {$area / ($crossing_density * [microns $depth])}]]
+  set rows [expr {int(ceil(double($height) / $row_height))}]
+  set y0 [expr {[$core yMin] + round(($center_y - $rows * $row_height / 2.0 - [$core yMin]) / $row_height) * $row_height}]
+  set y1 [expr {$y0 + $rows * $row_height}]
+  if {$edge eq "west"} {
+    set x0 [expr {[$core xMin] + $gap}]
+    set x1 [expr {$x0 + $depth}]
+  } else {
+    set x1 [expr {[$core xMax] - $gap}]
+    set x0 [expr {$x1 - $depth}]
+  }
+  set region [odb::dbRegion_create $block crossing_$bank]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  foreach inst $flops {
+    $region addInst $inst
+  }
+  puts [format "crossing %s: %d flops, %.0f um2, region %.2f..%.2f x %.2f..%.2f um" $bank [llength $flops] $area \
+    [microns $x0] [microns $x1] [microns $y0] [microns $y1]]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
@@ -23,7 +77,6 @@ global_placement -timing_driven -density $place_density
 # A flop without a reset has its reset pin tied high, so one tie cell per load would add
 # thousands of cells. Once placed, neighbouring ties of one kind are merged into groups of
 # tie_fanout loads, each driven by the tie nearest the group's centre.
-set block [ord::get_db_block]
 foreach {tie port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
   set outputs {}
   foreach inst [$block getInsts] {
@@ -66,7 +119,6 @@ check_supply_pins
 # macro pins go back beside them, one row off the pin edge, and detailed placement legalizes them
 # there: each tie whose loads are all macro pins, and the buffers, gates and flop behind each read
 # data pin.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 proc channel_point {iterm} {
   set macro [[$iterm getInst] getBBox]
   set pin [$iterm getBBox]

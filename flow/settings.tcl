@@ -42,6 +42,7 @@ set pin_clearance 20.0                    ;# least distance from a pin to a macr
 set pin_pitch_tracks 4                    ;# pins on the north and south edges, in Metal2 tracks
 set side_pin_pitch_tracks 2               ;# pins on the west and east edges, in Metal3 tracks
 set crossing_height 0.35                  ;# crossing bus pins, as a share of the core height
+set crossing_strip 120.0                  ;# um along the west and east core edges kept open for the crossing stages
 
 # POWER GRID
 set rail_width 0.44
@@ -59,6 +60,9 @@ set sram_grid_halo 2.0
 set place_density 0.60
 set tie_separation 1.0
 set tie_fanout 8
+set crossing_gap 20.0                     ;# um from the core edge to each crossing stage's region
+set crossing_depth 90.0                   ;# um, the region's width
+set crossing_density 0.5                  ;# of the flops in their region
 set wire_rc_signal_layer Metal3
 set wire_rc_clock_layer Metal4
 

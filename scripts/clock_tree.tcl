@@ -1,8 +1,10 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-# The specification's clk_pix targets, in ns; clk_fab is reported for information.
+# The specification's clk_pix targets, and the skew bound on clk_fab with both crossing stages
+# at their edges, in ns.
 set skew_limit 0.6
 set insertion_limit 3.0
+set fabric_skew_limit 0.15
 
 # One corner a session, so that no view of the other corner leaks into the arrivals.
 set corner $::env(CLOCK_CORNER)
@@ -121,14 +123,17 @@ dict for {clock ports} $interfaces {
     }
     set verdict [join $verdict ", "]
   } else {
-    set verdict "information"
+    set verdict [expr {$skew <= $fabric_skew_limit ? "skew met" : "SKEW MISSED"}]
+    if {$skew > $fabric_skew_limit} {
+      incr misses
+    }
   }
   line [format "%-8s %6d %6d %9.3f %9.3f %9.3f %6d %11.3f  %s" $clock [llength $sinks] $macros [lindex $first 1] \
     $insertion $skew [llength $port_sinks] $spread $verdict]
   line [format "         first  %s" [lindex $first 0]]
   line [format "         last   %s" [lindex $last 0]]
 }
-line "clk_pix targets: skew $skew_limit ns, insertion $insertion_limit ns"
+line "targets: clk_pix skew $skew_limit ns, insertion $insertion_limit ns; clk_fab skew $fabric_skew_limit ns"
 close $report_file
 
 if {$misses > 0} {
