@@ -249,7 +249,7 @@ ir-map-selftest:
 # The hand-off set, all from the frozen database in $(BUILD)/final, is checked and then copied into
 # one folder with its manifest. The sign-off verdict in the manifest holds only for the files that
 # that run judged.
-HANDOFF ?= $(BUILD)/handoff/$(TOP)-1.1
+HANDOFF ?= $(BUILD)/handoff/$(TOP)-1.2
 SIGNOFF_REPORT ?= build/signoff-full/report.json
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
   $(foreach corner,$(SHIFT_CORNERS),$(TOP)_shift_$(corner).lib) $(TOP)_func.sdc $(TOP)_shift.sdc ir_VDD.png ir_VSS.png hotspots.csv
