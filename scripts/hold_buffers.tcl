@@ -50,7 +50,8 @@ proc clean {name} {
   return [string map {\\ {}} $name]
 }
 
-# Loads past any chain of buffers, delay cells and inverters: {port NAME} or {pin ITERM}.
+# Loads past any chain of buffers, delay cells and inverters: {port NAME} or {pin ITERM}. Antenna
+# diodes hang on a net without loading it, so they are no load.
 proc endpoints {inst} {
   set found {}
   set nets [list [signal_net $inst 0]]
@@ -65,7 +66,7 @@ proc endpoints {inst} {
       lappend found [list port [$bterm getName]]
     }
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $::antenna_diode} {
         continue
       }
       if {[repeater [$iterm getInst]]} {
