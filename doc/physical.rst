@@ -4,10 +4,13 @@ Gypsophila-CCM physical design notes
 The block is laid out flat in IHP SG13G2 as one level, ``ccm``, with its 15 SRAMs in three groups: the STAT stack on
 the west, the STATE stack on the east and the GRID macros in the south. The logic fills the spine between the stacks,
 the crossing bus runs straight across a macro-free band at 0.35 H, and the supply enters at five TopMetal1 taps per
-rail. The layout in force is run R17, signed off as run S7 (release 1.1), built with ``make final`` in
-``build/flow`` from the settings in ``flow/settings.tcl``. Release 1.1 changed the clock tree stage only, so the
-floorplan, grid and placement are those of run R6 (release 1.0), and the figures of those stages name R6. Every figure
-below names the run that printed it, and the runs are listed in Layout runs.
+rail. The layout in force is run X6 (release 1.2), built with ``make final`` in ``build/flow`` from the settings in
+``flow/settings.tcl``. Sign-off runs S9 and S10 built it again identically from clean checkouts. S9 failed only the
+comparison with the recorded figures, which were then renewed, and S10 signed it off under the release bars. Release
+1.1 changed the clock tree stage. Release 1.2 placed the two crossing banks at their edges and changed the leaf
+drivers of the fabric tree (Crossing stages at the edges). Macros, pins, grid and taps are still those of run R6
+(release 1.0), and their figures name R6. The figures of placement, clock trees, routing and sign-off name S9. Every
+figure below names the run that printed it, and the runs are listed in Layout runs.
 
 Core and die
 ------------
@@ -36,8 +39,9 @@ whole number of sites and rows, so rows, tracks (0.48 um in x and 0.42 um in y o
 origin) and pins share one grid. The core size is set once, in ``flow/settings.tcl``.
 
 On this outline the routed design of run R6 (release 1.0) had 67,802 cells without fill on 1,081,210 um2, which with
-the macros is 52.4% of the core, and that of run R17 has 63,900 cells on 1,045,232 um2, 51.6%. The routed floorplan
-check (``make checkfp-routed``) holds this figure within one point of 52%, and both runs pass it.
+the macros is 52.4% of the core, and that of run R17 (release 1.1) has 63,900 cells on 1,045,232 um2, 51.6%. Run S9
+has 64,521 cells on 1,054,970 um2, 51.8%. The routed floorplan check (``make checkfp-routed``) holds this figure
+within one point of 52%, and R6, R17 and S10 pass it.
 
 Macros
 ------
@@ -80,10 +84,12 @@ Keep-outs
   channel joins the channels of a stack to each other, round the macros and along the die's west edge. The cells of
   the macro pins are put back into the channels after global placement (see Placement and capture), and hold and
   repair buffers may go there too.
-- A soft blockage covers the core between each stack and the GRID macros on its side. In run R6 these are
-  x = 10.08 to 794.56 um, y = 372.68 to 755.22 um on the west and x = 2,003.20 to 2,599.68 um, y = 133.90 to
-  755.22 um on the east, one row clear of the macros. Wire estimates take the macros as transparent, so the placer
-  had put the statistics datapath there, behind the stack, on routes that go round it.
+- A soft blockage covers the core between each stack and the GRID macros on its side, one row clear of the macros.
+  Wire estimates take the macros as transparent, so the placer had put the statistics datapath there, behind the
+  stack, on routes that go round it. Since release 1.2 each blockage leaves a strip of ``crossing_strip`` (120 um)
+  open along the west or east core edge, where the crossing banks stand (section Crossing bus). In run S9 they are
+  x = 130.08 to 794.56 um, y = 372.68 to 755.22 um on the west and x = 2,003.20 to 2,479.68 um, y = 133.90 to
+  755.22 um on the east.
 
 Pins
 ----
@@ -185,35 +191,43 @@ stay, and only the order within it changes. From the chain's ``scan_in`` pin the
 takes at each net the nearest branch that holds flops of the chain, and within a leaf the nearest flop. The
 synchronizer rule is applied again, and buffers that served only an old link are removed. The stage writes
 ``build/flow/cts/chains.rpt`` with each chain's links before and after, by the tree relation of the two flops. In run
-R17:
+S9:
 
 =====  ======  ==========================  ==========================  ============
 Chain  Flops   Links before, leaf/sibling  Links after, leaf/sibling   Last flop to
                /other, length              /other, length              its pin (um)
 =====  ======  ==========================  ==========================  ============
-0      1,015   405/212/397, 35,409 um      778/162/74, 32,481 um       821
-1      1,016   221/139/655, 26,230 um      789/161/65, 34,689 um       1,567
-2      1,016   230/125/660, 26,574 um      782/163/70, 36,129 um       1,914
-3      1,016   318/151/546, 25,251 um      811/139/65, 34,037 um       730
-4      1,015   355/236/423, 26,305 um      833/131/50, 30,041 um       1,441
-5      1,016   339/214/462, 25,583 um      817/137/61, 30,039 um       1,677
-6      1,016   348/194/473, 24,531 um      826/138/51, 27,154 um       906
-7      1,016   522/201/292, 30,742 um      838/132/45, 29,364 um       475
-8      274     116/83/74, 6,266 um         235/33/5, 4,392 um          1,078
+0      1,015   438/198/378, 41,907 um      782/161/71, 36,346 um       726
+1      1,016   226/136/653, 25,442 um      794/158/63, 32,553 um       1,236
+2      1,016   231/121/663, 25,136 um      788/156/71, 34,642 um       1,312
+3      1,016   327/159/529, 24,887 um      819/139/57, 30,876 um       1,686
+4      1,015   354/167/493, 24,986 um      815/138/61, 31,400 um       1,757
+5      1,016   340/190/485, 24,137 um      833/140/42, 28,266 um       1,145
+6      1,016   363/210/442, 24,308 um      841/130/44, 28,430 um       627
+7      1,016   518/194/303, 31,988 um      842/134/39, 33,206 um       861
+8      274     133/90/50, 12,162 um        236/32/5, 6,616 um          1,800
 =====  ======  ==========================  ==========================  ============
 
-The links grow from 226.9 to 258.3 mm in all, and 6,709 of the 8,391 now join flops of one leaf
-(2,854 before). A walk that kept the branch nearest the ``scan_out`` pin for last
-(run R10) ended the chains 110 to 820 um from their pins but made the links 308 mm long, so the chains now end where
-the walk ends, and the repair buffers the one long net from the last flop to its pin.
+The links grow from 235.0 to 262.3 mm in all, and 6,750 of the 8,391 now join flops of one leaf (2,930 before). In
+run R17 (release 1.1) they grew from 226.9 to 258.3 mm. The ninth chain is longer than in 1.1 (4,392 um of links),
+because its flops now stand at both edges (section Crossing bus). A walk that kept the branch nearest the
+``scan_out`` pin for last (run R10) ended the chains 110 to 820 um from their pins but made the links 308 mm long, so
+the chains now end where the walk ends, and the repair buffers the one long net from the last flop to its pin.
+
+That net is the price of the order, and ``make chain-ends`` measures it on the final database. In run S9 the last
+flops stand 646 to 1,785 um from their ``scan_out`` pins. The nine paths hold 57 buffers with 414 um2 (0.04% of the
+cell area), no hold cell and 13.5 mm of wire of their own (0.29% of the routed wire). In shift they keep 26.1 to
+27.9 ns of setup slack at the slow corner and 0.42 to 0.96 ns of hold slack at the fast corner. Release 1.1 (R17)
+had 49 cells, 359 um2 and 11.7 mm, with 26.3 to 28.5 ns and 0.25 to 0.85 ns. The shift clock has that much room and
+the area is so small that neither the ``scan_out`` pins nor the chain ends are moved.
 
 Placement and capture
 ---------------------
 
 Each constant input first receives a tie cell of its own beside it. Global placement is timing driven, at a target
 density of 0.60. Once placed, neighbouring ties of one kind are merged into groups of eight loads, each driven by the
-tie nearest the group's centre. In run R6 this turned 2,028 tie-low cells into 256 and 7,574 tie-high cells into
-1,024.
+tie nearest the group's centre. In run S9, as in R6, this turned 2,028 tie-low cells into 256 and 7,574 tie-high
+cells into 1,024.
 
 Each SRAM wrapper captures its read data in a bank of flops behind a clock gate, whose enable is the registered read
 ``read_pending`` (the RTL since commit ``a55424d``). The channels are soft-blocked, so global placement leaves these
@@ -224,9 +238,10 @@ detailed placement legalizes them there:
 - every tie whose loads are all macro pins, at the mean x of its loads
 - each wrapper's ``read_pending`` register, beside the macro's clock pin at the middle of the pin edge
 
-In run R6 the stage moved 332 ties and 1,575 read data cells. The step for ``read_pending`` dates from run R3, when
-that register drove the enable of every capture flop along the edge. It now drives only the clock gate's enable, and
-the stage leaves the gate where global placement put it, 17 to 113 um from its register in run R6. The clock-tree
+In run S9 the stage moved 331 ties and 1,575 read data cells (332 and 1,575 in R6). The step for ``read_pending``
+dates from run R3, when that register drove the enable of every capture flop along the edge. It now drives only the
+clock gate's enable, and the stage leaves the gate where global placement put it, 17 to 113 um from its register in
+run R6. The clock-tree
 stage builds the gated clock into a tree of its own to the bank. On R6 the worst path from any ``read_pending``
 register ends at the gate's enable with +3.13 ns in sign-off's timing of the slow corner (Closure on the locked
 outline, section The read enable of the capture flops).
@@ -234,24 +249,24 @@ outline, section The read enable of the capture flops).
 Detailed placement follows the stitching, and the placed design is timed in each mode in a session of its own with
 that mode's constraints (``constraints/ccm_func.sdc``, ``constraints/ccm_shift.sdc``), with ideal clocks and
 estimated wires. The stages through global placement fail on an unconstrained endpoint, on a constraint that matches
-nothing, on an illegal macro and on an unconnected supply pin. Figures of run R6, before the clock tree and hold
-repair:
+nothing, on an illegal macro and on an unconnected supply pin. Figures of run S9, before the clock tree and hold
+repair, beside the placement of R6:
 
-===============================  ===============  =================
-Figure                           Synthesis        Placed
-===============================  ===============  =================
-Cells                            48,377           53,673
-Cells without buffers, ties      47,017           48,194
-Buffers                          1,358            4,199
-Inverters                        4,734            5,926
-Flops                            8,400            8,400 (scan)
-Clock gates                      42               42
-Tie cells                        2                1,280
-Cell area                        0.792 mm2        0.951 mm2
-Utilization, cells and macros                     49.5%
-Setup slack, func / shift                         +0.09 / +16.75 ns
-Hold slack, func / shift                          -0.56 / -0.56 ns
-===============================  ===============  =================
+===============================  ===============  =================  =================
+Figure                           Synthesis        Placed, S9         Placed, R6
+===============================  ===============  =================  =================
+Cells                            48,377           53,784             53,673
+Cells without buffers, ties      47,017           48,185             48,194
+Buffers                          1,358            4,320              4,199
+Inverters                        4,734            5,917              5,926
+Flops                            8,400            8,400 (scan)       8,400 (scan)
+Clock gates                      42               42                 42
+Tie cells                        2                1,279              1,280
+Cell area                        0.792 mm2        0.952 mm2          0.951 mm2
+Utilization, cells and macros                     49.5%              49.5%
+Setup slack, func / shift                         +0.41 / +16.50 ns  +0.09 / +16.75 ns
+Hold slack, func / shift                          -0.59 / -0.59 ns   -0.56 / -0.56 ns
+===============================  ===============  =================  =================
 
 The synthesis cell area is the netlist's area less the macros. Of the 42 clock gates, one stands in each of the 15
 SRAM wrappers. The hold misses lie on the SRAM inputs, which hold repair pads after the clock tree.
@@ -261,6 +276,92 @@ SRAM wrappers. The hold misses lie on the SRAM inputs, which hold repair pads af
 sources on their straps, the nine chains and the layers. Run R6 passes all 13 items. ``make checkfp-selftest`` shows
 it failing on a copy with STAT1 moved 15 um north and a pin over a macro, and on a sign-off configuration with one
 source moved.
+
+Crossing bus
+------------
+
+The crossing bus carries 136 bits from ``cross_in`` on the west edge to ``cross_out`` on the east edge through two
+``clk_fab`` banks. Stage 1 (``u_crossing.stage1``) stands at the ``cross_in`` pins and stage 2
+(``u_crossing.stage2``) at the ``cross_out`` pins, so the long run across the die between them has a whole 8 ns
+cycle and each pin reaches its flop on a short wire. Nothing in the netlist says where the banks belong. In 1.0 and
+1.1 the placer left both near the east pins, and each ``cross_in`` bit ran 1.6 to 1.8 mm inside the block before
+its first flop (Crossing stages at the edges).
+
+Before global placement, the placement stage (``flow/place.tcl``) finds each bank by name and gives it a region at
+its core edge, centred on its pins. The region's members stay inside it, and the legalizer keeps every other cell
+out. The sizes come from ``flow/settings.tcl``, rounded to sites and rows:
+
+=========================  ===========  ===============================================================
+Item                       Size (um)    Derivation
+=========================  ===========  ===============================================================
+Bank                       8,637 um2    136 flops of 63.5 um2
+Depth                      90.24        ``crossing_depth`` of 90 um, 188 sites
+Height                     192.78       8,637 um2 at ``crossing_density`` 0.5 over 90.24 um is 191.4 um,
+                                        rounded up to 51 rows
+Gap to the core edge       20.16        ``crossing_gap`` of 20 um, 42 sites
+Open strip                 120          ``crossing_strip``, gap and depth (110.40 um) and 9.6 um to the
+                                        side blockage
+=========================  ===========  ===============================================================
+
+Regions of run S9, with the pins that they face:
+
+=======  =============  ==================  ======================  ==================
+Bank     Pins           Pins, y (um)        Region, x (um)          Region, y (um)
+=======  =============  ==================  ======================  ==================
+Stage 1  ``cross_in``   558.60 .. 672.00    30.24 .. 120.48         517.86 .. 710.64
+Stage 2  ``cross_out``  559.44 .. 672.84    2,489.28 .. 2,579.52    521.64 .. 714.42
+=======  =============  ==================  ======================  ==================
+
+The gap is there because of that legalizer rule. A region flush with the edge (run X1) covered the pins' whole
+neighbourhood, so the port buffers and most hold cells of the inputs were pushed to its north and south ends, and 12
+paths from pin to flop ran 300 to 332 um. With the region 20 um off the edge the port buffers sit beside their pins.
+
+``make crossing-report`` measures the banks and the routed wire on the final DEF. The wire is taken along each net's
+routing from the driving pin to the next pin on the path. In run S9:
+
+============================  ======  ======================  =========  ==========  ========
+Path                          Paths   Worst route (um, bit)   Mean (um)  Repeaters   Limit
+============================  ======  ======================  =========  ==========  ========
+``cross_in`` to stage 1 D     136     224.34 (32)             127.94     up to 2     300 um
+Stage 2 Q to ``cross_out``    136     141.48 (125)            78.18      up to 2     300 um
+Stage 1 Q to stage 2 D        68      2,556.11 (19)           2,506.65   up to 8     none
+============================  ======  ======================  =========  ==========  ========
+
+Every flop of both banks stands within 110.40 um of its core edge, against the limit of 150 um. In 1.1 (S7) the
+farthest flops stood 1,936 and 766 um from their edges, and the worst paths ran 2,016 and 808 um. The report traces
+the long run for 68 bits only, as the other 68 pass an inverter. In S9's sign-off timing the run from stage 1 to
+stage 2 keeps 2.72 ns of setup slack at the slow corner. The inputs are now short, so hold repair pads them with 174
+hold cells on the 136 paths from ``cross_in`` to stage 1, the largest group in ``make hold-report``. These paths keep
+0.12 ns of hold slack at the fast corner and 2.55 ns of setup slack at the slow one.
+
+The placement has four consequences for the rest of the layout:
+
+- The fabric tree serves two groups 2.3 mm apart from one trunk. It runs from the west pin to its first branch at
+  (1,334.6, 553.8) um, 351 um from the core centre, and from there about 1.3 mm west to stage 1 and 1.2 mm east to
+  stage 2. On the routed layout its skew is 71, 49 and 40 ps at the slow, typical and fast corners, within the
+  0.15 ns that ``make clock-report`` allows, and its latency 1.189 .. 1.260 ns at the slow corner, against
+  0.868 .. 0.882 ns in 1.1 (section Clock trees). At virus load its 48 buffers draw 0.59 mW in S9's sign-off power,
+  against 0.56 mW for the 47 of 1.1 (S7).
+- The ``clk_fab`` reset synchronizer ``u_reset_fab`` stands near the core centre, between the two banks, with
+  ``stage1`` at (1,321.44, 680.40) um and ``stage2`` at (1,332.96, 676.62) um (cell origins in the final DEF). Its
+  release from ``stage2`` reaches the reset pins of all 272 crossing flops, about 1.2 mm away on either side.
+  Sign-off times it as recovery and removal against ``clk_fab``. In S9 the worst recovery slack is 3.85 ns at the
+  slow corner, on stage 1, and the worst removal slack 0.61 ns at the fast corner, on stage 2. Its ``stage1`` is the
+  first ``clk_fab`` sink at every corner, and a stage 1 flop the last.
+- The ninth scan chain holds the 274 ``clk_fab`` flops of both banks and the synchronizer. It starts at
+  ``u_reset_fab.stage2``, 1,100 um from its ``scan_in`` pin, and ends at ``u_crossing.stage1[9]`` on the west edge,
+  1,800 um from its ``scan_out`` pin on the south edge (1,078 um in 1.1). After ordering, 236 of its 273 links join
+  flops of one leaf, 32 join sibling leaves and 5 others, 6,616 um in all against 4,392 um in 1.1. The path from the
+  last flop holds 8 buffers and 1,810 um of its own wire, and keeps 26.10 ns of setup slack in shift at the slow
+  corner and 0.96 ns of hold slack at the fast corner.
+- The IR map of the virus run (68.0 mW in S9's sign-off) has its worst drops in the spine south of the middle, where
+  1.1's hot spots lay. The worst static drop is 5.48 mV (0.46%) on VDD at (1,329.6, 23.2) um, about 740 um from the nearest
+  tap, and 6.10 mV (0.51%) on VSS at (1,366.8, 306.0) um, about 610 um from it. Release 1.1 had 5.76 and 6.00 mV
+  (S7). The banks at the edges see at most 2.79 mV on VDD (stage 1) and 3.17 mV on VSS (stage 2). At 1.25 times
+  the load the worst drop is 7.6 mV, below the 12 mV at which a spot is cleared (section ECO).
+
+What release 1.2 gave away against 1.1 elsewhere (clock tree power, ``clk_pix`` insertion delay, the hold cells on
+the SRAM inputs) is listed in Crossing stages at the edges, section Not met, and worse than 1.1.
 
 Clock trees
 -----------
@@ -280,33 +381,42 @@ the tree keeps the flow's values: on the rules' estimates it left most crossing 
 R11).
 
 Both trees are built in one call with ``sg13g2_buf_2``, ``_4`` and ``_8``, at most 8 sinks a cluster, the library's
-fanout limit, and 0.3 ns of skew as the bound. The clusters themselves are driven by ``sg13g2_buf_2`` or ``_4``. On
-the rules' estimates the builder had driven 304 of 1,092 ``clk_pix`` clusters with ``sg13g2_buf_8`` and only 22 with
-``_2``, where 1.0 had 92 and 417, and the tree drew 11.30 mW at virus load against 10.50 mW (run R14). It had also
-driven the 34 clusters of the crossing flops with ``sg13g2_buf_8``, for 0.86 mW in the fabric tree against 0.62 mW
-(run R11). With the cluster drivers limited, the trunks' ``sg13g2_buf_16`` still left both trees 0.04 mW above 1.0's
-(run R16), and without them the trees draw 10.98 mW (run R17). No buffer distance is given; the tree builder buffers
-the long wire from a port on its own (Clock tree: buffer distance and the test-pin delays). ``clk_pix`` has one tree
-over every register, clock gate and the 15 SRAM clock pins, with the branches behind the 42 clock gates balanced
-against the rest. Its root runs from the north pin through one buffer to (1,438.8, 1,147.2) um, 406 um from the core
-centre, and branches there. The crossing flops of both stages stand together near the east pins (x = 1,724 to
-1,988 um), so the fabric tree is small. It runs from the west pin through two buffers and branches first at
-(1,801.7, 693.6) um. A fabric tree built a second time from ``sg13g2_buf_2`` and ``_4`` alone (runs R12 and R15)
-left its pin driving 1.8 mm of wire to the first buffer, 186 fF at the pin against 38.5 fF in 1.0. Figures of the
-tree builder, on estimated wires at the slow corner (run R17):
+fanout limit, and 0.3 ns of skew as the bound. The clusters themselves are driven by ``sg13g2_buf_2`` or ``_4``.
+With free cluster drivers the builder had driven 304 of 1,092 ``clk_pix`` clusters with ``sg13g2_buf_8``, and the
+tree drew 11.30 mW at virus load against 10.50 mW in 1.0 (run R14). Without those and without the trunks'
+``sg13g2_buf_16`` the trees drew 10.98 mW in 1.1 (run R17). They draw 11.28 mW in S9. No buffer distance is
+given, because the tree builder buffers the long wire from a port on its own (Clock tree: buffer distance and the
+test-pin delays). ``clk_pix`` has one tree over every register, clock gate and the 15 SRAM clock pins, with the
+branches behind the 42 clock gates balanced against the rest. In run S9 its root runs from the north pin through
+two buffers to (983.8, 735.2) um, 461 um from the core centre, and branches there.
+
+The fabric tree runs from the west pin through two buffers to (1,334.6, 553.8) um, 351 um from the core centre, and
+branches there towards the two banks, about 1.3 mm west and 1.2 mm east (section Crossing bus). In 1.1 both banks
+stood near the east pins and the tree branched first at (1,801.7, 693.6) um. Once the tree is built, the stage
+changes the fabric tree's leaf drivers from ``sg13g2_buf_4`` to ``sg13g2_buf_2`` (37 of them in S9). The banks are
+packed in their regions, so each cluster spans a few microns, and ``sg13g2_buf_4`` draws about a fifth more at
+125 MHz with every crossing bit toggling. All leaves change alike, so the tree stays balanced. The builder keeps its
+full buffer list, because a fabric tree built from ``sg13g2_buf_2`` and ``_4`` alone (runs R12 and R15) left its
+pin driving 1.8 mm of wire to the first buffer.
+
+Figures of the tree builder, on estimated wires at the slow corner, before the fabric tree's leaves are changed (run
+S9):
 
 ==========  ==========  ===========  ===========  =========  ==========================
 Clock       Sinks       Leaf         Depth        Skew       Latency
                         buffers
 ==========  ==========  ===========  ===========  =========  ==========================
-clk_pix     8,141       1,368        5 .. 9       325 ps     1.644 .. 1.969 ns
-clk_fab     274         39           4            12 ps      0.856 .. 0.868 ns
+clk_pix     8,141       1,351        8 .. 10      312 ps     1.873 .. 2.186 ns
+clk_fab     274         38           4 .. 5       38 ps      1.226 .. 1.264 ns
 ==========  ==========  ===========  ===========  =========  ==========================
 
-Most of ``clk_pix``'s 325 ps is the SRAM clock pins, which the tree builder hangs on shorter branches: on the routed
-layout they arrive 0.14 ns before the first flop at the slow corner. We leave them early. Their inputs' hold at the
-fast corner is among the design's worst, and about 460 hold cells already stand on ``A_DIN``, while the read data,
-which launches at that clock, keeps more than 1 ns of setup slack (1.05 ns in the flow's timing of run R17).
+Most of ``clk_pix``'s 312 ps is the SRAM clock pins, which the tree builder hangs on shorter branches. On the routed
+layout of S9 the first of them arrives 0.15 ns before the first flop at the slow corner. We leave them early. Their
+inputs' hold at the fast corner is among the design's worst, and 799 hold cells stand on ``A_DIN`` in S9, while the
+read data, which launches at that clock, kept more than 1 ns of setup slack in 1.1 (1.05 ns in the flow's timing of
+run R17). Release 1.1's tree was one level shallower (depth 5 to 9, 1.644 .. 1.969 ns, run R17). On 1.2's placement
+the builder adds a level and balancing buffers, and tests on the databases before the tree showed it moving with
+cells that are not its own sinks (Crossing stages at the edges, section Tree variants).
 
 Once the tree is built the chains are ordered along it (section Scan). Then ``::clock_tree_built`` is set and the
 flow constraints are read again, so that the port budgets count from the tree's mean arrival. The test pins take a
@@ -318,42 +428,53 @@ both corners at once. The hold margin covers the growth of hold into the SRAM in
 The stage then legalizes and writes a timing report for each mode and corner, one session each
 (``flow/report.tcl``).
 
-On the routed database (run R17, extracted wires), over every flop and SRAM clock pin of ``clk_pix`` (8,141 pins, 15
-of them SRAMs), late arrival without derates (``make clock-report``):
+On the routed database (run S9, extracted wires), over every flop and SRAM clock pin of ``clk_pix`` (8,141 pins, 15
+of them SRAMs) and the 274 flops of ``clk_fab``, late arrival without derates (``make clock-report``):
 
 ========  ==========================  =========  ==========================  =========
 Corner    clk_pix latency             Skew       clk_fab latency             Skew
 ========  ==========================  =========  ==========================  =========
-slow      1.627 .. 1.997 ns           370 ps     0.868 .. 0.882 ns           14 ps
-typical   0.980 .. 1.235 ns           256 ps     0.558 .. 0.574 ns           16 ps
-fast      0.611 .. 0.797 ns           186 ps     0.375 .. 0.393 ns           17 ps
+slow      1.894 .. 2.273 ns           379 ps     1.189 .. 1.260 ns           71 ps
+typical   1.171 .. 1.439 ns           268 ps     0.738 .. 0.787 ns           49 ps
+fast      0.762 .. 0.968 ns           206 ps     0.484 .. 0.524 ns           40 ps
 ========  ==========================  =========  ==========================  =========
 
-The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner, and the flops
-alone spread over 232 ps at the slow corner. The smaller cells make the last sink 0.10 ns later than in 1.0.
-``make clock-causes`` lists every sink and tree level behind these figures.
+The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner, and so does
+the 0.15 ns of skew that the report allows ``clk_fab``, whose banks stand 2.3 mm apart. The ``clk_pix`` flops alone
+spread over 230 ps at the slow corner. The last sink arrives 0.28 ns later than in 1.1 (1.997 ns, run R17), and the
+fabric tree's skew rose from 14 to 71 ps at the slow corner. ``make clock-causes`` lists every sink and tree level
+behind these figures.
 
 Hold cells of the final database by the pins that they feed (``make hold-report``, fast corner):
 
-=====================  ==================  ==================
-Class                  Release 1.0 (R6)    Run R17
-=====================  ==================  ==================
-Scan path              1,268               65
-Functional data        654                 1,195
-SRAM inputs            618                 448
-Reset and test pins    0                   4
-Output ports           0                   35
-Mixed                  276                 22
-Total                  2,816, 24,008 um2   1,769, 14,452 um2
-=====================  ==================  ==================
+=====================  ==================  ==================  ==================
+Class                  Release 1.0 (R6)    Release 1.1 (R17)   Release 1.2 (S9)
+=====================  ==================  ==================  ==================
+Scan path              1,268               65                  48
+Functional data        654                 1,195               1,436
+SRAM inputs            618                 448                 798
+Reset and test pins    0                   4                   0
+Output ports           0                   35                  38
+Mixed                  276                 22                  7
+Total                  2,816, 24,008 um2   1,769, 14,452 um2   2,327, 21,230 um2
+=====================  ==================  ==================  ==================
 
-The scan class fell to 5% of 1.0's, because consecutive flops of a chain now share a leaf. The functional class grew.
-Its largest groups stand between register banks behind different clock gates: 486 cells between the
-configuration's shadow and live registers (``u_frontend.written`` to ``u_frontend.cfg``), whose gates' branches part
-seven levels up, and 218 between the coefficient slopes and the step registers of the apply unit
-(``u_coef.slope_even`` and ``slope_odd`` to ``u_coef.step``), six levels up. In 1.0 these two groups had 662 and 95
-cells. Their clocks differ by at most 31 ps, so what they pay for is the derates on a long uncommon path and the
-margins, as the scan paths did. Where the clock gates of such a pair stand in the tree is left to the tree builder.
+The scan class fell to 5% of 1.0's in 1.1, because consecutive flops of a chain now share a leaf, and stays there.
+The SRAM inputs take 350 cells more than in 1.1, because their clock pins now arrive up to 0.38 ns before the last
+flop. The functional class grew again. Its largest group in S9 is the crossing inputs, 174 cells on the 136 paths
+from ``cross_in`` to stage 1, which are now short (section Crossing bus). The next groups stand between register
+banks behind different clock gates, whose branches part seven levels up:
+
+- 237 cells between the coefficient slopes and the step registers of the apply unit (``u_coef.slope_even`` and
+  ``slope_odd`` to ``u_coef.step``), against 218 in 1.1
+- six groups of 43 to 74 cells from the live configuration (``u_frontend.cfg``) to registers of the solver behind
+  ``u_solver.u_datapath.u_config_gate``
+
+Their clocks differ by at most 71 ps, so what they pay for is the derates on a long uncommon path and the margins, as
+the scan paths did. In 1.1 the largest group had 486 cells between the configuration's shadow and live registers
+(``u_frontend.written`` to ``u_frontend.cfg``). In S9 the data inputs of ``u_frontend.cfg`` carry 14 hold cells in
+all, where 554 stood on them in 1.1 counted the same way. Where the clock gates of such a pair stand in the tree is left to the tree builder, and these counts
+move with it from layout to layout.
 
 Routing
 -------
@@ -387,24 +508,26 @@ left them alone. The repair on extracted wires then gained only 0.07 ns, and R5 
 corner. A higher price of period in area alone gave exactly the same round. With the rules loaded, the repair on the
 global routes mends these nets while cells can still move.
 
-Results of run R17 (``make route``, flow extraction):
+Results of run S9 (the routing stage of ``make signoff``, flow extraction):
 
 ==============================  ==================================================================
 Figure                          Value
 ==============================  ==================================================================
 Global route overflow           0 before and after repair
-Global route, worst setup       -0.02 ns before repair, +0.46 ns after
-Global route, worst hold        +0.06 ns before repair, +0.10 ns after
+Global route, worst setup       -0.11 ns before repair, +0.53 ns after
+Global route, worst hold        +0.01 ns before repair, +0.10 ns after
 Detailed route                  0 markers, 0 antenna violations, 0 wiring faults
-Cells (without fill)            63,900, of them 11,090 buffers (clock trees included), 183 delays
-Cell area                       1,045,232 um2, 51.6% of the core with macros
-Fill cells                      178,531
-Setup WNS, func, slow           0.00 ns (worst +0.26 ns)
-Hold, worst, fast               +0.14 ns
+Cells (without fill)            64,521, of them 11,213 buffers (clock trees included), 522 delays
+Cell area                       1,054,970 um2, 51.8% of the core with macros
+Fill cells                      176,812
+Setup WNS, func, slow           0.00 ns (worst +0.36 ns)
+Hold, worst, fast               +0.12 ns
 ==============================  ==================================================================
 
-Release 1.0's layout (run R6) had 67,802 cells on 1,081,210 um2, 52.4% with the macros, and +0.24 ns and +0.12 ns
-in the same report. The full sign-off of run R17's layout is run S7.
+Release 1.1's layout (run R17) had 63,900 cells on 1,045,232 um2, 51.6% with the macros, and +0.26 ns and +0.14 ns
+in the same report, and release 1.0's (run R6) 67,802 cells on 1,081,210 um2, 52.4%, with +0.24 ns and +0.12 ns.
+The 522 delay cells (183 in 1.1) are all hold cells, 295 inserted and 227 resized from buffers, and the hold cells
+grew from 1,769 to 2,327 (section Clock trees). The full sign-off of this layout is run S10, on the same DEF and GDS.
 
 ECO
 ---
@@ -427,12 +550,15 @@ the IR record (IR hot spots at virus load).
 
 The stage writes what it found and did to ``build/flow/eco/eco.rpt``. When nothing is below zero and no strap is
 listed, the routed database and its parasitics go on unchanged. Otherwise it extracts again and records the timing
-after. Run E1 read R6, and the same stage in run R17 read that layout, and neither found anything to fix:
+after. Run E1 read R6, and the same stage read the layouts of runs R17 and S9, and none of them found anything to
+fix:
 
 .. code-block:: text
 
    R6    before   worst setup +0.235 ns (0 endpoints below 0), worst hold +0.125 ns (0 below 0)
    R17   before   worst setup +0.264 ns (0 endpoints below 0), worst hold +0.140 ns (0 below 0)
+         nothing to fix: the routed database goes on unchanged
+   S9    before   worst setup +0.357 ns (0 endpoints below 0), worst hold +0.121 ns (0 below 0)
          nothing to fix: the routed database goes on unchanged
 
 On R5 the same stage had mended 158 of 163 failing endpoints. A class of that size is more than an ECO round should

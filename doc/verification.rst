@@ -293,21 +293,27 @@ Not covered
 Scan, reset and clock tree checks
 ---------------------------------
 
-The sign-off command does not trace scan chains, look for unknown values or measure the clock tree against the
-specification's targets, so three short checks of our own cover these. They read what the layout flow has left in
-``build/flow`` and never rebuild it, so the flow must have run first. A missing input, a crash or a missing result
-line fails a check. Each check has a self-test target that breaks its input on purpose and passes only when the check
-fails for that reason.
+The sign-off command does not trace scan chains, look for unknown values, measure the clock tree against the
+specification's targets or place the crossing bus, so short checks of our own cover these. They read what the layout
+flow has left in ``build/flow`` and never rebuild it, so the flow must have run first. A missing input, a crash or a
+missing result line fails a check. Each check has a self-test target that breaks its input on purpose and passes
+only when the check fails for that reason.
 
-======================  ==========================================  ============================================
-target                  runs on                                     fails when
-======================  ==========================================  ============================================
-``make scan-shift``     the netlist of the latest layout database   a bit reaches ``scan_out`` early, late, wrong
-                                                                    or unknown
-``make xcheck``         the RTL and the synthesized netlist         a control output is unknown after its reset
-``make clock-report``   the database after the clock tree           ``clk_pix`` skew exceeds 0.6 ns or insertion
-                                                                    delay exceeds 3.0 ns at either corner
-======================  ==========================================  ============================================
+==========================  ==========================================  ============================================
+target                      runs on                                     fails when
+==========================  ==========================================  ============================================
+``make scan-shift``         the netlist of the latest layout database   a bit reaches ``scan_out`` early, late, wrong
+                                                                        or unknown
+``make xcheck``             the RTL and the synthesized netlist         a control output is unknown after its reset
+``make clock-report``       the database after the clock tree           ``clk_pix`` skew exceeds 0.6 ns or insertion
+                                                                        delay exceeds 3.0 ns, or ``clk_fab`` skew
+                                                                        exceeds 0.15 ns, at any corner
+``make crossing-report``    the final DEF and the hand-off Liberty      a crossing flop stands more than 150 um from
+                                                                        its core edge, or a pin reaches its flop on
+                                                                        more than 300 um of routed wire
+``make chain-ends``         the final database, shift mode              a chain cannot be followed from ``scan_in`` to
+                                                                        ``scan_out`` or differs from the chain list
+==========================  ==========================================  ============================================
 
 The gate-level runs use cell models that Yosys writes from the kit's slow Liberty, together with the scan clock-gate
 model in ``tb/cells``, because Liberty gives that cell no function. These models update flops with non-blocking
@@ -346,9 +352,29 @@ propagates the clocks, removes the derates and estimates wires from the placemen
 pin of a clock it takes the late arrival of the rising edge, measured from the clock port. Skew is the last arrival
 minus the first, and insertion delay is the last arrival. Port registers are those that take data from an interface
 input or drive an interface output through logic only. Their spread is printed for information, since the sign-off
-command judges skew at port registers, and ``clk_fab`` is reported for information too. The self-test puts eight
+command judges skew at port registers. ``clk_fab`` is held to 0.15 ns of skew, since its two banks stand 2.3 mm apart
+at opposite edges. The self-test puts eight
 delay cells in front of one ``clk_pix`` register (``tests/cases/delay_clock.tcl``) and expects the check to fail with
 that register as the last sink.
+
+Crossing bus and chain ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/crossing_report.py`` reads the final DEF with the cell and technology LEF. It finds the 136 flops of each
+bank by name and measures each flop's whole outline from its core edge. For each bit it follows the path from the
+``cross_in`` pin through buffers and delay cells to the stage-1 flop's ``D`` pin, and from the stage-2 flop's ``Q``
+pin to the ``cross_out`` pin, and measures the wire along each net's routing from the driving pin's shapes to the
+next pin on the path, so branches to scan inputs and antenna diodes are not counted. A path that reaches any other
+cell, a net without routing, a pin that no wire touches or a bank with other than 136 flops fails. The setup, hold
+and clock-to-output figures of the hand-off Liberty at the pins are printed for information. The self-test moves
+one stage-1 flop to the core centre (``tests/cases/move_crossing_flop.py``) and removes one stage-2 flop from a copy of
+the DEF (``tests/cases/drop_crossing_flop.py``), and each must fail for its own reason.
+
+``scripts/chain_ends.tcl`` walks every chain on the final database from ``scan_in`` to ``scan_out`` through buffers
+and delay cells, checks it against the clock tree stage's chain list, and reports the distance, cells, area and
+routed wire of the path from the last flop to its ``scan_out`` pin and from ``scan_in`` to the first flop, with the
+shift-mode setup slack at the slow corner and hold slack at the fast corner, beside the chain's own links. It makes no
+verdict on the figures. Its self-test runs it on a database without parasitics, which must fail.
 
 Results
 ~~~~~~~

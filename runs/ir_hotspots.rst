@@ -1,11 +1,11 @@
-IR hot spots at virus load (S3, S7)
-===================================
+IR hot spots at virus load (S3, S7, S10)
+========================================
 
-The IR analysis of sign-off runs S3 (release 1.0) and S7 (release 1.1) feeds each rail at its five taps on the
+The IR analysis of sign-off runs S3 (release 1.0), S7 (release 1.1) and S10 (release 1.2) feeds each rail at its five taps on the
 TopMetal1 straps and nowhere else, and takes its load from the virus run's window over the frame that runs on the
 first grid with the refit forced at line 16 (244,406 to 336,664 ns of 347,820). The maps and the tables below are
 drawn by ``scripts/ir_map.py`` (``make ir-map``) from the per-pin voltages of each run, on the DEF that it judged; the
-script fails on any other DEF. The maps are those of S7.
+script fails on any other DEF. The maps are those of S10.
 
 .. image:: ../doc/images/ir_VDD.png
    :width: 600
@@ -105,6 +105,38 @@ VSS   1368, 562        5.49       0.46      6.86        17.14              0.38 
   spot in S7 (Clock tree and scan hold recovery, section To the final layout).
 - The VSS map keeps the step at mid-height that S3's showed. The database has every VSS strap over the spine whole
   there (VSS straps over the spine at mid-height).
+
+Release 1.2 (S10)
+-----------------
+
+Release 1.2 moved the two crossing banks to the west and east edges, where the virus run toggles every ``cross_in``
+bit every cycle, and changed nothing in the grid or the taps. On S10's layout the virus load draws 68.0 mW, 11.28 mW
+of it in the clock trees, and the worst drops are 5.48 mV on VDD and 6.10 mV on VSS (0.51%), 7.63 mV at 1.25 times.
+
+====  ===============  =========  ========  ==========  =================  ===================  =============================  ==================  ================
+Rail  Bin centre (um)  Drop (mV)  Drop (%)  x1.25 (mV)  Margin to 24.0 mV  Power in 50 um (mW)  Modules (mW)                   Clock buffers (mW)  Nearest tap (um)
+====  ===============  =========  ========  ==========  =================  ===================  =============================  ==================  ================
+VDD   1317, 12         5.48       0.46      6.85        17.15              0.30                 u_apply 0.25                   4 (0.05)            758
+VDD   1342, 212        5.46       0.46      6.82        17.18              0.35                 u_apply 0.35                   0 (0.00)            643
+VDD   1468, 62         5.40       0.45      6.75        17.25              0.51                 u_apply 0.43                   7 (0.09)            607
+VDD   1443, 388        5.17       0.43      6.46        17.54              0.26                 u_apply 0.26                   0 (0.00)            504
+VDD   1342, 562        5.12       0.43      6.40        17.60              0.55                 u_apply 0.22, u_crossing 0.19  11 (0.15)           615
+VDD   1142, 312        4.97       0.41      6.22        17.78              0.32                 u_apply 0.27                   4 (0.05)            507
+VSS   1368, 312        6.10       0.51      7.63        16.37              0.63                 u_apply 0.61, u_crossing 0.01  1 (0.01)            605
+VSS   1368, 12         5.99       0.50      7.49        16.51              0.26                 u_apply 0.20                   6 (0.06)            729
+VSS   1468, 162        5.89       0.49      7.36        16.64              0.50                 u_apply 0.43                   5 (0.06)            564
+VSS   1267, 438        5.68       0.47      7.10        16.90              0.26                 u_apply 0.24                   1 (0.02)            602
+VSS   1594, 262        5.63       0.47      7.04        16.96              0.56                 u_apply 0.47                   7 (0.09)            406
+VSS   1167, 212        5.59       0.47      6.99        17.01              0.34                 u_apply 0.34                   0 (0.00)            550
+====  ===============  =========  ========  ==========  =================  ===================  =============================  ==================  ================
+
+- The hot spots stay in the spine south of the middle over the apply datapath, 400 to 760 um from the nearest tap.
+  The worst VSS spot sits on a cell of the apply unit at (1,366.8, 306.0) um with 0.63 mW within 50 um.
+- The crossing banks stand about 750 um from the nearest tap, but their flops see at most 2.79 mV (VDD) and 2.99 mV
+  (VSS) in the west bank and 2.31 and 3.17 mV in the east bank, well below the spine's drops. No hot spot lies on
+  either edge; the crossing shows only in the spine, where the long run between the stages passes (0.19 mW within
+  50 um of the VDD spot at y = 562 um).
+- No spot is over half the 2% limit at 1.25 times (12 mV), so none needs clearing, and ``ir_straps`` stays empty.
 
 Seen in the grid model
 ----------------------

@@ -12,11 +12,13 @@ router's estimates. After routing they come from the flow's extraction, with the
 and DRC the router's own marker count (for ``S*``, sign-off's DRC deck). Area is standard-cell area and cells the
 instance count, both without fill. A dash is a figure that the run did not reach or did not record.
 
-Runs R7 to R18 were made in build folders of their own, each from a copy of the flow with the change in its row,
-and S5 to S8 from clean checkouts; for ``S*`` rows of release 1.1 setup and hold are sign-off's. Records of the runs: ``cts_tree.rst`` (C1, C2), ``channels.rst`` (G1 to G8),
+Runs R7 to R18, X1 to X6 and H1, H2 were made in build folders of their own, each from a copy of the flow with the change in
+its row, and S5 to S10 from clean checkouts; for ``S*`` rows from release 1.1 on, setup and hold are sign-off's. Records of the runs: ``cts_tree.rst`` (C1, C2), ``channels.rst`` (G1 to G8),
 ``route_timing.rst`` (R1 to R4), ``outline_closure.rst`` (R5, R6, E1), ``clock_causes.rst`` (A1, the 1.0 layout read
 again), ``clock_recovery.rst`` (R7 to R18 and the partial sign-offs P1 to P7), ``signoff_full.rst`` (S1 to S8),
-``ir_hotspots.rst``, ``vss_spine_straps.rst`` and ``scan_flop_power.rst`` (IR and power of the sign-off runs).
+``ir_hotspots.rst``, ``vss_spine_straps.rst`` and ``scan_flop_power.rst`` (IR and power of the sign-off runs),
+``crossing_stages.rst`` (X1 to X6 and H1, H2, release 1.2), ``full_drc_deck.rst`` (D1, D2; the 103 markers of D2
+are the minimum-density rules of the unfilled block).
 
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======
 Run  Change                                             Stage reached  Setup  TNS     Hold   Overflow  DRC  Area (um2)  Cells
@@ -58,4 +60,16 @@ S5   make signoff, clean checkout of 6ce72ea (R15)      stopped        -      - 
 S6   make signoff, clean checkout of 4b333a2 (R16)      sign-off       +0.41  0.00    +0.14  0         0    1,045,303   63,713
 S7   make signoff, clean checkout of bfc4eea (R17)      sign-off       +0.30  0.00    +0.14  0         0    1,045,232   63,900
 S8   --release on S7's layout                           sign-off       +0.30  0.00    +0.14  0         0    1,045,232   63,900
+X1   crossing banks in regions at their edges           final          +0.21  0.00    +0.13  0         0    -           -
+X2   X1, regions 20 um off the edge                     final          +0.29  0.00    +0.11  0         0    1,053,383   64,510
+X3   X2, every sink cluster on sg13g2_buf_2             final          +0.36  0.00    +0.09  0         0    1,088,014   69,460
+X4   1.1's global placement, banks moved after it       final          +0.28  0.00    +0.13  0         0    1,049,512   64,054
+X5   X4, tree built without the data paths              final          +0.33  0.00    +0.13  0         0    1,055,139   64,910
+X6   X2, fabric tree leaves on sg13g2_buf_2             final          +0.36  0.00    +0.12  0         0    1,054,970   64,521
+H1   1.1's placement, gate pairs side by side, fixed    final          +0.32  0.00    +0.14  0         0    -           -
+H2   H1, each gate pair on one shared driver            final          +0.38  0.00    +0.12  0         0    -           -
+S9   make signoff, clean checkout of 1e876ec (X6)       sign-off       +0.45  0.00    +0.12  0         0    1,054,970   64,521
+S10  make signoff --release, clean checkout b078896     sign-off       +0.45  0.00    +0.12  0         0    1,054,970   64,521
+D1   whole DRC deck on S7's layout, stopped             DRC deck       -      -       -      -         0    -           -
+D2   whole DRC deck on S9's layout (S10's GDS)          DRC deck       -      -       -      -         103  -           -
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======

@@ -1,5 +1,5 @@
-Full sign-off of the routed block (S1 to S8)
-============================================
+Full sign-off of the routed block (S1 to S10)
+=============================================
 
 S1 and S2 are ``signoff run signoff/ccm.toml -j 8`` on ``build/flow/final`` (DEF and GDS), with the kit's extra DRC
 rules left to the release run (``[decks] extra_rules = false``) and three times the usual tool time-outs. S2 also
@@ -262,3 +262,78 @@ of over 10,000 cells.
 
 Release 1.0 still rebuilds: ``make final FLOW_THREADS=3`` in a clean checkout of commit ``74ad699`` (tag ``v1.0``)
 gave the DEF and GDS of S3 (SHA-256 ``b2aa6b82...`` and ``51189ee4...``).
+
+S9: release 1.2 from a clean checkout, against the old record
+-------------------------------------------------------------
+
+S9 is ``make signoff FLOW_THREADS=8`` in a fresh clone of commit ``1e876ec`` (layout files of ``1c810ed``) with an
+empty build folder. It built trial layout X6 exactly (routed DEF ``efe4ff2e...``, as X6's) and failed only the
+comparison with the figures recorded on release 1.1:
+
+.. code-block:: text
+
+   FAIL  record       18 of 21 items passed, 0 s
+           fail excepted_endpoints: 3434, recorded as 3430 (within 0.02)
+           fail setup_slack_ns: 0.44921, recorded as 0.2965 (within 0.15)
+           fail wire_length_um: 4.566e+06, recorded as 4.4562e+06 (within 8.91e+04)
+   SIGNOFF FAIL ccm (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The crossing banks at their edges moved all three: the 136 long runs now lie between the stages and the wire grew by
+2.5%. The record was renewed with ``signoff run signoff/ccm.toml --record --only
+bench,size,placement,slack,exceptions,constrained,power,routing`` on S9's files (commit ``b078896``). ``make
+signoff`` stops at the command's verdict, so the own checks were run afterwards on S9's build. The hold cell report
+failed there on a delay cell whose net also carries an antenna diode, which leads to no flop; the report now passes
+over diodes (commit ``76cc51b``) and then classed 2,327 hold cells.
+
+S10: release 1.2, release bars, from a clean checkout
+-----------------------------------------------------
+
+S10 is ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--release`` in a fresh clone of commit ``b078896`` with an empty
+build folder, so the clean-checkout run and the release run are one. It built S9's layout again (DEF ``efe4ff2e...``,
+GDS ``de0e4741...``) and passed every check under the release bars:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1614 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  lvs          11 of 11 items passed, 1696 s
+   PASS  rtl          7 of 7 items passed, 2510 s
+           note: not a full proof: 274 of 29222 compare points rest on 20000 random cycles (u_apply.s2_clip[2], ...)
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ccm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+======================  ===========  ==========
+Mode, corner            Setup (ns)   Hold (ns)
+======================  ===========  ==========
+func, slow              +0.449       +0.365
+func, typical           +2.165       +0.206
+func, fast              +2.807       +0.121
+shift, slow             +15.299      +0.365
+shift, fast             +18.169      +0.121
+======================  ===========  ==========
+
+======================================  =====================  =====================
+Figure                                  S7 (R17, release 1.1)  S10 (X6, release 1.2)
+======================================  =====================  =====================
+Worst setup, worst hold                 +0.297, +0.140 ns      +0.449, +0.121 ns
+Clock skew over the registers           239 ps                 225 ps
+Port skew, clock slew                   67 ps, 67 ps           60 ps, 89 ps
+Power, virus workload (load window)     67.3 mW                68.0 mW (67.9987)
+Clock tree power, virus workload        10.98 mW               11.28 mW
+IR drop, VDD and VSS                    5.76, 6.00 mV          5.48, 6.10 mV
+DRC markers, router markers             0, 0                   0, 0
+Placed cells, cell area                 63,900, 1.045 mm2      64,521, 1.055 mm2
+Die, utilization                        4.567 mm2, 51.6%       4.567 mm2, 51.8%
+Wire length                             4.46 m                 4.57 m
+Coverage, lines and branches            96.6%, 93.2%           96.6%, 93.2%
+Mutants, all and control                30 of 30, 17 of 20     30 of 30, 17 of 20
+======================================  =====================  =====================
+
+The worst clock slew, 89 ps, is at the crossing flops, whose leaf drivers are now ``sg13g2_buf_2``; the limit is 150
+ps. Unlike S8, the release run's ``rtl`` check left only the 274 points that the normal runs leave. The kit's extra
+DRC rules and density were run on the same GDS as run D2 (The kit's whole DRC deck and its density rules).
+
+Release 1.1 still rebuilds: ``make final FLOW_THREADS=8`` in a clean checkout of commit ``a0e3f7c`` (tag ``v1.1``)
+gave the DEF and GDS of S7 (SHA-256 ``13998edf...`` and ``8b20cafd...``), in 8 minutes.

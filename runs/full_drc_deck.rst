@@ -1,0 +1,58 @@
+The kit's whole DRC deck and its density rules (D1, D2)
+=======================================================
+
+The sign-off command runs the kit's main DRC rules on every run, and leaves the extra rules and the density rules
+out at this size, at a release too. Both were run once with the configuration's deck set switched to the whole deck,
+``signoff run signoff/ccm.toml -D decks=full --only drc -j 4 --out DIR`` (``signoff/decks/full.toml``: extra rules
+and density on). D1 read the layout of release 1.1 (the files of run S7) as a first look, and D2 the release layout
+of 1.2 (the files of run S9, which S10 built again identically). D1 was stopped after 100 minutes, with every rule
+file written but before the command's own report; D2 ran to the end in 85 minutes beside other runs.
+
+Rules and markers of D2, by the deck's report files (``drc/*.lyrdb`` of the run's folder):
+
+=================================  ======  =======  ===============================================
+Part of the deck                   Rules   Markers  Run time
+=================================  ======  =======  ===============================================
+Main rules, front end and wells    50      0        12 minutes
+Main rules, back end               540     0        11 minutes
+Extra rules (six parts)            272     0        16 to 68 minutes a part, one core each
+Density                            20      103      38 minutes
+=================================  ======  =======  ===============================================
+
+.. code-block:: text
+
+   FAIL  drc          3 of 16 items passed, 5115 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1304.88, 875.07) in ccm
+           fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.' at (1304.88, 875.07) in ccm
+           fail rule/M1Fil.h: 9 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 ...
+           ...
+           fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.' at (1304.88, 875.07) in ccm
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+
+The three items that passed are the GDS against the database (no shape missing, no cell different) and the deck
+itself (862 rules and the density table ran). Every marker is a minimum-density rule of the unfilled block:
+
+==============  ==========  ================  ==========================================================
+Layer           Density     Kit's bounds      Markers
+==============  ==========  ================  ==========================================================
+Activ           32.64%      35% to 55%        AFil.g (global minimum), 1
+GatPoly         24.62%      at least 15%      none
+Metal1          25.60%      35% to 60%        M1.j (global minimum), 1; M1Fil.h (800 um windows), 9
+Metal2          14.82%      35% to 60%        M2.j, 1; M2Fil.h, 22
+Metal3          18.93%      35% to 60%        M3.j, 1; M3Fil.h, 20
+Metal4          17.97%      35% to 60%        M4.j, 1; M4Fil.h, 20
+Metal5          14.90%      35% to 60%        M5.j, 1; M5Fil.h, 24
+TopMetal1       17.56%      25% to 70%        TM1.c (global minimum), 1
+TopMetal2       0.00%       25% to 70%        TM2.c (global minimum), 1; the layer is the chip's
+==============  ==========  ================  ==========================================================
+
+No maximum-density rule has a marker, neither over the block nor in any 800 um window, and Activ meets its window
+minimum of 25% everywhere. D1 on 1.1's layout gave the same rules with 8, 22, 19, 20 and 24 windows on Metal1 to
+Metal5 and no marker in the main or extra rules that it finished.
+
+The block is therefore handed over unfilled, and the chip's fill covers it (Gypsophila-CCM integration notes,
+section Fill and density). A minimum-density marker is mended by that fill; a maximum-density marker would have had
+to be fixed in the layout, and there is none. The release sign-off (S10) runs the main rules, with no marker.
+
+Not checked: the inside of the kit's SRAM macros, which the deck takes as black boxes, and the density that the
+chip's fill will give, which only the chip can check.
