@@ -158,8 +158,8 @@ DRC deck and its density rules were run on the release layout. What is known and
   About 0.03 mW is the fabric trunk, which now spans the die between the two banks; the rest is the `clk_pix` tree,
   which the tree builder made one level deeper on the new placement, with single-fanout buffers that balance
   ungated branches against gated ones. Six trial layouts (run record *Crossing stages at the edges*) gave 9.59 to
-  11.37 mW; the only ones below 11.28 mW lost `clk_pix` skew or hold (X3), or failed the crossing wire and added
-  1,000 hold cells (X5). Total power is 67.9987 mW, at the 68.0 mW bound.
+  11.37 mW; the only ones below 11.28 mW lost `clk_pix` skew or hold (X3), or failed the crossing wire with
+  3,042 hold cells (X5). Total power is 67.9987 mW, at the 68.0 mW bound.
 - Hold cells rose from 1,769 to 2,327, most of it on SRAM data inputs (448 to 798): the SRAM clock pins now arrive
   0.38 ns before the last flop at the slow corner. On the data inputs of `u_frontend.cfg` they fell from 554 to 14,
   and on those of `u_apply.u_coef.step` they rose from 218 to 237. A tree stage that puts each pair of clock gates on
