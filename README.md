@@ -23,8 +23,8 @@ run, S9 on commit `1e876ec`, built the same layout and failed only the record ch
 the record was renewed with `--record` on S9's files (commit `b078896`). The kit's whole DRC deck, extra rules and
 density included, was run once on the release GDS (S9's, the same file as S10's) as run D2 (`-D decks=full`, run
 record *The kit's whole DRC deck and its density rules*): no marker in the main and extra rules, and only
-minimum-density markers, so the block is handed over unfilled. Release 1.2 is the commit that adds
-this status and the manifest `runs/ccm-1.2-manifest.txt`, tagged `v1.2`; the commits after `b078896` change
+minimum-density markers, so the block is handed over unfilled. Release 1.2 is the commit tagged `v1.2`,
+which carries this status and the manifest `runs/ccm-1.2-manifest.txt`; the commits after `b078896` change
 documents and records only.
 
 **Release 1.1** is commit `a0e3f7c`, tagged `v1.1`, with the layout and sign-off inputs of commit `bfc4eea`, signed off
