@@ -626,3 +626,68 @@ chain-ends-selftest:
 	else \
 	  tail -n 20 $(CHECKS)/selftest/chains.log; echo "chain-ends failed for another reason"; exit 1; \
 	fi
+
+# SLACK CORRELATION
+# Every endpoint's worst setup and hold slack on the final database, with the flow's nominal
+# extraction and with its scaled corner copy, beside the slack of a whole sign-off run, by
+# endpoint class. The typical copy of the extraction is the nominal one (scale 1.0), and unlike
+# the routing stage's own file it follows the final database through an ECO.
+SIGNOFF_OUT ?= build/signoff-full
+CORRELATION_DB ?= $(BUILD)/final/$(TOP).odb
+CORRELATION_DIR ?= $(CHECKS)/correlation
+CORRELATION_RUNS := func:slow func:fast shift:slow shift:fast
+CORRELATION_ARGS = --tables $(CORRELATION_DIR) --settings flow/settings.tcl --runs $(CORRELATION_RUNS)
+.PHONY: slack-correlation slack-correlation-selftest
+
+slack-correlation: $(SRAM_LIBS)
+	@test -f "$(CORRELATION_DB)" || { echo "no final database in $(BUILD)"; exit 1; }
+	@mkdir -p $(CORRELATION_DIR)
+	@for run in $(CORRELATION_RUNS); do set -- $$(echo $$run | tr : ' '); \
+	  for parasitics in nominal scaled; do \
+	    spef=$(dir $(CORRELATION_DB))$(TOP)_$$2.spef; \
+	    if [ $$parasitics = nominal ]; then spef=$(dir $(CORRELATION_DB))$(TOP)_typ.spef; fi; \
+	    table=$(CORRELATION_DIR)/$${1}_$${2}_$$parasitics; \
+	    rm -f $$table.tsv; start=$$(date +%s); \
+	    if CHECK_MODE=$$1 CHECK_CORNER=$$2 CHECK_DB=$(CORRELATION_DB) CHECK_SPEF=$$spef CHECK_TABLE=$$table.tsv \
+	      $(PNR_RUN) scripts/slack_correlation.tcl > $$table.log 2>&1 && grep -q '^slack table: PASS' $$table.log; then \
+	      echo "$$(grep '^slack table:' $$table.log) in $$(($$(date +%s) - $$start)) s"; \
+	    else \
+	      grep '^slack table:' $$table.log || tail -n 20 $$table.log; echo "slack table: FAIL, see $$table.log"; exit 1; \
+	    fi; \
+	  done; \
+	done
+	$(PYTHON) scripts/slack_correlation.py --signoff $(SIGNOFF_OUT) $(CORRELATION_ARGS) \
+	  --report $(CORRELATION_DIR)/correlation.rpt --csv $(CORRELATION_DIR)/correlation.csv
+
+# One slack row of sign-off's table cut short, then a corner without slack rows, each against
+# the flow tables of the last slack-correlation run.
+slack-correlation-selftest:
+	@for run in $(CORRELATION_RUNS); do for parasitics in nominal scaled; do \
+	  table=$(CORRELATION_DIR)/$$(echo $$run | tr : _)_$$parasitics.tsv; \
+	  test -f $$table || { echo "no $$table, run make slack-correlation first"; exit 1; }; \
+	done; done
+	@mkdir -p $(CHECKS)/selftest
+	$(PYTHON) tests/cases/break_slack_table.py --fault garble $(SIGNOFF_OUT) $(CHECKS)/selftest/slack_garbled \
+	  > $(CHECKS)/selftest/break_slack_garbled.log
+	@line=$$(sed -n 's/^garbled line: //p' $(CHECKS)/selftest/break_slack_garbled.log); \
+	out=$(CHECKS)/selftest/slack_garbled.out; \
+	if $(PYTHON) scripts/slack_correlation.py --signoff $(CHECKS)/selftest/slack_garbled $(CORRELATION_ARGS) \
+	  --report $(CHECKS)/selftest/slack_garbled.rpt --csv $(CHECKS)/selftest/slack_garbled.csv > $$out; then \
+	  tail -n 1 $$out; echo "slack-correlation passed a garbled sign-off slack row"; exit 1; \
+	elif [ -n "$$line" ] && grep -qF "slack correlation: FAIL, $$line: unparsed line" $$out; then \
+	  cat $$out; echo "slack-correlation failed the garbled row at $$line, as it must"; \
+	else \
+	  cat $$out; echo "slack-correlation failed for another reason"; exit 1; \
+	fi
+	$(PYTHON) tests/cases/break_slack_table.py --fault drop $(SIGNOFF_OUT) $(CHECKS)/selftest/slack_dropped \
+	  > $(CHECKS)/selftest/break_slack_dropped.log
+	@table=$$(sed -n 's/^dropped slack rows: //p' $(CHECKS)/selftest/break_slack_dropped.log); \
+	out=$(CHECKS)/selftest/slack_dropped.out; \
+	if $(PYTHON) scripts/slack_correlation.py --signoff $(CHECKS)/selftest/slack_dropped $(CORRELATION_ARGS) \
+	  --report $(CHECKS)/selftest/slack_dropped.rpt --csv $(CHECKS)/selftest/slack_dropped.csv > $$out; then \
+	  tail -n 1 $$out; echo "slack-correlation passed a corner without slack rows"; exit 1; \
+	elif [ -n "$$table" ] && grep -qF "slack correlation: FAIL, $$table: no slack rows" $$out; then \
+	  cat $$out; echo "slack-correlation failed the corner without slack rows, as it must"; \
+	else \
+	  cat $$out; echo "slack-correlation failed for another reason"; exit 1; \
+	fi
