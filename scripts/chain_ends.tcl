@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] timing_session.tcl]
 
 proc fail {message} {
   puts "chain ends: FAIL, $message"
@@ -17,22 +18,9 @@ if {![dict exists $checks $corner]} {
   fail "corner $corner is not one of [dict keys $checks]"
 }
 lassign [dict get $checks $corner] side check
-if {![file isfile $::env(CHECK_DB)]} {
-  fail "no database $::env(CHECK_DB)"
-}
-if {![file isfile $::env(CHECK_SPEF)]} {
-  fail "no parasitics $::env(CHECK_SPEF)"
-}
-if {![file isfile $::env(CHECK_CHAINS)]} {
-  fail "no chain report $::env(CHECK_CHAINS)"
-}
-set sdc [file join [file dirname [info script]] .. constraints ccm_shift.sdc]
-if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
-  set sdc $::env(CHECK_SDC)
-}
-if {![file isfile $sdc]} {
-  fail "no constraints $sdc"
-}
+require_files database $::env(CHECK_DB) parasitics $::env(CHECK_SPEF) "chain report" $::env(CHECK_CHAINS)
+set sdc [shift_sdc]
+require_files constraints $sdc
 
 # VIEWS AND DATABASE
 lassign [dict get $corner_views $corner] cell_view macro_view
@@ -241,34 +229,7 @@ if {[llength $warnings] > 0} {
 }
 set_propagated_clock [all_clocks]
 read_spef $::env(CHECK_SPEF)
-
-# PARASITICS
-# Unused SRAM outputs have no wire, so only a driver with loads must be annotated.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-  fail "no count of unannotated drivers from the timer"
-}
-set bare 0
-foreach text [split $annotation \n] {
-  set name [string trim $text]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 1} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
-      continue
-    }
-  }
-  if {$bare == 0} {
-    set first $name
-  }
-  incr bare
-}
-if {$bare > 0} {
-  fail "$bare drivers with loads have no parasitics from [file tail $::env(CHECK_SPEF)], first $first"
-}
+check_annotation $::env(CHECK_SPEF)
 
 proc sta_pin {object pin} {
   if {[string match *dbBTerm* $object]} {

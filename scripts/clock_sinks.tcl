@@ -1,27 +1,8 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] timing_session.tcl]
 
-# One corner a session, as in the clock report.
 set corner $::env(CLOCK_CORNER)
-set corner_views [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C} \
-  typ {sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}]
-lassign [dict get $corner_views $corner] cell_view macro_suffix
-read_liberty $views/lib/$cell_view.lib
-foreach master $macro_masters {
-  read_liberty $views/lib/$master$macro_suffix.lib
-}
-read_db $::env(CLOCK_DB)
-read_sdc $::env(CLOCK_SDC)
-set_propagated_clock [all_clocks]
-unset_timing_derate
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
-} else {
-  set_wire_rc -signal -layer $wire_rc_signal_layer
-  set_wire_rc -clock -layer $wire_rc_clock_layer
-  estimate_parasitics -placement
-}
+read_clock_corner
 
 set block [ord::get_db_block]
 set clock $::env(CLOCK_NAME)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] timing_session.tcl]
 
 # The specification's clk_pix targets, and the skew bound on clk_fab with both crossing stages
 # at their edges, in ns.
@@ -6,35 +7,8 @@ set skew_limit 0.6
 set insertion_limit 3.0
 set fabric_skew_limit 0.15
 
-# One corner a session, so that no view of the other corner leaks into the arrivals.
 set corner $::env(CLOCK_CORNER)
-set corner_views [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C _slow_1p08V_125C} \
-  typ {sg13g2_stdcell_typ_1p20V_25C _typ_1p20V_25C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C _fast_1p32V_m55C}]
-lassign [dict get $corner_views $corner] cell_view macro_suffix
-read_liberty $views/lib/$cell_view.lib
-foreach master $macro_masters {
-  read_liberty $views/lib/$master$macro_suffix.lib
-}
-read_db $::env(CLOCK_DB)
-
-# Clocks and port drivers come from the functional constraints. The tree is propagated and
-# derates are taken off, so each arrival is the nominal one of this corner.
-read_sdc $::env(CLOCK_SDC)
-set_propagated_clock [all_clocks]
-unset_timing_derate
-# A routed database comes with the extracted parasitics of its corner; before routing the wires
-# are estimated.
-if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_SPEF)
-  set wires "extracted wires ([file tail $::env(CLOCK_SPEF)])"
-} else {
-  set_wire_rc -signal -layer $wire_rc_signal_layer
-  set_wire_rc -clock -layer $wire_rc_clock_layer
-  estimate_parasitics -placement
-  set wires "wires estimated from placement"
-}
+set wires [read_clock_corner]
 
 # ARRIVALS
 # Every register and macro clock pin of a clock, with the late arrival of its rising edge,

@@ -7,7 +7,7 @@ import re
 import sys
 import time
 
-from liberty_check import CAP_UNITS, TIME_UNITS, InputError, Table, parse_liberty, unquote
+from liberty_check import InputError, Table, model_cell, parse_liberty, unquote
 
 BITS = 136
 EDGE_LIMIT_UM = 150.0
@@ -588,21 +588,7 @@ class Paths:
 # MODEL LIBERTY
 def read_views(path, output_load):
     library = parse_liberty(path)
-    time_unit = library.attributes.get("time_unit")
-    if time_unit not in TIME_UNITS:
-        raise InputError(f"{path}: time unit {time_unit!r} is not read")
-    load_unit = library.complex.get("capacitive_load_unit")
-    if not load_unit or len(load_unit[0]) != 2 or load_unit[0][1].lower() not in CAP_UNITS:
-        raise InputError(f"{path}: capacitive load unit {load_unit!r} is not read")
-    time_scale = TIME_UNITS[time_unit]
-    load_scale = float(load_unit[0][0]) * CAP_UNITS[load_unit[0][1].lower()]
-    templates = {group.name(): group for group in library.children("lu_table_template")}
-    cells = library.children("cell")
-    if len(cells) != 1:
-        raise InputError(f"{path}: {len(cells)} cells, the model must have one")
-    pins = {}
-    for pin in cells[0].children("pin") + [pin for bus in cells[0].children("bus") for pin in bus.children("pin")]:
-        pins[pin.name()] = pin
+    time_scale, load_scale, templates, pins = model_cell(library, path)
 
     # Zero clock and data slew, as in the flow's port tables, and the pin's own capacitance with
     # the constraints' load at the outputs.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] timing_session.tcl]
 
 proc fail {message} {
   puts "hold buffers: FAIL, $message"
@@ -11,16 +12,8 @@ foreach name {CHECK_DB CHECK_SPEF CHECK_REPORT} {
     fail "$name is not set"
   }
 }
-if {![file isfile $::env(CHECK_DB)]} {
-  fail "no database $::env(CHECK_DB)"
-}
-if {![file isfile $::env(CHECK_SPEF)]} {
-  fail "no parasitics $::env(CHECK_SPEF)"
-}
-set sdc [file join [file dirname [info script]] .. constraints ccm_shift.sdc]
-if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
-  set sdc $::env(CHECK_SDC)
-}
+require_files database $::env(CHECK_DB) parasitics $::env(CHECK_SPEF)
+set sdc [shift_sdc]
 
 # Hold is a fast-corner matter, so only the fast views are read.
 lassign [dict get $corner_views fast] cell_view macro_view
@@ -151,34 +144,7 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(CHECK_SPEF)
-
-# PARASITICS
-# Unused SRAM outputs have no wire, so only a driver with loads must be annotated.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set bare 0
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 1} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
-      continue
-    }
-  }
-  if {$bare == 0} {
-    set first $name
-  }
-  incr bare
-}
-if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-  fail "no count of unannotated drivers from the timer"
-}
-if {$bare > 0} {
-  fail "$bare drivers with loads have no parasitics from [file tail $::env(CHECK_SPEF)], first $first"
-}
+check_annotation $::env(CHECK_SPEF)
 
 # Pins that the reset and test ports reach through any logic.
 set test_ports [get_ports -quiet {rst_*_n scan_en test_mode}]

@@ -202,10 +202,8 @@ def timing_kind(group):
     return kind
 
 
-def read_model(path):
-    library = parse_liberty(path)
-    if not library.name():
-        raise InputError(f"{path}: the library has no name")
+# Scales to ns and pF, table templates and the pins of a timing model's one cell, bus bits included.
+def model_cell(library, path):
     time_unit = library.attributes.get("time_unit")
     if time_unit not in TIME_UNITS:
         raise InputError(f"{path}: time unit {time_unit!r} is not read")
@@ -221,6 +219,14 @@ def read_model(path):
     pins = {}
     for pin in cells[0].children("pin") + [pin for bus in cells[0].children("bus") for pin in bus.children("pin")]:
         pins[pin.name()] = pin
+    return time_scale, load_scale, templates, pins
+
+
+def read_model(path):
+    library = parse_liberty(path)
+    if not library.name():
+        raise InputError(f"{path}: the library has no name")
+    time_scale, load_scale, templates, pins = model_cell(library, path)
     arcs = {}
     ports = set()
     clock_pin_groups = 0

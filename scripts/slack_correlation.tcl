@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] timing_session.tcl]
 
 proc fail {message} {
   puts "slack table: FAIL, $message"
@@ -37,32 +38,7 @@ if {[catch {
   fail $message
 }
 
-# Unused SRAM outputs have no wire, so only a driver with loads must be annotated.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-  fail "no count of unannotated drivers from the timer"
-}
-set bare 0
-foreach text [split $annotation \n] {
-  set name [string trim $text]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] == 1} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
-      continue
-    }
-  }
-  if {$bare == 0} {
-    set first $name
-  }
-  incr bare
-}
-if {$bare > 0} {
-  fail "$bare drivers with loads have no parasitics from [file tail $::env(CHECK_SPEF)], first $first"
-}
+check_annotation $::env(CHECK_SPEF)
 
 # WORST PATH AT EVERY ENDPOINT
 # The group count is far above the design's endpoints, so that no group is cut short. An
