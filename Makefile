@@ -419,25 +419,37 @@ clock-report:
 	exit $$failed
 
 # Where the arrivals spread: each clk_pix sink and tree net of the routed layout at every corner,
-# beside the same tree on estimated wires after the clock tree stage.
+# beside the same tree on estimated wires after the clock tree stage. Each SRAM clock pin is set
+# against the registers that launch into it and capture from it in sram_clock.rpt.
 CAUSES := $(CHECKS)/clock/causes
 clock-causes:
 	@test -f "$(CLOCK_DB)" || { echo "no database after the clock tree in $(BUILD)"; exit 1; }
 	@test -f "$(BUILD)/cts/$(TOP).odb" || { echo "no clock tree stage in $(BUILD)"; exit 1; }
 	@mkdir -p $(CAUSES)
+	@rm -f $(CAUSES)/sram_clock.rpt
 	@for corner in slow typ fast; do \
 	  spef=$(dir $(CLOCK_DB))$(TOP)_$$corner.spef; [ -f $$spef ] || { echo "no $$spef"; exit 1; }; \
 	  CLOCK_CORNER=$$corner CLOCK_NAME=clk_pix CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$$spef CLOCK_SDC=$(FUNC_SDC) \
 	    CLOCK_SINKS=$(CAUSES)/routed_$${corner}_sinks.csv CLOCK_NETS=$(CAUSES)/routed_$${corner}_nets.csv \
+	    CLOCK_NEIGHBOURS=$(CAUSES)/routed_$${corner}_sram_neighbours.csv \
 	    $(PNR_RUN) scripts/clock_sinks.tcl > $(CAUSES)/routed_$$corner.log 2>&1 || { tail -n 5 $(CAUSES)/routed_$$corner.log; exit 1; }; \
 	  CLOCK_CORNER=$$corner CLOCK_NAME=clk_pix CLOCK_DB=$(BUILD)/cts/$(TOP).odb CLOCK_SPEF= CLOCK_SDC=$(FUNC_SDC) \
-	    CLOCK_SINKS=$(CAUSES)/tree_$${corner}_sinks.csv CLOCK_NETS=$(CAUSES)/tree_$${corner}_nets.csv \
+	    CLOCK_SINKS=$(CAUSES)/tree_$${corner}_sinks.csv CLOCK_NETS=$(CAUSES)/tree_$${corner}_nets.csv CLOCK_NEIGHBOURS= \
 	    $(PNR_RUN) scripts/clock_sinks.tcl > $(CAUSES)/tree_$$corner.log 2>&1 || { tail -n 5 $(CAUSES)/tree_$$corner.log; exit 1; }; \
-	  echo "corner $$corner" | tee $(CAUSES)/$$corner.rpt; \
+	  echo "corner $$corner" > $(CAUSES)/$$corner.rpt; \
 	  $(PYTHON) scripts/clock_analysis.py --sinks $(CAUSES)/routed_$${corner}_sinks.csv --nets $(CAUSES)/routed_$${corner}_nets.csv \
-	    --tree-nets $(CAUSES)/tree_$${corner}_nets.csv --def $(dir $(CLOCK_DB))$(TOP).def | tee -a $(CAUSES)/$$corner.rpt || exit 1; \
+	    --tree-nets $(CAUSES)/tree_$${corner}_nets.csv --def $(dir $(CLOCK_DB))$(TOP).def \
+	    --neighbours $(CAUSES)/routed_$${corner}_sram_neighbours.csv --corner $$corner --sram-report $(CAUSES)/sram_clock.rpt \
+	    >> $(CAUSES)/$$corner.rpt || exit 1; \
+	  cat $(CAUSES)/$$corner.rpt; \
 	done
 
+# The SRAM neighbours are checked twice: the sinks session on a macro whose outputs were cut,
+# and the report on neighbours that lack one macro.
+SRAM_SELFTEST := $(CHECKS)/selftest/sram
+SRAM_SINKS = CLOCK_CORNER=slow CLOCK_NAME=clk_pix CLOCK_SPEF= CLOCK_SDC=$(FUNC_SDC) \
+  CLOCK_SINKS=$(SRAM_SELFTEST)/$(1)_sinks.csv CLOCK_NETS=$(SRAM_SELFTEST)/$(1)_nets.csv \
+  CLOCK_NEIGHBOURS=$(SRAM_SELFTEST)/$(1)_neighbours.csv $(PNR_RUN) scripts/clock_sinks.tcl
 clock-report-selftest:
 	@test -f "$(CLOCK_DB)" || { echo "no database after the clock tree in $(BUILD)"; exit 1; }
 	@mkdir -p $(CHECKS)/selftest
@@ -451,6 +463,30 @@ clock-report-selftest:
 	  cat $(CHECKS)/selftest/clock.rpt; echo "clock-report failed the delayed register $$register, as it must"; \
 	else \
 	  tail -n 20 $(CHECKS)/selftest/clock.log; echo "clock-report failed for another reason"; exit 1; \
+	fi
+	@mkdir -p $(SRAM_SELFTEST)
+	CHECK_DB=$(CLOCK_DB) CHECK_BROKEN_DB=$(SRAM_SELFTEST)/cut.odb $(PNR_RUN) tests/cases/cut_sram_outputs.tcl \
+	  > $(SRAM_SELFTEST)/cut_sram_outputs.log 2>&1
+	@macro=$$(sed -n 's/^cut macro: \([^ ]*\).*/\1/p' $(SRAM_SELFTEST)/cut_sram_outputs.log); \
+	if CLOCK_DB=$(SRAM_SELFTEST)/cut.odb $(call SRAM_SINKS,cut) > $(SRAM_SELFTEST)/cut.log 2>&1; then \
+	  tail -n 1 $(SRAM_SELFTEST)/cut.log; echo "clock sinks passed a macro without capturing registers"; exit 1; \
+	elif [ -n "$$macro" ] && grep -qF "macro $$macro has no capture registers" $(SRAM_SELFTEST)/cut.log; then \
+	  grep -F "macro $$macro has no capture registers" $(SRAM_SELFTEST)/cut.log; \
+	  echo "clock sinks failed the macro $$macro without capturing registers, as it must"; \
+	else \
+	  tail -n 20 $(SRAM_SELFTEST)/cut.log; echo "clock sinks failed for another reason"; exit 1; \
+	fi
+	CLOCK_DB=$(CLOCK_DB) $(call SRAM_SINKS,routed) > $(SRAM_SELFTEST)/routed.log 2>&1 || { tail -n 20 $(SRAM_SELFTEST)/routed.log; exit 1; }
+	$(PYTHON) tests/cases/drop_macro.py $(SRAM_SELFTEST)/routed_neighbours.csv $(SRAM_SELFTEST)/dropped_neighbours.csv \
+	  > $(SRAM_SELFTEST)/drop_macro.log
+	@macro=$$(sed -n 's/^dropped macro: \([^ ]*\).*/\1/p' $(SRAM_SELFTEST)/drop_macro.log); \
+	if $(PYTHON) scripts/clock_analysis.py --sinks $(SRAM_SELFTEST)/routed_sinks.csv --nets $(SRAM_SELFTEST)/routed_nets.csv \
+	  --neighbours $(SRAM_SELFTEST)/dropped_neighbours.csv --corner slow > $(SRAM_SELFTEST)/dropped.out 2>&1; then \
+	  tail -n 20 $(SRAM_SELFTEST)/dropped.out; echo "clock analysis passed neighbours without macro $$macro"; exit 1; \
+	elif [ -n "$$macro" ] && grep -qF "macro $$macro has no launch registers" $(SRAM_SELFTEST)/dropped.out; then \
+	  cat $(SRAM_SELFTEST)/dropped.out; echo "clock analysis failed the neighbours without macro $$macro, as it must"; \
+	else \
+	  tail -n 20 $(SRAM_SELFTEST)/dropped.out; echo "clock analysis failed for another reason"; exit 1; \
 	fi
 
 # CROSSING BUS

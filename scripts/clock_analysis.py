@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Where the clk_pix arrivals spread: sinks by kind and branch, delay by tree level, wiring by layer."""
+"""Where the clk_pix arrivals spread: sinks by kind and branch, delay by tree level, wiring by layer,
+and each SRAM clock pin against the registers next to it."""
 
 import argparse
 import collections
@@ -65,6 +66,51 @@ def def_wiring(path, names):
     return wiring
 
 
+def sram_neighbours(path, sinks):
+    """Each SRAM clock arrival against the registers that launch into it and capture from it."""
+    arrivals = {}
+    for row in sinks:
+        instance = row["pin"].rsplit("/", 1)[0]
+        arrivals[instance] = (row["kind"], float(row["arrival_ns"]))
+    macros = sorted(name for name, (kind, _) in arrivals.items() if kind == "sram")
+    if not macros:
+        sys.exit("no SRAM clock pins among the sinks")
+
+    registers = {name: {"launch": set(), "capture": set()} for name in macros}
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != ["macro", "side", "macro_pin", "register"]:
+        sys.exit(f"{path}: unparsed header")
+    for number, fields in enumerate(rows[1:], start=2):
+        if len(fields) != 4 or fields[1] not in ("launch", "capture") or not all(fields):
+            sys.exit(f"{path}: unparsed line {number}: {','.join(fields)}")
+        macro, side, _, register = fields
+        if macro not in registers:
+            sys.exit(f"{path}: macro {macro} has no clock arrival among the sinks")
+        if register not in arrivals:
+            sys.exit(f"{path}: register {register} of macro {macro} has no clock arrival among the sinks")
+        registers[macro][side].add(register)
+
+    flops = [arrival for kind, arrival in arrivals.values() if kind == "flop"]
+    clocks = [arrivals[name][1] for name in macros]
+    lines = [f"{'flops':<44} {len(flops):>5}, arrival {min(flops):.3f} .. {max(flops):.3f} ns",
+             f"{'SRAM clock pins':<44} {len(macros):>5}, arrival {min(clocks):.3f} .. {max(clocks):.3f} ns",
+             "launch and capture: registers, each counted once, and their arrival minus the macro's in ns",
+             f"{'macro':<44} {'clock ns':>8} {'launch':>7} {'min':>7} {'mean':>7} {'max':>7} "
+             f"{'capture':>7} {'min':>7} {'mean':>7} {'max':>7}"]
+    for macro in macros:
+        clock = arrivals[macro][1]
+        text = f"{macro:<44} {clock:>8.3f}"
+        for side in ("launch", "capture"):
+            if not registers[macro][side]:
+                sys.exit(f"{path}: macro {macro} has no {side} registers")
+            offsets = [arrivals[name][1] - clock for name in registers[macro][side]]
+            text += (f" {len(offsets):>7} {min(offsets):>7.3f} {sum(offsets) / len(offsets):>7.3f} "
+                     f"{max(offsets):>7.3f}")
+        lines.append(text)
+    return lines
+
+
 def spread(values):
     values = sorted(values)
     return values[0], values[-1], values[len(values) // 100], values[len(values) * 99 // 100]
@@ -77,10 +123,21 @@ def main():
     parser.add_argument("--tree-nets", help="clock nets of the same tree before routing, for the growth by level")
     parser.add_argument("--def", dest="def_path", help="routed DEF, for the wiring by layer")
     parser.add_argument("--units", type=int, default=1000, help="DEF units per micron")
+    parser.add_argument("--neighbours", help="registers next to each SRAM of the routed layout (scripts/clock_sinks.tcl)")
+    parser.add_argument("--corner", help="corner name for the SRAM report heading")
+    parser.add_argument("--sram-report", help="file that the SRAM section is appended to")
     args = parser.parse_args()
+    if (args.neighbours or args.sram_report) and not (args.neighbours and args.corner):
+        parser.error("the SRAM section needs --neighbours and --corner")
 
     sinks = read_rows(args.sinks)
     nets = {row["net"]: row for row in read_rows(args.nets)}
+
+    # The SRAM section is checked before anything is printed, so that a fault leaves no partial report.
+    sram = []
+    if args.neighbours:
+        sram = [f"corner {args.corner}, SRAM clock pins against their launching and capturing registers"]
+        sram += sram_neighbours(args.neighbours, sinks)
 
     # SINKS
     arrivals = [float(row["arrival_ns"]) for row in sinks]
@@ -156,6 +213,13 @@ def main():
             print(f" {ruled:>4} " + " ".join(f"{lengths[layer] / args.units:>7.0f}" for layer in LAYERS) +
                   f" {routed / hpwl if hpwl else 0.0:>9.2f}", end="")
         print()
+
+    # SRAM NEIGHBOURS
+    if sram:
+        print("\n".join(sram))
+    if args.sram_report:
+        with open(args.sram_report, "a") as handle:
+            handle.write("\n".join(sram) + "\n\n")
 
 
 if __name__ == "__main__":

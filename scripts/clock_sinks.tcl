@@ -120,3 +120,89 @@ while {[llength $frontier] > 0} {
 close $sinks
 close $nets
 puts "clock sinks of $clock at the $corner corner written"
+
+# SRAM NEIGHBOURS
+# The registers that launch into each macro input and capture from each macro output, by their
+# database names as in the sinks file. The timer's walk stops at a tied or open net and returns
+# the macro pin itself, so that pin is left out, with ports and the pins of cells that are not
+# registers (antenna diodes, tie cells, clock gates).
+if {[info exists ::env(CLOCK_NEIGHBOURS)] && $::env(CLOCK_NEIGHBOURS) ne ""} {
+  set register_cells {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin is_register_clock]} {
+      dict set register_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+  }
+
+  set neighbours [open $::env(CLOCK_NEIGHBOURS) w]
+  puts $neighbours "macro,side,macro_pin,register"
+  set skipped [dict create port 0 own 0 other 0]
+  set macros 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr macros
+    set counts [dict create launch 0 capture 0]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name "[$inst getName]/[$mterm getName]"
+      set pin [get_pins $name]
+      if {[llength $pin] != 1} {
+        error "no single timing pin for $name"
+      }
+      if {[$iterm isInputSignal]} {
+        set side launch
+        set found [get_fanin -to $pin -flat -startpoints_only]
+      } elseif {[$iterm isOutputSignal]} {
+        set side capture
+        set found [get_fanout -from $pin -flat -endpoints_only]
+      } else {
+        continue
+      }
+      set registers {}
+      foreach other $found {
+        if {[get_property $other is_port]} {
+          dict incr skipped port
+          continue
+        }
+        if {[get_full_name $other] eq [get_full_name $pin]} {
+          dict incr skipped own
+          continue
+        }
+        set cell [[sta::sta_to_db_inst [get_cells -of_objects $other]] getName]
+        if {![dict exists $register_cells $cell]} {
+          if {[dict get $skipped other] == 0} {
+            set first_other [get_full_name $other]
+          }
+          dict incr skipped other
+          continue
+        }
+        lappend registers $cell
+      }
+      foreach cell [lsort -unique $registers] {
+        puts $neighbours "[$inst getName],$side,[$mterm getName],$cell"
+        dict incr counts $side
+      }
+    }
+    dict for {side count} $counts {
+      if {$count == 0} {
+        error "macro [$inst getName] has no $side registers"
+      }
+    }
+  }
+  close $neighbours
+  if {$macros == 0} {
+    error "no macros in [file tail $::env(CLOCK_DB)]"
+  }
+  set note ""
+  if {[dict get $skipped other] > 0} {
+    set note ", first other $first_other"
+  }
+  puts "register neighbours of $macros macros written"
+  puts "left out: [dict get $skipped port] ports, [dict get $skipped own] macro pins on tied or open nets,\
+    [dict get $skipped other] pins of other cells$note"
+}
