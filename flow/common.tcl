@@ -147,3 +147,22 @@ proc end_clear_of_synchronizers {chain} {
   set flop [lindex $chain $index]
   return [concat [lreplace $chain $index $index] [list $flop]]
 }
+
+# HOLD MARGIN BY CLASS
+# The repairs time hold on the nominal extraction, which at the fast corner reads more slack than
+# sign-off where wires dominate. On the 1.2 layout the worst percent of the SRAM inputs and of the
+# crossing's first stage lost up to 0.10 ns to sign-off, and flop to flop paths 0.05 ns. Their
+# clock pins get the difference as hold uncertainty, so that each class is padded to its own margin.
+proc hold_margin_by_class {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend pins [get_pins [$inst getName]/A_CLK]
+    } elseif {[string match u_crossing.stage1* [$inst getName]]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_margin_wires}] $pins
+  puts "hold margin: [llength $pins] clock pins of SRAMs and crossing stage 1 get [format %.3f $::hold_margin_wires] ns more"
+}

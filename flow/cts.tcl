@@ -30,8 +30,12 @@ estimate_parasitics -placement
 # drove 304 of the 1,092 clk_pix clusters with sg13g2_buf_8 and only 22 with sg13g2_buf_2, where
 # 1.0 had 92 and 417, and the crossing flops' 34 clusters with sg13g2_buf_8 where 1.0 had
 # sg13g2_buf_4: 0.7 mW more in the trees at virus load.
+# Left to the libraries' pace, the leaves aim at 94 ps at the registers and hold six sinks on
+# average, and the builder then delays the ungated branches with single-fanout buffers to meet
+# the deeper gated ones. At 0.13 ns and clusters up to 200 um wide the leaves fill up to the
+# fanout limit, and the tree needs 171 buffers fewer and less skew (run Y2).
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-  -sink_clustering_buffer $cts_leaf_buffers
+  -sink_clustering_buffer $cts_leaf_buffers -max_slew $cts_max_slew -sink_clustering_max_diameter $cts_cluster_diameter
 
 # FABRIC TREE LEAVES
 # The crossing flops stand packed in their two regions, so each cluster of the fabric tree spans
@@ -343,6 +347,7 @@ foreach clock {clk_pix clk_fab} {
   unset_input_delay -clock $clock [get_ports {scan_en test_mode}]
 }
 read_checked_sdc $flow_sdc
+hold_margin_by_class
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 

@@ -4,6 +4,7 @@ read_corner_libraries {slow fast}
 read_db $build/cts/$top.odb
 set ::clock_tree_built 1
 read_checked_sdc $flow_sdc
+hold_margin_by_class
 set_wire_parasitics
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use
@@ -38,6 +39,24 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
+# POWER RECOVERY
+# Setup repair only sizes up and buffers, so paths with slack to spare keep cells that they no
+# longer need. On the repaired global routes those cells are sized down and buffers that do not
+# pay are taken out, as long as setup keeps recover_setup_margin at the slow corner. Limits and
+# hold at the fast corner are repaired again behind it.
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+checked_global_route "power recovery" -end_incremental
+estimate_parasitics -global_routing
+puts "global route, after power recovery"
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
 # Detailed routing takes most of the flow's time, so it starts only on routes that meet timing
 # within a small margin.
 foreach side {max min} {
@@ -59,7 +78,9 @@ set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top
 detailed_route {*}$route_args -droute_time_limit $route_time_limit -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-# The margins cover the 12% more capacitance at which sign-off times the slow corner.
+# The repair reads the nominal extraction. At the slow corner sign-off read the worst endpoint
+# 0.08 to 0.09 ns below it on the layouts of 1.2 and of run Y1, so the margin leaves about
+# 0.3 ns at sign-off.
 price_period_in_area $routed_area_per_period
 repair_extracted $routed_setup_margin $hold_margin [list -ext_model_file $rc_rules] $route_args \
   [list -slew_margin $limit_margin -cap_margin $limit_margin]

@@ -82,13 +82,18 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4}     ;# drivers of the sink clusters
 set cts_cluster_size 8                    ;# the library's fanout limit
 set cts_max_skew 0.30
+set cts_max_slew 0.13                     ;# ns at the register pins, slow corner
+set cts_cluster_diameter 200              ;# um, largest span of a sink cluster
 
 # TIMING REPAIR
 set setup_margin 0.05
-set max_wire_length 400                   ;# um, so that no long net hangs on a weak driver
+set max_wire_length 600                   ;# um, so that no long net hangs on a weak driver
 set limit_margin 15                       ;# percent of each slew and capacitance limit kept in hand
-set hold_margin 0.10                      ;# the SRAM inputs' hold grows by this much from placement to sign-off
-set routed_setup_margin 0.45              ;# on extracted wires, for sign-off's 12% more capacitance
+set hold_margin 0.06                      ;# flop to flop, fast corner
+set hold_margin_wires 0.04                ;# added at SRAM inputs and crossing stage 1
+set hold_uncertainty 0.05                 ;# the constraints' own, which a clock pin's uncertainty replaces
+set routed_setup_margin 0.40              ;# on the nominal extraction
+set recover_setup_margin 0.40             ;# kept at the slow corner when cells are sized down on global routes
 set routed_area_per_period 20             ;# percent of area that 1% of the period is worth; the core has room
 
 # ROUTING
