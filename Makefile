@@ -213,7 +213,7 @@ layout-picture: final
 SIGNOFF_ARGS ?=
 signoff: final views
 	$(SIGNOFF) run signoff/$(TOP).toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff-full
-	$(MAKE) checkfp-routed scan-shift xcheck clock-report clock-causes hold-report chain-ends crossing-report equiv-final handoff
+	$(MAKE) checkfp-routed scan-shift xcheck clock-report clock-causes hold-report chain-ends crossing-report slack-correlation equiv-final handoff
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_shift equiv early selftest \
@@ -249,7 +249,7 @@ ir-map-selftest:
 # The hand-off set, all from the frozen database in $(BUILD)/final, is checked and then copied into
 # one folder with its manifest. The sign-off verdict in the manifest holds only for the files that
 # that run judged.
-HANDOFF ?= $(BUILD)/handoff/$(TOP)-1.2
+HANDOFF ?= $(BUILD)/handoff/$(TOP)-1.3
 SIGNOFF_REPORT ?= build/signoff-full/report.json
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
   $(foreach corner,$(SHIFT_CORNERS),$(TOP)_shift_$(corner).lib) $(TOP)_func.sdc $(TOP)_shift.sdc ir_VDD.png ir_VSS.png hotspots.csv
