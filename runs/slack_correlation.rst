@@ -1,0 +1,54 @@
+Slack correlation: the flow against sign-off
+=============================================
+
+Until release 1.2 the routed repair aimed at 0.45 ns of setup slack on the flow's nominal extraction, "for the
+12% of extra capacitance at which sign-off times the slow corner", and every repair padded hold to 0.10 ns. Neither
+figure had been measured. ``make slack-correlation`` now times the final database in the layout tool, one mode and
+corner a session, once with the flow's nominal extraction (the typical corner's copy, scale 1.0, which is what the
+routed repair reads) and once with the corner's scaled copy (capacitance times 1.12 at the slow corner and 0.88 at
+the fast one, which is what the flow's own reports and the ECO stage read). It joins every endpoint with the slack
+of a sign-off run's tables and tabulates the difference, sign-off minus flow, by class.
+
+The table below is that of the signed-off 1.2 layout (run S10's files, ``make slack-correlation
+SIGNOFF_OUT=...`` on the build of S10). All 19,668 setup and 19,661 hold endpoints of ``func`` joined, none
+unmatched. Near endpoints are those whose sign-off slack lies within 1.0 ns of their class's worst, p1 is the first
+percentile of the differences over them, and a negative difference means sign-off reads less slack than the flow.
+
+.. code-block:: text
+
+                                              worst slack                   sign-off - nominal        sign-off - scaled
+   mode  corner check class         count  nominal   scaled  signoff   near     mean      p1     max     mean      p1     max
+   func  slow   setup crossing        954    2.326    2.098    2.172    165   -0.070  -0.311  -0.015   -0.003  -0.017   0.074
+   func  slow   setup SRAM inputs     939    1.360    1.029    1.011     46   -0.354  -0.499  -0.266   -0.001  -0.022   0.033
+   func  slow   setup SRAM outputs    780    1.222    1.203    1.205    780   -0.002  -0.020   0.010    0.004  -0.004   0.024
+   func  slow   setup ports           221    0.839    0.714    0.817    132    0.002  -0.022   0.027    0.090   0.076   0.109
+   func  slow   setup flop to flop  16774    0.528    0.357    0.449    873   -0.107  -0.283  -0.013    0.067   0.001   0.121
+   func  fast   hold  crossing        954    0.120    0.121    0.121    848   -0.019  -0.104   0.021   -0.001  -0.013   0.029
+   func  fast   hold  SRAM inputs     939    0.174    0.147    0.146    939   -0.044  -0.103  -0.002    0.000  -0.008   0.019
+   func  fast   hold  SRAM outputs    780    1.652    1.661    1.662    780    0.000  -0.009   0.010   -0.000  -0.004   0.003
+   func  fast   hold  ports           128    0.145    0.145    0.202    128    0.017  -0.017   0.060    0.027   0.002   0.073
+   func  fast   hold  flop to flop  16860    0.144    0.143    0.144  16465   -0.009  -0.050   0.018   -0.001  -0.012   0.023
+
+The full table, with the slow hold, fast setup and shift rows, is written to ``build/checks/correlation/`` by every
+``make signoff``. What it shows:
+
+- The scaled extraction tracks sign-off closely: mean differences lie between -0.01 and +0.09 ns, and at slow setup
+  it is pessimistic, so sign-off reads the binding class (flop to flop) no worse than the scaled figure (p1 +0.001 ns).
+- The nominal extraction, which the routed repair reads, is optimistic at slow setup: sign-off read the worst endpoint
+  0.08 ns lower (0.528 to 0.449 ns), and the near flop to flop endpoints 0.107 ns lower on average.
+- At fast hold the nominal extraction is optimistic where wires dominate: the worst percent of the SRAM inputs and of
+  the crossing's first stage lose about 0.10 ns to sign-off, flop to flop paths 0.05 ns.
+
+What changed in the flow (runs Y1 to Y4, run record *Power and area recovery on the 1.2 floorplan*):
+
+- The routed repair's setup margin stays on the nominal extraction and comes down from 0.45 to 0.40 ns. Sign-off read
+  the worst endpoint 0.08 to 0.09 ns below the flow's last nominal figure on S10 and on run Y1 (0.396 to 0.310 ns),
+  so the margin leaves about 0.3 ns at sign-off.
+- The hold margin is 0.06 ns for every endpoint, and 0.10 ns at the SRAM clock pins and at the first crossing stage,
+  set as extra hold uncertainty on those clock pins in the flow's sessions only (``hold_margin_by_class``).
+- A second route to the same end, an ECO stage that repaired to 0.27 ns of setup and 0.065 ns of hold on the scaled
+  extraction (run Y2a), inserted 3,472 buffers in one round and left setup at +0.150 ns, worse than the +0.200 ns
+  that it started from. It was not kept, and the ECO stage still repairs only endpoints below zero.
+
+Not checked: the table was made on one layout per release. The typical corner has no row, since sign-off times it in
+``func`` only and no margin is set there.
