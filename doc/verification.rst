@@ -313,6 +313,12 @@ target                      runs on                                     fails wh
                                                                         more than 300 um of routed wire
 ``make chain-ends``         the final database, shift mode              a chain cannot be followed from ``scan_in`` to
                                                                         ``scan_out`` or differs from the chain list
+``make clock-causes``       the routed database and the one after the   a macro has no launching or capturing
+                            clock tree, every corner                    register, or a register or macro has no
+                                                                        clock arrival
+``make slack-correlation``  the final database with the flow's nominal  an endpoint has no slack, more than 1% of the
+                            and scaled extraction, and a sign-off run   endpoints do not join, or a sign-off table
+                                                                        is cut short or has an unparsed line
 ==========================  ==========================================  ============================================
 
 The gate-level runs use cell models that Yosys writes from the kit's slow Liberty, together with the scan clock-gate
