@@ -3,29 +3,24 @@ Gypsophila-CCM integration notes
 
 The block ``ccm`` goes into the chip as one hard macro. It carries its own clock trees, reset synchronizers, scan
 chains and power grid up to TopMetal1. The chip joins it at 377 signal pins on the die edge and at ten supply taps on
-its TopMetal1 straps, and routes over it on TopMetal2. These notes describe release 1.2. Every figure in them was
-read off the layout that run S9 built with ``make signoff`` from a clean checkout of commit ``1e876ec``, whose layout
-files are those of commit ``1c810ed``.
+its TopMetal1 straps, and routes over it on TopMetal2. These notes describe release 1.3. Every figure in them was
+read off the layout that run S11 built with ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit
+``0f2111a``, with an empty build folder, and that the run signed off (SIGNOFF PASS under the release bars, with the
+project's own checks passing after it).
 
-Release 1.2 moves the two ``clk_fab`` banks of the crossing bus to the edges where the architecture puts them.
-Stage 1 (``u_crossing.stage1``, 136 flops) now stands in a region at the west core edge beside the ``cross_in`` pins,
-and stage 2 in a region at the east edge beside the ``cross_out`` pins (run record Crossing stages at the edges
-(X1 to X6), section The chosen variant (X6)). The fabric clock tree drives its 37 leaves with ``sg13g2_buf_2`` in
-place of the tree builder's ``sg13g2_buf_4``. The RTL, the constraints and the synthesized netlist are those of
-release 1.1. The placement, the clock trees, the scan order and the cells of timing repair changed with the banks.
+Release 1.3 takes power and area back on release 1.2's RTL, constraints, synthesized netlist and placement: the clock
+tree's leaves fill up to the fanout limit, hold is padded by endpoint class, the routed setup margin is smaller,
+cells are sized down on the repaired global routes and long nets are split every 600 um (run record Power and area
+recovery on the 1.2 floorplan). The clock trees, the scan order along them and the cells of timing repair changed
+with it. The two ``clk_fab`` banks of the crossing bus stand where release 1.2 put them, stage 1 in a region at the
+west core edge beside the ``cross_in`` pins and stage 2 at the east edge beside the ``cross_out`` pins.
 
-The outline, the pins, the straps and the taps are those of releases 1.0 and 1.1. We compared S9's DEF with S7's.
+The outline, the pins, the straps and the taps are those of releases 1.0 to 1.2. We compared S11's DEF with S10's.
 The ``UNITS``, ``DIEAREA``, ``ROW`` and ``TRACKS`` lines and the whole ``PINS`` (377 pins) and ``SPECIALNETS``
 sections are identical line for line, and the ten supply taps that the flow writes for the sign-off are the same
-points. S9's LEF differs from S7's only in the antenna figures of the signal pins, so the chip must take its antenna
-check from the 1.2 abstract.
-
-S9's sign-off failed only the comparison with the recorded figures, which still held release 1.1's: setup slack
-(+0.449 against +0.297 ns), wire length (4.566 against 4.456 m) and excepted endpoints (3,434 against 3,430) had moved
-past their tolerance. The record was renewed on S9's files, and run S10, ``make signoff SIGNOFF_ARGS=--release`` from a
-clean checkout of commit ``b078896``, built the same DEF and GDS (SHA-256 ``efe4ff2e...`` and ``de0e4741...``) and
-gave SIGNOFF PASS under the release bars, with the project's own checks passing after it. The figures below are
-S9's and S10's alike; where a figure was read on S9's folder that is said.
+points. S11's LEF differs from S10's in the antenna figures of the signal pins, so the chip must take its antenna
+check from the 1.3 abstract. The Liberty models differ in the clock insertion, the ``clk_pix`` pin load and every
+arc of the ports (sections Clocks and Crossing bus at the pins).
 
 Outline
 -------
@@ -34,7 +29,7 @@ The coordinates below are those of the block placed in R0, with the origin at it
 (``FOREIGN ccm 0 0``), the DEF and the GDS share that origin and the same extent.
 
 =============  =====================================================================
-Item           Release 1.2 (run S9)
+Item           Release 1.3 (run S11)
 =============  =====================================================================
 Die            2,609.76 x 1,750.14 um, 4.567 mm2
 Core           2,589.60 x 1,727.46 um, from (10.08, 11.34) to (2,599.68, 1,738.80)
@@ -73,7 +68,7 @@ Every signal pin is a rectangle 0.20 um wide that reaches 0.72 um into the die f
 North and south pins stand on every fourth Metal2 track (1.92 um), west and east pins on every second Metal3 track
 (0.84 um), and the tracks start at the die origin. The groups follow each other at the same pitch, so each edge is
 one unbroken row. Bit 0 of a bus comes first, from west to east or from south to north. The table gives the
-coordinate along the edge of the first and last pin centre, derived from the DEF of run S9.
+coordinate along the edge of the first and last pin centre, derived from the DEF of run S11.
 
 =================  =====  ======  =====  ==========================  ==========
 Ports              Edge   Layer   Pins   First .. last centre (um)   Pitch (um)
@@ -103,7 +98,7 @@ Ports              Edge   Layer   Pins   First .. last centre (um)   Pitch (um)
 By edge this is 54 pins on the north (1,347.84 .. 1,449.60), 49 on the south (1,259.04 .. 1,351.20), 138 on the
 west (558.60 .. 673.68) and 136 on the east (559.44 .. 672.84). ``cross_out[k]`` lies one pitch north of
 ``cross_in[k]``. The LEF pins were compared with the DEF pins by shape and layer on the layout of 1.1, and all 377
-are equal. Neither the DEF pins nor the LEF pin shapes changed in 1.2.
+are equal. Neither the DEF pins nor the LEF pin shapes changed in 1.2 or 1.3.
 
 Power
 -----
@@ -132,7 +127,7 @@ VSS    23      125.48 + n x 107.90,      1 to 7 and 19 to 23            30.34 ..
 Each rail is fed at five taps where the chip's TopMetal2 straps land. The tap points are x = W/6, W/2 and 5W/6 on
 y = 3H/4, and x = W/4 and 3W/4 on y = H/4, with W and H those of the die, and each tap sits on the centre line of the
 rail's strap nearest its point. The sign-off's IR analysis feeds the rails at these ten taps and nowhere else, so
-the chip's TopMetal2 straps must land on them for the block's drop to hold. From the layout of run S9, in die
+the chip's TopMetal2 straps must land on them for the block's drop to hold. From the layout of run S11, in die
 coordinates:
 
 =============  =======================  ======  =======================  ======
@@ -151,38 +146,39 @@ shared between the levels. The block's share is what the sign-off's IR check mea
 chip's grid up to the taps may use only the rest.
 
 =====================================================  ========================  ========================
-Figure                                                 Run S9 (release 1.2)      Run S7 (release 1.1)
+Figure                                                 Run S11 (release 1.3)     Run S10 (release 1.2)
 =====================================================  ========================  ========================
-Power, virus workload over its load window             68.0 mW (11.3 mW in the   67.3 mW (11.0 mW in the
+Power, virus workload over its load window             66.0 mW (9.97 mW in the   68.0 mW (11.28 mW in the
                                                        clock trees)              clock trees)
-Worst static drop, VDD                                 5.48 mV, 0.46%            5.76 mV, 0.48%
-Worst static drop, VSS                                 6.10 mV, 0.51%            6.00 mV, 0.50%
-Left to the chip at virus power (1.6% less the block)  13.1 mV (19.2 less 6.1)   13.2 mV (19.2 less 6.0)
-Left to the chip at 1.25 times (2% less the block)     16.4 mV (24.0 less 7.6)   16.5 mV (24.0 less 7.5)
+Worst static drop, VDD                                 5.38 mV, 0.45%            5.48 mV, 0.46%
+Worst static drop, VSS                                 5.88 mV, 0.49%            6.10 mV, 0.51%
+Left to the chip at virus power (1.6% less the block)  13.3 mV (19.2 less 5.9)   13.1 mV (19.2 less 6.1)
+Left to the chip at 1.25 times (2% less the block)     16.7 mV (24.0 less 7.3)   16.4 mV (24.0 less 7.6)
 =====================================================  ========================  ========================
 
 The power and the drops are those of the sign-off's power and IR checks. The IR analysis of each rail takes the
-whole 68.0 mW and feeds the rail at its five taps, and the drop at 1.25 times the power is that of the IR map. The
-0.7 mW more than in 1.1 is drawn by the logic and the long-net repeaters of a placement with about 2% more wire, and
-by the ``clk_pix`` tree, whose balancing buffers moved with the placement. The crossing path itself (its repeaters,
-hold cells and port buffers) draws less than in 1.1 (run record Crossing stages at the edges (X1 to X6), section
-Not met, and worse than 1.1).
+whole 66.0 mW and feeds the rail at its five taps, and the drop at 1.25 times the power is that of the IR map. The
+2.0 mW less than in 1.2 come from the clock trees (1.31 mW) and from the logic with its repair and hold cells
+(1.16 mW in the combinational group), against 0.45 mW more in the flops, whose data edges are slower on nets with
+fewer repeaters.
 
-The power at the stream load was not measured on the layout of release 1.2. The figures below are those of our
-own script (``make stream-power``) on the routed netlists of run S7 and of run S3's layout, over the whole ``stream``
-run and over the stretch in which pixels flow continuously (207,078 to 391,399 ns), and the same script gives the
-virus run's load window (``make virus-power``), all at the typical corner with the typical parasitics:
+The power at the stream load is that of our own script (``make stream-power``) on the routed netlist, over the whole
+``stream`` run and over the stretch in which pixels flow continuously (207,078 to 391,399 ns), at the typical corner
+with the typical parasitics. The same script gives the virus run's load window (``make virus-power``):
 
-=================================================  ==========================  ============================
-Workload                                           Release 1.1, own script     Release 1.0, own script
-                                                   (run S7, mW)                (run S3's layout, mW)
-=================================================  ==========================  ============================
-stream, pixels flowing                             47.9                        48.8
-stream, whole run                                  39.9                        40.5
-virus, load window                                 56.1                        56.9
-=================================================  ==========================  ============================
+=================================================  ===============  ===============  ===============  ===============
+Workload                                           1.3 (S11's       1.2 (S10's       1.1 (run S7,     1.0 (run S3's
+                                                   layout, mW)      layout, mW)      mW)              layout, mW)
+=================================================  ===============  ===============  ===============  ===============
+stream, pixels flowing                             46.8             48.7             47.9             48.8
+stream, whole run                                  38.8             40.5             39.9             40.5
+virus, load window                                 54.8             -                56.1             56.9
+=================================================  ===============  ===============  ===============  ===============
 
-The sign-off command's power check reads the same virus activity about 20% higher (68.0 against 56.9 mW on 1.0's
+The 1.2 figures were measured on S10's build folder, and the 1.3 figures on a build of commit ``0f2111a``'s flow whose
+final DEF equals S11's. The virus window was not measured on 1.2's layout.
+
+The sign-off command's power check reads the same virus activity about 20% higher (66.0 against 54.8 mW on 1.3's
 layout, 67.3 against 56.1 mW on 1.1's). Its engine is OpenROAD's power report, and on 1.0's inputs the two differ only in the scan
 flops' internal power (31.2 against 19.8 mW on the virus window). In the kit's Liberty each pin of the scan flops has
 internal power groups under ``when`` conditions and one more group without a condition. Our script uses that last
@@ -192,10 +188,10 @@ top of the conditioned groups, and on the output it gives it a third of the tran
 on three flops with the engine's own per-group figures and the Liberty tables worked by hand, and given a Liberty copy
 that it can only read as stated, the engine gave 19.9 mW in the flops and 56.7 mW in all on sign-off's activity of
 run S3 (run record Scan-flop internal power in sign-off's power engine). The sign-off figure, and the IR drop computed
-from it, are therefore about 11 mW (20%) high and on the cautious side.
+from it, are therefore about 20% high and on the cautious side.
 
-The hot spots lie over the apply datapath in the south of the spine, as in 1.1, 400 to 760 um from the nearest tap
-(the hot spots that ``make ir-map`` took from S9's sign-off folder). The block's own drop scales with its load, so
+The hot spots lie over the apply datapath in the south of the spine, as in 1.1 and 1.2, 380 to 740 um from the
+nearest tap (the hot spots that ``make ir-map`` took from S11's sign-off folder). The block's own drop scales with its load, so
 the chip may count on it at the virus load only when its TopMetal2 straps land on all ten taps.
 
 Clocks
@@ -204,52 +200,55 @@ Clocks
 ===========  ====================  ==================  ==============  ===========================  =============
 Clock        Pin                   Functional period   Shift period    Sinks                        Pin load
 ===========  ====================  ==================  ==============  ===========================  =============
-``clk_pix``  north, x 1,368.96     7.5 ns (133 MHz)    40 ns (25 MHz)  8,126 flops and 15 SRAMs     12.3 fF
-``clk_fab``  west, y 672.84        8.0 ns (125 MHz)    40 ns (25 MHz)  274 flops                    24.3 fF
+``clk_pix``  north, x 1,368.96     7.5 ns (133 MHz)    40 ns (25 MHz)  8,126 flops and 15 SRAMs     107.2 fF
+``clk_fab``  west, y 672.84        8.0 ns (125 MHz)    40 ns (25 MHz)  274 flops                    24.7 fF
 ===========  ====================  ==================  ==============  ===========================  =============
 
-The pin loads are the capacitance of the clock pins in the slow corner's Liberty (release 1.1: 85.8 and 16.8 fF).
-Each is the wire from the pin to the root buffer of its tree and that buffer's input. In 1.2 the ``clk_pix`` root
-buffer stands beside its pin (30 um of net against 672 um in 1.1), and the ``clk_fab`` root buffer 126 um from its
-pin (83 um in 1.1). The two clocks are asynchronous to each other and no data passes between them. Both trees are
+The pin loads are the capacitance of the clock pins in the slow corner's Liberty (release 1.2: 12.3 and 24.3 fF,
+release 1.1: 85.8 and 16.8 fF). Each is the wire from the pin to the root buffer of its tree and that buffer's input.
+In 1.3 the tree builder put the ``clk_pix`` root buffer near the core centre, at (1,267.4, 973.4) um, so the pin
+drives 879 um of net (30 um in 1.2, 672 um in 1.1), and the chip's clock driver sees about nine times 1.2's load. The
+``clk_fab`` root buffer stands 141 um from its pin (126 um in 1.2). The two clocks are asynchronous to each other and no data passes between them. Both trees are
 built and balanced inside the block, so the chip's tree ends at one pin per clock and takes the block's insertion
 delay as the latency of that pin.
 
 The latencies below run from the edge at the pin to every flop and SRAM clock pin of the clock, the late arrival
 without derates, on extracted wires, with the constraints' ``sg13g2_buf_4`` driving the pin. The minimum and maximum
-are those of ``make clock-report`` on the final database of run S9 and its SPEF, one timing session a corner, and the
+are those of ``make clock-report`` on the final database of run S11 and its SPEF, one timing session a corner, and the
 mean was computed over the 8,141 and 274 clock pins in the same way (``scripts/clock_sinks.tcl``).
 
 ========  ===========================  =========  =========  ===========================  =========  =========
 Corner    ``clk_pix`` min .. max (ns)  Mean (ns)  Skew (ps)  ``clk_fab`` min .. max (ns)  Mean (ns)  Skew (ps)
 ========  ===========================  =========  =========  ===========================  =========  =========
-slow      1.894 .. 2.273               2.160      379        1.189 .. 1.260               1.241      71
-typical   1.171 .. 1.439               1.332      268        0.738 .. 0.787               0.774      49
-fast      0.762 .. 0.968               0.860      206        0.484 .. 0.524               0.512      40
+slow      1.787 .. 2.167               2.049      380        1.208 .. 1.274               1.249      66
+typical   1.085 .. 1.317               1.252      232        0.747 .. 0.788               0.771      42
+fast      0.686 .. 0.858               0.796      171        0.484 .. 0.510               0.499      26
 ========  ===========================  =========  =========  ===========================  =========  =========
 
 The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner, and so does
 the clock report's limit of 0.15 ns of skew for ``clk_fab``. The earliest ``clk_pix`` pins are the SRAM clock pins,
-which the tree serves about 0.15 ns ahead of the earliest flops at the slow corner. Against release 1.1 the
-``clk_pix`` tree is about 0.26 ns later on the mean (1.1: 1.627 .. 1.997 ns at the slow corner, mean 1.902 ns).
+which the tree serves 0.17 ns ahead of the earliest flops at the slow corner (1.787 against 1.961 ns). Against
+release 1.2 the ``clk_pix`` tree is about 0.11 ns earlier on the mean (1.2: 1.894 .. 2.273 ns at the slow corner, mean
+2.160 ns), and against 1.1 about 0.15 ns later (1.627 .. 1.997 ns, mean 1.902 ns).
 
-The fabric tree now serves two groups at opposite edges of the die. Its root buffer stands beside the ``clk_fab``
-pin, a trunk runs from there to the core centre, and from the centre one branch runs 1.3 mm west to stage 1 and one
-1.2 mm east to stage 2. The two flops of the ``clk_fab`` reset synchronizer stand near the centre and are the
-earliest sinks. At the slow corner stage 1 sees the edge at 1.228 .. 1.260 ns and stage 2 at 1.214 .. 1.254 ns, so
-the two banks lie within 50 ps of each other. In 1.1 the tree served both banks beside the east pins
-(0.868 .. 0.882 ns at the slow corner, mean 0.876 ns), so it is now about 0.37 ns later on the mean.
+The fabric tree serves two groups at opposite edges of the die. Its root buffer stands near the ``clk_fab`` pin, a
+trunk runs from there to the core centre, and from the centre one branch runs 1.2 mm west to stage 1 and one 1.3 mm
+east to stage 2. The two flops of the ``clk_fab`` reset synchronizer stand near the centre and are the earliest
+sinks. At the slow corner stage 1 sees the edge at 1.221 .. 1.259 ns and stage 2 at 1.247 .. 1.274 ns, so the two
+banks lie within 53 ps of each other. In 1.1 the tree served both banks beside the east pins (0.868 .. 0.882 ns at
+the slow corner, mean 0.876 ns), so it is now about 0.37 ns later on the mean, as in 1.2 (1.241 ns).
 
 The port budgets count from the register nearest the mean arrival. They hold as written when the chip's registers
 at the interface see the edge together with that register, that is, when the chip's tree delivers the edge to the
-block's pin about one mean latency (2.160 ns for ``clk_pix`` and 1.241 ns for ``clk_fab`` at the slow corner) ahead
+block's pin about one mean latency (2.049 ns for ``clk_pix`` and 1.249 ns for ``clk_fab`` at the slow corner) ahead
 of those registers.
 
 The Liberty models carry the insertion as ``min_clock_tree_path`` and ``max_clock_tree_path``, which the chip's tree
-builder reads at its own slew. At zero input slew they give 1.852 .. 2.232 ns (slow), 1.147 .. 1.415 ns (typical)
-and 0.748 .. 0.954 ns (fast) for ``clk_pix`` on the rising edge, and 1.124 .. 1.194, 0.700 .. 0.750 and
-0.463 .. 0.503 ns for ``clk_fab``. They lie 0.01 to 0.07 ns below the layout's figures, about the delay of the
-``sg13g2_buf_4`` that the constraints place at the pin and the model leaves to the chip.
+builder reads at its own slew. At zero input slew they give 1.585 .. 1.964 ns (slow), 0.975 .. 1.208 ns (typical)
+and 0.628 .. 0.799 ns (fast) for ``clk_pix`` on the rising edge, and 1.143 .. 1.208, 0.710 .. 0.751 and
+0.463 .. 0.490 ns for ``clk_fab``. They lie 0.06 to 0.20 ns below the layout's figures for ``clk_pix`` and 0.02 to
+0.07 ns for ``clk_fab``: the constraints place an ``sg13g2_buf_4`` at the pin, which the model leaves to the chip,
+and that buffer now drives the 107 fF of the ``clk_pix`` pin net, which the model counts as the pin's load.
 
 Resets
 ------
@@ -286,7 +285,7 @@ shift      1            1              both 40 ns (25 MHz)
 =========  ===========  =============  ===========================================
 
 Every flop is on one of nine chains, chain k running from ``scan_in[k]`` to ``scan_out[k]``. The lengths are those
-of the chain report of run S9, the same as in releases 1.0 and 1.1:
+of the chain report of run S11, the same as in releases 1.0 to 1.2:
 
 =====  ===========  =======
 Chain  Clock        Flops
@@ -305,14 +304,14 @@ Chain  Clock        Flops
 The chains were stitched by location after the first global placement: the ``clk_pix`` flops are cut from west to
 east into eight strips of equal count, one chain a strip. The ninth chain holds the 272 crossing flops and the two
 flops of the ``clk_fab`` synchronizer. Each chain is ordered again once the clock tree is built, along the tree, so
-that consecutive flops share a leaf of the tree (6,750 of the 8,391 links). The walk starts from the chain's
-``scan_in`` pin on the north edge, and the chain's last flop stands 630 to 1,800 um from its ``scan_out`` pin on the
+that consecutive flops share a leaf of the tree (6,827 of the 8,391 links). The walk starts from the chain's
+``scan_in`` pin on the north edge, and the chain's last flop stands 529 to 2,112 um from its ``scan_out`` pin on the
 south edge, with the net between them buffered inside the block. No chain ends on a stage of a synchronizer.
 
 Since the banks moved apart, chain 8 crosses the core three times. From ``scan_in[8]`` it runs to the second flop of
 the synchronizer near the core centre, through the 136 flops of stage 2 at the east edge, back to the first flop of
-the synchronizer, and through the 136 flops of stage 1 at the west edge. It ends on ``u_crossing.stage1[9]``,
-1,800 um from ``scan_out[8]``. The three links between the centre and the edges are 1.16 to 1.22 mm long. In 1.1 the
+the synchronizer, and through the 136 flops of stage 1 at the west edge. It ends on ``u_crossing.stage1[2]``,
+1,792 um from ``scan_out[8]``. The three links between the centre and the edges are 1.16 to 1.22 mm long. In 1.1 the
 whole chain stood near the east pins.
 
 Each chain stays inside one clock domain, as the specification plans, so the block needs no lockup latch and has
@@ -359,58 +358,60 @@ figures below are those of ``make crossing-report`` on the routed layouts, with 
 from each pin to its flop:
 
 ==========================================  ==========================  ==========================
-Figure                                      Release 1.1 (run S7)        Release 1.2 (run S9)
+Figure                                      Release 1.2 (run S9)        Release 1.3 (run S11)
 ==========================================  ==========================  ==========================
-Stage 1, farthest from the west core edge   1,936 um                    110 um
-Stage 2, farthest from the east core edge   766 um                      110 um
-``cross_in`` to stage 1, longest wire       2,016 um, up to 7 buffers   224 um, up to 2 buffers
-Stage 2 to ``cross_out``, longest wire      808 um, up to 3 buffers     141 um, up to 2 buffers
-Stage 1 to stage 2, longest wire            166 um, no buffer           2,556 um, up to 8 buffers
+Stage 1, farthest from the west core edge   110 um                      110 um
+Stage 2, farthest from the east core edge   110 um                      110 um
+``cross_in`` to stage 1, longest wire       224 um, up to 2 buffers     206 um, up to 4 buffers
+Stage 2 to ``cross_out``, longest wire      141 um, up to 2 buffers     125 um, up to 1 buffer
+Stage 1 to stage 2, longest wire            2,556 um, up to 8 buffers   2,550 um, up to 5 buffers
 ==========================================  ==========================  ==========================
 
-The long run now lies between the two stages, inside the block, where it has a whole ``clk_fab`` period. The
-script follows that link only through buffers, so its row covers 135 bits of 1.1 and 68 of 1.2, the others passing
-through inverters or a scan branch.
+In release 1.1 (run S7) both banks stood near the east pins, and the worst paths from the pins ran 2,016 and 808 um.
+The long run lies between the two stages, inside the block, where it has a whole ``clk_fab`` period. The script
+follows that link only through buffers, so its row covers 68 bits of 1.2 and 57 of 1.3, the others passing through
+inverters or a scan branch.
 
 The hand-off Liberty gives the bus the timing below, at zero clock and data slew and with each output loaded by its
 pin capacitance and the constraints' 20 fF. Setup and hold are taken against the ``clk_fab`` edge at the pin. Each
 figure is the worst of rise and fall and the largest (for clock to output, the smallest and the largest) over the
-136 bits, with its bit. The 1.1 figures were read from S7's models with the same script.
+136 bits, with its bit. The 1.2 figures were read from S9's models with the same script.
 
 ==========================================  ==========================  ==========================
-Figure                                      Release 1.1 (run S7)        Release 1.2 (run S9)
+Figure                                      Release 1.2 (run S9)        Release 1.3 (run S11)
 ==========================================  ==========================  ==========================
-``cross_in`` setup, slow                    2.043 ns (bit 83)           -0.087 ns (bit 85)
-``cross_in`` setup, fast                    0.619 ns (bit 83)           -0.058 ns (bit 5)
-``cross_in`` hold, slow                     -0.167 ns (bit 33)          0.724 ns (bit 51)
-``cross_in`` hold, fast                     -0.038 ns (bit 33)          0.303 ns (bit 72)
-``cross_out`` clock to output, slow         1.847 ns (bit 87) to        1.749 ns (bit 60) to
-                                            2.525 ns (bit 106)          2.046 ns (bit 105)
-``cross_out`` clock to output, fast         0.753 ns (bit 87) to        0.723 ns (bit 45) to
-                                            0.975 ns (bit 59)           0.827 ns (bit 105)
+``cross_in`` setup, slow                    -0.087 ns (bit 85)          -0.141 ns (bit 106)
+``cross_in`` setup, fast                    -0.058 ns (bit 5)           -0.053 ns (bit 106)
+``cross_in`` hold, slow                     0.724 ns (bit 51)           0.739 ns (bit 88)
+``cross_in`` hold, fast                     0.303 ns (bit 72)           0.289 ns (bit 13)
+``cross_out`` clock to output, slow         1.749 ns (bit 60) to        1.757 ns (bit 85) to
+                                            2.046 ns (bit 105)          1.947 ns (bit 68)
+``cross_out`` clock to output, fast         0.723 ns (bit 45) to        0.706 ns (bit 85) to
+                                            0.827 ns (bit 105)          0.772 ns (bit 31)
 ==========================================  ==========================  ==========================
 
-In 1.1 every ``cross_in`` bit ran 1.6 to 1.8 mm inside the block, through up to seven buffers, before its first
-flop, and its setup at the pin spread from 0.45 to 2.04 ns over the bits at the slow corner. In 1.2 the input
-reaches its flop within about 0.2 mm, so its setup no longer depends on 1.8 mm of internal wire. The data path from
-the pin is now shorter than the clock path to stage 1 (1.23 to 1.26 ns at the slow corner), so the models give a
-negative setup and a positive hold. The chip must hold the bus steady from 0.09 to 0.72 ns after the edge at the pin
-at the slow corner, and from 0.06 to 0.30 ns at the fast one.
+In release 1.1 (S7's models) the input's setup at the pin was 2.043 ns and its hold -0.038 ns at the fast corner,
+since every bit ran 1.6 to 1.8 mm inside the block before its first flop.
 
-A chip whose launching registers see the edge one mean latency after the block's pin (1.241 ns at the slow corner,
-0.512 ns at the fast), as the port budgets assume, changes the bus only after that window has closed. A chip that
-launches ``cross_in`` from a register clocked by the edge at the pin itself must add hold delay of up to 0.72 ns.
-Inside the block the constraints' zero minimum input delay makes a ``cross_in`` bit the worst hold path at the
-typical and fast corners (+0.121 ns at the fast corner, ``cross_in[72]`` to its stage-1 flop).
+Since 1.2 the input reaches its flop within about 0.2 mm. The data path from the pin is shorter than the clock path
+to stage 1 (1.22 to 1.26 ns at the slow corner), so the models give a negative setup and a positive hold. The chip
+must hold the bus steady up to 0.74 ns after the edge at the pin at the slow corner, and up to 0.29 ns at the fast
+one.
 
-Stage 2 now drives each ``cross_out`` pin over at most 141 um, so the clock-to-output spread over the bus falls from
-0.68 to 0.30 ns at the slow corner. Most of the delay is the fabric clock's insertion to stage 2.
+A chip whose launching registers see the edge one mean latency after the block's pin (1.249 ns at the slow corner,
+0.499 ns at the fast), as the port budgets assume, changes the bus only after that window has closed. A chip that
+launches ``cross_in`` from a register clocked by the edge at the pin itself must add hold delay of up to 0.74 ns.
+Inside the block the constraints' zero minimum input delay keeps the ``cross_in`` bits among the worst hold paths at
+the fast corner (+0.123 ns, ``cross_in[63]`` to its stage-1 flop, against +0.101 ns over the whole block).
+
+Stage 2 drives each ``cross_out`` pin over at most 125 um, so the clock-to-output spread over the bus is 0.19 ns at
+the slow corner (0.30 ns in 1.2, 0.68 ns in 1.1). Most of the delay is the fabric clock's insertion to stage 2.
 
 Views
 -----
 
 ``make handoff`` checks the views and copies them, all written from the final database, into one folder
-(``build/handoff/ccm-1.2``) with a manifest.
+(``build/handoff/ccm-1.3``) with a manifest.
 
 =======================================  =========================================================  ==================
 File                                     Content                                                    Step at the chip
@@ -429,7 +430,7 @@ File                                     Content                                
 ``ccm_fast.spef``                        (``*C_UNIT`` 1.12, 1.0 and 0.88 PF)
 ``ccm_func.sdc``, ``ccm_shift.sdc``      each mode's constraints as read on the final layout,       flat timing
                                          port budgets bound to the register nearest the mean
-``ir_VDD.png``, ``ir_VSS.png``,          IR maps and hot spots of the sign-off run (run S9)         power review
+``ir_VDD.png``, ``ir_VSS.png``,          IR maps and hot spots of the sign-off run (run S11)        power review
 ``hotspots.csv``
 ``manifest.txt``                         checksums, tool versions, the sign-off verdict and         release
                                          whether the DEF, GDS and synthesized netlist that it
@@ -439,16 +440,16 @@ File                                     Content                                
 ``make liberty-check`` compares each Liberty model with the timer's own port timing of the routed block (setup and
 hold of each input, clock-to-output minimum and maximum of each output), with a tolerance of 20 ps and 2%. The shift
 models are written and checked the same way, from ``ccm_shift.sdc`` without its driving cells, one session a corner.
-It was run on the views of run S9 and passed for every model:
+It was run on the views of run S11 and passed for every model:
 
 ==============  ===============  ======  ===========================================
 Model           Values compared  Faults  Largest difference
 ==============  ===============  ======  ===========================================
-func, slow      1,482            0       5.5 ps, ``scan_out`` clock-to-output maximum
-func, typical   1,482            0       2.8 ps, ``scan_out`` clock-to-output minimum
-func, fast      1,482            0       1.6 ps, ``scan_out`` clock-to-output minimum
-shift, slow     1,483            0       5.5 ps, ``scan_out`` clock-to-output maximum
-shift, fast     1,483            0       1.6 ps, ``scan_out`` clock-to-output minimum
+func, slow      1,482            0       5.3 ps, ``scan_out`` clock-to-output maximum
+func, typical   1,482            0       3.2 ps, ``scan_out`` clock-to-output maximum
+func, fast      1,482            0       2.1 ps, ``scan_out`` clock-to-output maximum
+shift, slow     1,483            0       5.3 ps, ``scan_out`` clock-to-output maximum
+shift, fast     1,483            0       2.1 ps, ``scan_out`` clock-to-output maximum
 ==============  ===============  ======  ===========================================
 
 The eight clock pin groups (minimum pulse width, minimum period and clock tree paths of each clock) are not
@@ -527,7 +528,10 @@ These are known and not covered by the sign-off of the block:
   fractional unit to see the corner's capacitance.
 - The GDS carries no text label for VDD or VSS.
 - No scan description apart from the netlist is handed off.
-- The clock skew of ``clk_pix`` at the slow corner is 379 ps against the specification's 0.6 ns (370 ps in release
-  1.1, 543 ps in 1.0). The earliest pins are the SRAM clock pins, which the tree serves ahead of the flops.
-- The ``cross_in`` pins carry a positive hold of up to 0.72 ns at the slow corner, which a chip without a balanced
+- The clock skew of ``clk_pix`` at the slow corner is 380 ps against the specification's 0.6 ns (379 ps in release
+  1.2, 370 ps in 1.1, 543 ps in 1.0). The earliest pins are the SRAM clock pins, which the tree serves ahead of the
+  flops.
+- The ``clk_pix`` pin drives 879 um of net to the tree's root buffer near the core centre, 107 fF in the Liberty
+  models, against 12 fF in release 1.2. The chip's clock driver must be sized for it.
+- The ``cross_in`` pins carry a positive hold of up to 0.74 ns at the slow corner, which a chip without a balanced
   ``clk_fab`` tree must meet with its own delay.

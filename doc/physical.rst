@@ -4,13 +4,15 @@ Gypsophila-CCM physical design notes
 The block is laid out flat in IHP SG13G2 as one level, ``ccm``, with its 15 SRAMs in three groups: the STAT stack on
 the west, the STATE stack on the east and the GRID macros in the south. The logic fills the spine between the stacks,
 the crossing bus runs straight across a macro-free band at 0.35 H, and the supply enters at five TopMetal1 taps per
-rail. The layout in force is run X6 (release 1.2), built with ``make final`` in ``build/flow`` from the settings in
-``flow/settings.tcl``. Sign-off runs S9 and S10 built it again identically from clean checkouts. S9 failed only the
-comparison with the recorded figures, which were then renewed, and S10 signed it off under the release bars. Release
-1.1 changed the clock tree stage. Release 1.2 placed the two crossing banks at their edges and changed the leaf
-drivers of the fabric tree (Crossing stages at the edges). Macros, pins, grid and taps are still those of run R6
-(release 1.0), and their figures name R6. The figures of placement, clock trees, routing and sign-off name S9. Every
-figure below names the run that printed it, and the runs are listed in Layout runs.
+rail. The layout in force is run Y4 (release 1.3), built with ``make final`` in ``build/flow`` from the settings in
+``flow/settings.tcl``. Sign-off run S11 built it again identically from a clean checkout and signed it off under the
+release bars. Release 1.1 changed the clock tree stage. Release 1.2 placed the two crossing banks at their edges and
+changed the leaf drivers of the fabric tree (Crossing stages at the edges). Release 1.3 changed the clock tree's leaf
+slew and cluster span, the hold and routed setup margins and the long-net length, and added power recovery on the
+global routes (Power and area recovery on the 1.2 floorplan); its placement is 1.2's (the same detailed-placement
+DEF). Macros, pins, grid and taps are still those of run R6 (release 1.0), and their figures name R6. The figures of
+placement name S9, which S11 shares, and those of clock trees, routing and sign-off name S11. Every figure below names
+the run that printed it, and the runs are listed in Layout runs.
 
 Core and die
 ------------
@@ -40,8 +42,8 @@ origin) and pins share one grid. The core size is set once, in ``flow/settings.t
 
 On this outline the routed design of run R6 (release 1.0) had 67,802 cells without fill on 1,081,210 um2, which with
 the macros is 52.4% of the core, and that of run R17 (release 1.1) has 63,900 cells on 1,045,232 um2, 51.6%. Run S9
-has 64,521 cells on 1,054,970 um2, 51.8%. The routed floorplan check (``make checkfp-routed``) holds this figure
-within one point of 52%, and R6, R17 and S10 pass it.
+has 64,521 cells on 1,054,970 um2, 51.8%, and run S11 (release 1.3) 60,954 cells on 1,021,179 um2, 51.1%. The routed
+floorplan check (``make checkfp-routed``) holds this figure within one point of 52%, and R6, R17, S10 and S11 pass it.
 
 Macros
 ------
@@ -191,34 +193,35 @@ stay, and only the order within it changes. From the chain's ``scan_in`` pin the
 takes at each net the nearest branch that holds flops of the chain, and within a leaf the nearest flop. The
 synchronizer rule is applied again, and buffers that served only an old link are removed. The stage writes
 ``build/flow/cts/chains.rpt`` with each chain's links before and after, by the tree relation of the two flops. In run
-S9:
+S11:
 
 =====  ======  ==========================  ==========================  ============
 Chain  Flops   Links before, leaf/sibling  Links after, leaf/sibling   Last flop to
                /other, length              /other, length              its pin (um)
 =====  ======  ==========================  ==========================  ============
-0      1,015   438/198/378, 41,907 um      782/161/71, 36,346 um       726
-1      1,016   226/136/653, 25,442 um      794/158/63, 32,553 um       1,236
-2      1,016   231/121/663, 25,136 um      788/156/71, 34,642 um       1,312
-3      1,016   327/159/529, 24,887 um      819/139/57, 30,876 um       1,686
-4      1,015   354/167/493, 24,986 um      815/138/61, 31,400 um       1,757
-5      1,016   340/190/485, 24,137 um      833/140/42, 28,266 um       1,145
-6      1,016   363/210/442, 24,308 um      841/130/44, 28,430 um       627
-7      1,016   518/194/303, 31,988 um      842/134/39, 33,206 um       861
-8      274     133/90/50, 12,162 um        236/32/5, 6,616 um          1,800
+0      1,015   506/123/385, 42,390 um      829/113/72, 37,543 um       849
+1      1,016   232/153/630, 25,440 um      800/160/55, 31,769 um       529
+2      1,016   244/97/674, 25,127 um       799/149/67, 34,803 um       1,549
+3      1,016   280/192/543, 24,928 um      812/145/58, 32,703 um       877
+4      1,015   336/204/474, 25,015 um      823/139/52, 30,727 um       754
+5      1,016   313/172/530, 24,130 um      833/134/48, 30,202 um       1,370
+6      1,016   348/220/447, 24,294 um      849/123/43, 28,257 um       620
+7      1,016   536/175/304, 32,013 um      851/128/36, 31,953 um       2,112
+8      274     126/78/69, 12,162 um        231/35/7, 6,832 um          1,792
 =====  ======  ==========================  ==========================  ============
 
-The links grow from 235.0 to 262.3 mm in all, and 6,750 of the 8,391 now join flops of one leaf (2,930 before). In
-run R17 (release 1.1) they grew from 226.9 to 258.3 mm. The ninth chain is longer than in 1.1 (4,392 um of links),
+The links grow from 235.5 to 264.8 mm in all, and 6,827 of the 8,391 now join flops of one leaf (2,921 before). In
+run S9 (release 1.2) they grew from 235.0 to 262.3 mm, and in run R17 (release 1.1) from 226.9 to 258.3 mm. The ninth chain is longer than in 1.1 (4,392 um of links),
 because its flops now stand at both edges (section Crossing bus). A walk that kept the branch nearest the
 ``scan_out`` pin for last (run R10) ended the chains 110 to 820 um from their pins but made the links 308 mm long, so
 the chains now end where the walk ends, and the repair buffers the one long net from the last flop to its pin.
 
-That net is the price of the order, and ``make chain-ends`` measures it on the final database. In run S9 the last
-flops stand 646 to 1,785 um from their ``scan_out`` pins. The nine paths hold 57 buffers with 414 um2 (0.04% of the
-cell area), no hold cell and 13.5 mm of wire of their own (0.29% of the routed wire). In shift they keep 26.1 to
-27.9 ns of setup slack at the slow corner and 0.42 to 0.96 ns of hold slack at the fast corner. Release 1.1 (R17)
-had 49 cells, 359 um2 and 11.7 mm, with 26.3 to 28.5 ns and 0.25 to 0.85 ns. The shift clock has that much room and
+That net is the price of the order, and ``make chain-ends`` measures it on the final database. In run S11 the last
+flops stand 514 to 2,128 um from their ``scan_out`` pins. The nine paths hold 34 buffers with 250 um2 (0.03% of the
+cell area), no hold cell and 11.0 mm of wire of their own (0.24% of the routed wire). In shift they keep 25.8 to
+28.6 ns of setup slack at the slow corner and 0.26 to 1.02 ns of hold slack at the fast corner. Release 1.2 (S9) had
+57 cells, 414 um2 and 13.5 mm, with 26.1 to 27.9 ns and 0.42 to 0.96 ns, and release 1.1 (R17) 49 cells, 359 um2 and
+11.7 mm, with 26.3 to 28.5 ns and 0.25 to 0.85 ns. The shift clock has that much room and
 the area is so small that neither the ``scan_out`` pins nor the chain ends are moved.
 
 Placement and capture
@@ -226,7 +229,7 @@ Placement and capture
 
 Each constant input first receives a tie cell of its own beside it. Global placement is timing driven, at a target
 density of 0.60. Once placed, neighbouring ties of one kind are merged into groups of eight loads, each driven by the
-tie nearest the group's centre. In run S9, as in R6, this turned 2,028 tie-low cells into 256 and 7,574 tie-high
+tie nearest the group's centre. In runs S9 and S11 (one placement), as in R6, this turned 2,028 tie-low cells into 256 and 7,574 tie-high
 cells into 1,024.
 
 Each SRAM wrapper captures its read data in a bank of flops behind a clock gate, whose enable is the registered read
@@ -238,7 +241,7 @@ detailed placement legalizes them there:
 - every tie whose loads are all macro pins, at the mean x of its loads
 - each wrapper's ``read_pending`` register, beside the macro's clock pin at the middle of the pin edge
 
-In run S9 the stage moved 331 ties and 1,575 read data cells (332 and 1,575 in R6). The step for ``read_pending``
+In runs S9 and S11 the stage moved 331 ties and 1,575 read data cells (332 and 1,575 in R6). The step for ``read_pending``
 dates from run R3, when that register drove the enable of every capture flop along the edge. It now drives only the
 clock gate's enable, and the stage leaves the gate where global placement put it, 17 to 113 um from its register in
 run R6. The clock-tree
@@ -249,7 +252,7 @@ outline, section The read enable of the capture flops).
 Detailed placement follows the stitching, and the placed design is timed in each mode in a session of its own with
 that mode's constraints (``constraints/ccm_func.sdc``, ``constraints/ccm_shift.sdc``), with ideal clocks and
 estimated wires. The stages through global placement fail on an unconstrained endpoint, on a constraint that matches
-nothing, on an illegal macro and on an unconnected supply pin. Figures of run S9, before the clock tree and hold
+nothing, on an illegal macro and on an unconnected supply pin. Figures of run S9 (and S11), before the clock tree and hold
 repair, beside the placement of R6:
 
 ===============================  ===============  =================  =================
@@ -303,7 +306,7 @@ Open strip                 120          ``crossing_strip``, gap and depth (110.4
                                         side blockage
 =========================  ===========  ===============================================================
 
-Regions of run S9, with the pins that they face:
+Regions of runs S9 and S11, with the pins that they face:
 
 =======  =============  ==================  ======================  ==================
 Bank     Pins           Pins, y (um)        Region, x (um)          Region, y (um)
@@ -317,58 +320,64 @@ neighbourhood, so the port buffers and most hold cells of the inputs were pushed
 paths from pin to flop ran 300 to 332 um. With the region 20 um off the edge the port buffers sit beside their pins.
 
 ``make crossing-report`` measures the banks and the routed wire on the final DEF. The wire is taken along each net's
-routing from the driving pin to the next pin on the path. In run S9:
+routing from the driving pin to the next pin on the path. In run S11:
 
 ============================  ======  ======================  =========  ==========  ========
 Path                          Paths   Worst route (um, bit)   Mean (um)  Repeaters   Limit
 ============================  ======  ======================  =========  ==========  ========
-``cross_in`` to stage 1 D     136     224.34 (32)             127.94     up to 2     300 um
-Stage 2 Q to ``cross_out``    136     141.48 (125)            78.18      up to 2     300 um
-Stage 1 Q to stage 2 D        68      2,556.11 (19)           2,506.65   up to 8     none
+``cross_in`` to stage 1 D     136     205.68 (65)             118.86     up to 4     300 um
+Stage 2 Q to ``cross_out``    136     124.56 (125)            77.44      up to 1     300 um
+Stage 1 Q to stage 2 D        57      2,549.69 (39)           2,461.11   up to 5     none
 ============================  ======  ======================  =========  ==========  ========
+
+In S9 the same paths ran up to 224.34, 141.48 and 2,556.11 um, with up to 2, 2 and 8 repeaters.
 
 Every flop of both banks stands within 110.40 um of its core edge, against the limit of 150 um. In 1.1 (S7) the
 farthest flops stood 1,936 and 766 um from their edges, and the worst paths ran 2,016 and 808 um. The report traces
-the long run for 68 bits only, as the other 68 pass an inverter. In S9's sign-off timing the run from stage 1 to
-stage 2 keeps 2.72 ns of setup slack at the slow corner. The inputs are now short, so hold repair pads them with 174
-hold cells on the 136 paths from ``cross_in`` to stage 1, the largest group in ``make hold-report``. These paths keep
-0.12 ns of hold slack at the fast corner and 2.55 ns of setup slack at the slow one.
+the long run for 57 bits only in S11 (68 in S9), as the others pass an inverter. In S11's sign-off timing the run from
+stage 1 to stage 2 keeps 2.59 ns of setup slack at the slow corner (2.72 ns in S9). The inputs are short, so hold
+repair pads them with 155 hold cells on the 136 paths from ``cross_in`` to stage 1 (174 in S9), the largest group in
+``make hold-report``. These paths keep 0.12 ns of hold slack at the fast corner and 2.62 ns of setup slack at the
+slow one.
 
 The placement has four consequences for the rest of the layout:
 
-- The fabric tree serves two groups 2.3 mm apart from one trunk. It runs from the west pin to its first branch at
-  (1,334.6, 553.8) um, 351 um from the core centre, and from there about 1.3 mm west to stage 1 and 1.2 mm east to
-  stage 2. On the routed layout its skew is 71, 49 and 40 ps at the slow, typical and fast corners, within the
-  0.15 ns that ``make clock-report`` allows, and its latency 1.189 .. 1.260 ns at the slow corner, against
-  0.868 .. 0.882 ns in 1.1 (section Clock trees). At virus load its 48 buffers draw 0.59 mW in S9's sign-off power,
-  against 0.56 mW for the 47 of 1.1 (S7).
+- The fabric tree serves two groups 2.3 mm apart from one trunk. In S11 it runs from the west pin to its first
+  branch at (1,257.8, 708.8) um, 213 um from the core centre, and from there about 1.2 mm west to stage 1 and 1.3 mm
+  east to stage 2. On the routed layout its skew is 66, 42 and 26 ps at the slow, typical and fast corners (71, 49
+  and 40 ps in S9), within the 0.15 ns that ``make clock-report`` allows, and its latency 1.208 .. 1.274 ns at the
+  slow corner, against 0.868 .. 0.882 ns in 1.1 (section Clock trees). At virus load its 55 buffers draw 0.60 mW in
+  S11's sign-off power, against 0.59 mW for the 48 of S9 and 0.56 mW for the 47 of 1.1 (S7).
 - The ``clk_fab`` reset synchronizer ``u_reset_fab`` stands near the core centre, between the two banks, with
-  ``stage1`` at (1,321.44, 680.40) um and ``stage2`` at (1,332.96, 676.62) um (cell origins in the final DEF). Its
+  ``stage1`` at (1,320.48, 680.40) um and ``stage2`` at (1,338.72, 676.62) um in S11 (cell origins in the final DEF). Its
   release from ``stage2`` reaches the reset pins of all 272 crossing flops, about 1.2 mm away on either side.
-  Sign-off times it as recovery and removal against ``clk_fab``. In S9 the worst recovery slack is 3.85 ns at the
-  slow corner, on stage 1, and the worst removal slack 0.61 ns at the fast corner, on stage 2. Its ``stage1`` is the
+  Sign-off times it as recovery and removal against ``clk_fab``. In S11 the worst recovery slack is 4.64 ns at the
+  slow corner and the worst removal slack 0.57 ns at the fast corner, both on stage 2 (3.85 ns on stage 1 and
+  0.61 ns in S9). Its ``stage1`` is the
   first ``clk_fab`` sink at every corner, and a stage 1 flop the last.
-- The ninth scan chain holds the 274 ``clk_fab`` flops of both banks and the synchronizer. It starts at
-  ``u_reset_fab.stage2``, 1,100 um from its ``scan_in`` pin, and ends at ``u_crossing.stage1[9]`` on the west edge,
-  1,800 um from its ``scan_out`` pin on the south edge (1,078 um in 1.1). After ordering, 236 of its 273 links join
-  flops of one leaf, 32 join sibling leaves and 5 others, 6,616 um in all against 4,392 um in 1.1. The path from the
-  last flop holds 8 buffers and 1,810 um of its own wire, and keeps 26.10 ns of setup slack in shift at the slow
-  corner and 0.96 ns of hold slack at the fast corner.
-- The IR map of the virus run (68.0 mW in S9's sign-off) has its worst drops in the spine south of the middle, where
-  1.1's hot spots lay. The worst static drop is 5.48 mV (0.46%) on VDD at (1,329.6, 23.2) um, about 740 um from the nearest
-  tap, and 6.10 mV (0.51%) on VSS at (1,366.8, 306.0) um, about 610 um from it. Release 1.1 had 5.76 and 6.00 mV
-  (S7). The banks at the edges see at most 2.79 mV on VDD (stage 1) and 3.17 mV on VSS (stage 2). At 1.25 times
-  the load the worst drop is 7.6 mV, below the 12 mV at which a spot is cleared (section ECO).
+- The ninth scan chain holds the 274 ``clk_fab`` flops of both banks and the synchronizer. In S11 it starts at
+  ``u_reset_fab.stage2``, 1,094 um from its ``scan_in`` pin, and ends at ``u_crossing.stage1[2]`` on the west edge,
+  1,792 um from its ``scan_out`` pin on the south edge (1,078 um in 1.1). After ordering, 231 of its 273 links join
+  flops of one leaf, 35 join sibling leaves and 7 others, 6,832 um in all against 6,616 um in S9 and 4,392 um in 1.1.
+  The path from the last flop holds 5 buffers and 1,823 um of its own wire, and keeps 25.87 ns of setup slack in
+  shift at the slow corner and 1.02 ns of hold slack at the fast corner.
+- The IR map of the virus run (66.0 mW in S11's sign-off) has its worst drops in the spine south of the middle,
+  where 1.1's and 1.2's hot spots lay. The worst static drop is 5.38 mV (0.45%) on VDD at (1,356.7, 332.3) um, about
+  590 um from the nearest tap, and 5.88 mV (0.49%) on VSS at (1,281.8, 26.8) um, about 740 um from it. Release 1.2 had
+  5.48 and 6.10 mV (S10), release 1.1 5.76 and 6.00 mV (S7). The banks at the edges see at most 3.20 mV on VDD and
+  3.27 mV on VSS (both stage 1). At 1.25 times the load the worst drop is 7.35 mV, below the 12 mV at which a spot is
+  cleared (section ECO).
 
 What release 1.2 gave away against 1.1 elsewhere (clock tree power, ``clk_pix`` insertion delay, the hold cells on
-the SRAM inputs) is listed in Crossing stages at the edges, section Not met, and worse than 1.1.
+the SRAM inputs) is listed in Crossing stages at the edges, section Not met, and worse than 1.1. Release 1.3 took the
+clock tree power, the insertion delay and most of the hold cells back (Power and area recovery on the 1.2 floorplan).
 
 Clock trees
 -----------
 
 ``flow/cts.tcl`` starts on the placed database with both corners' Liberty loaded, slow and fast, SRAMs included.
-Every port that switches gets a buffer that later repairs keep (373 ports), and design repair splits nets longer
-than 400 um and keeps 15% of every slew and load limit in hand. The SRAM views give the read data's load limit in
+Every port that switches gets a buffer that later repairs keep (373 ports), and design repair splits long nets
+and keeps 15% of every slew and load limit in hand. The SRAM views give the read data's load limit in
 farads where the unit is pF, so the flow reads copies with the kit's 0.064 pF, written to the build folder by the
 Makefile.
 
@@ -378,103 +387,117 @@ and 543 ps once extracted, because routing added 0.18 to 0.45 ns to a sink, unev
 Metal2 and Metal3, with a via stack at every sink (Clock skew and scan hold on release 1.0). On the rules' estimates
 routing adds 18 to 50 ps a level and at most 94 ps on any net, where it had added up to 127 ps. Design repair before
 the tree keeps the flow's values: on the rules' estimates it left most crossing inputs as single 1.8 mm wires (run
-R11).
+R11). It splits nets longer than 600 um since release 1.3 (400 um before): on the crossing bus, whose bits toggle
+every cycle at virus load, that is four repeaters a bit instead of six (runs Y2 and Y4).
 
 Both trees are built in one call with ``sg13g2_buf_2``, ``_4`` and ``_8``, at most 8 sinks a cluster, the library's
 fanout limit, and 0.3 ns of skew as the bound. The clusters themselves are driven by ``sg13g2_buf_2`` or ``_4``.
 With free cluster drivers the builder had driven 304 of 1,092 ``clk_pix`` clusters with ``sg13g2_buf_8``, and the
 tree drew 11.30 mW at virus load against 10.50 mW in 1.0 (run R14). Without those and without the trunks'
-``sg13g2_buf_16`` the trees drew 10.98 mW in 1.1 (run R17). They draw 11.28 mW in S9. No buffer distance is
-given, because the tree builder buffers the long wire from a port on its own (Clock tree: buffer distance and the
-test-pin delays). ``clk_pix`` has one tree over every register, clock gate and the 15 SRAM clock pins, with the
-branches behind the 42 clock gates balanced against the rest. In run S9 its root runs from the north pin through
-two buffers to (983.8, 735.2) um, 461 um from the core centre, and branches there.
+``sg13g2_buf_16`` the trees drew 10.98 mW in 1.1 (run R17) and 11.28 mW in 1.2 (S9).
 
-The fabric tree runs from the west pin through two buffers to (1,334.6, 553.8) um, 351 um from the core centre, and
-branches there towards the two banks, about 1.3 mm west and 1.2 mm east (section Crossing bus). In 1.1 both banks
-stood near the east pins and the tree branched first at (1,801.7, 693.6) um. Once the tree is built, the stage
-changes the fabric tree's leaf drivers from ``sg13g2_buf_4`` to ``sg13g2_buf_2`` (37 of them in S9). The banks are
+Left to the libraries' pace, the leaves aimed at 94 ps at the registers, and the ``clk_pix`` clusters held six sinks
+on average (1,351 leaves for 8,141 sinks in S9). Since release 1.3 the leaves aim at 0.13 ns (``cts_max_slew``) and
+a cluster may span 200 um (``cts_cluster_diameter``). The leaves then fill up to the fanout limit (1,269 leaves in
+S11), and both trees together need 1,715 buffers against 1,802, most of the new ones ``sg13g2_buf_2``. A slower leaf
+slew alone spreads the arrivals, and wider clusters alone cost buffers (tree probes T1 to T13 in Power and area
+recovery on the 1.2 floorplan). The buffers that drive a single load, which balance ungated branches and lone clock
+gates against the deeper gated subtrees, did not go away: on the tree stage's database ``make clock-causes`` counts
+149 of them in the ``clk_pix`` tree of S11 against 123 in S9, 25 of them driving one clock gate alone (5 in S9). The trees draw
+9.97 mW at virus load in S11. No buffer distance is given, because the tree builder buffers the long wire from a port
+on its own (Clock tree: buffer distance and the test-pin delays). ``clk_pix`` has one tree over every register, clock
+gate and the 15 SRAM clock pins, with the branches behind the 42 clock gates balanced against the rest. In run S11
+its root runs from the north pin through one buffer to (1,267.4, 973.4) um, 136 um from the core centre, and
+branches there.
+
+The fabric tree runs from the west pin through two buffers to (1,257.8, 708.8) um in S11, 213 um from the core
+centre, and branches there towards the two banks, about 1.2 mm west and 1.3 mm east (section Crossing bus). In 1.1
+both banks stood near the east pins and the tree branched first at (1,801.7, 693.6) um. Once the tree is built, the
+stage changes the fabric tree's leaf drivers from ``sg13g2_buf_4`` to ``sg13g2_buf_2`` (22 of them in S11, 37 in S9). The banks are
 packed in their regions, so each cluster spans a few microns, and ``sg13g2_buf_4`` draws about a fifth more at
 125 MHz with every crossing bit toggling. All leaves change alike, so the tree stays balanced. The builder keeps its
 full buffer list, because a fabric tree built from ``sg13g2_buf_2`` and ``_4`` alone (runs R12 and R15) left its
 pin driving 1.8 mm of wire to the first buffer.
 
-Figures of the tree builder, on estimated wires at the slow corner, before the fabric tree's leaves are changed (run
-S9):
+Figures of the tree builder, on estimated wires at the slow corner, before the fabric tree's leaves are changed:
 
-==========  ==========  ===========  ===========  =========  ==========================
-Clock       Sinks       Leaf         Depth        Skew       Latency
-                        buffers
-==========  ==========  ===========  ===========  =========  ==========================
-clk_pix     8,141       1,351        8 .. 10      312 ps     1.873 .. 2.186 ns
-clk_fab     274         38           4 .. 5       38 ps      1.226 .. 1.264 ns
-==========  ==========  ===========  ===========  =========  ==========================
+========  ==========  ===========  ===========  ===========  =========  ==========================
+Run       Clock       Sinks        Leaf         Depth        Skew       Latency
+                                   buffers
+========  ==========  ===========  ===========  ===========  =========  ==========================
+S11       clk_pix     8,141        1,269        7 .. 9       322 ps     1.788 .. 2.109 ns
+S11       clk_fab     274          43           5            47 ps      1.214 .. 1.261 ns
+S9        clk_pix     8,141        1,351        8 .. 10      312 ps     1.873 .. 2.186 ns
+S9        clk_fab     274          38           4 .. 5       38 ps      1.226 .. 1.264 ns
+========  ==========  ===========  ===========  ===========  =========  ==========================
 
-Most of ``clk_pix``'s 312 ps is the SRAM clock pins, which the tree builder hangs on shorter branches. On the routed
-layout of S9 the first of them arrives 0.15 ns before the first flop at the slow corner. We leave them early. Their
-inputs' hold at the fast corner is among the design's worst, and 799 hold cells stand on ``A_DIN`` in S9, while the
-read data, which launches at that clock, kept more than 1 ns of setup slack in 1.1 (1.05 ns in the flow's timing of
-run R17). Release 1.1's tree was one level shallower (depth 5 to 9, 1.644 .. 1.969 ns, run R17). On 1.2's placement
-the builder adds a level and balancing buffers, and tests on the databases before the tree showed it moving with
-cells that are not its own sinks (Crossing stages at the edges, section Tree variants).
+Most of the ``clk_pix`` tree's skew is the SRAM clock pins, which the tree builder hangs on
+shorter branches. We leave them early. Their data inputs hold 0.36 to 0.41 ns after the clock at the fast corner
+(``A_DIN`` in the kit's Liberty), against about 0.23 ns of clock to output of the launching flop, so an input
+launched by a flop clocked with its macro needs about 0.2 ns of delay. ``make clock-causes`` sets each macro's clock
+pin against the registers that launch into it and capture from it (``sram_clock.rpt``). At the fast corner the
+launching registers arrive 0.07 ns after their macro on average in S11, 0.00 to 0.11 ns by macro (0.04 ns, -0.06 to
++0.10 ns in S9), and the capturing registers 0.09 ns after. The read data, which launches at the macro's clock, keeps
+more than 1 ns of setup slack. A lead of the macros' clocks in the tree (runs Y3 and Y7) took the hold cells on the
+SRAM inputs from 515 to 454 at best but broke the 400 ps of skew that release 1.3 allows, so it was not kept.
 
 Once the tree is built the chains are ordered along it (section Scan). Then ``::clock_tree_built`` is set and the
 flow constraints are read again, so that the port budgets count from the tree's mean arrival. The test pins take a
 delay from each clock with ``-add_delay``, so their ideal-clock delays are removed first, or they stay beside the new
 ones. Setup is repaired with a 0.05 ns margin. On the rules' estimates that repair takes repeaters off long nets
 (4,029 in run R13), and the crossing inputs were left as 1.6 mm wires from one buffer near the west pins, whose
-current all enters there. Design repair therefore splits long nets again before hold is repaired with 0.1 ns, at
-both corners at once. The hold margin covers the growth of hold into the SRAM inputs from placement to sign-off.
+current all enters there. Design repair therefore splits long nets again before hold is repaired, at both corners at
+once. The hold margin is set by class from the slack correlation on the 1.2 layout (Slack correlation: the flow
+against sign-off): the nominal extraction reads the worst percent of the SRAM inputs and of the crossing's first
+stage about 0.10 ns better than sign-off at the fast corner, and flop to flop paths 0.05 ns better. Every repair pads
+to 0.06 ns, and the SRAM clock pins and the stage-1 flops' clock pins carry 0.04 ns more hold uncertainty in the
+flow's sessions (``hold_margin_by_class``), so that their paths are padded to 0.10 ns. Until 1.2 every endpoint was
+padded to 0.10 ns.
 The stage then legalizes and writes a timing report for each mode and corner, one session each
 (``flow/report.tcl``).
 
-On the routed database (run S9, extracted wires), over every flop and SRAM clock pin of ``clk_pix`` (8,141 pins, 15
+On the routed database (run S11, extracted wires), over every flop and SRAM clock pin of ``clk_pix`` (8,141 pins, 15
 of them SRAMs) and the 274 flops of ``clk_fab``, late arrival without derates (``make clock-report``):
 
 ========  ==========================  =========  ==========================  =========
 Corner    clk_pix latency             Skew       clk_fab latency             Skew
 ========  ==========================  =========  ==========================  =========
-slow      1.894 .. 2.273 ns           379 ps     1.189 .. 1.260 ns           71 ps
-typical   1.171 .. 1.439 ns           268 ps     0.738 .. 0.787 ns           49 ps
-fast      0.762 .. 0.968 ns           206 ps     0.484 .. 0.524 ns           40 ps
+slow      1.787 .. 2.167 ns           380 ps     1.208 .. 1.274 ns           66 ps
+typical   1.085 .. 1.317 ns           232 ps     0.747 .. 0.788 ns           42 ps
+fast      0.686 .. 0.858 ns           171 ps     0.484 .. 0.510 ns           26 ps
 ========  ==========================  =========  ==========================  =========
 
 The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner, and so does
 the 0.15 ns of skew that the report allows ``clk_fab``, whose banks stand 2.3 mm apart. The ``clk_pix`` flops alone
-spread over 230 ps at the slow corner. The last sink arrives 0.28 ns later than in 1.1 (1.997 ns, run R17), and the
-fabric tree's skew rose from 14 to 71 ps at the slow corner. ``make clock-causes`` lists every sink and tree level
-behind these figures.
+spread over 206 ps at the slow corner (1.961 .. 2.167 ns), and the SRAM clock pins arrive at 1.787 .. 2.003 ns. The
+last sink arrives 0.11 ns earlier than in 1.2 (2.273 ns, S9) and 0.17 ns later than in 1.1 (1.997 ns, run R17).
+``make clock-causes`` lists every sink and tree level behind these figures, and each SRAM clock pin against its
+registers.
 
 Hold cells of the final database by the pins that they feed (``make hold-report``, fast corner):
 
-=====================  ==================  ==================  ==================
-Class                  Release 1.0 (R6)    Release 1.1 (R17)   Release 1.2 (S9)
-=====================  ==================  ==================  ==================
-Scan path              1,268               65                  48
-Functional data        654                 1,195               1,436
-SRAM inputs            618                 448                 798
-Reset and test pins    0                   4                   0
-Output ports           0                   35                  38
-Mixed                  276                 22                  7
-Total                  2,816, 24,008 um2   1,769, 14,452 um2   2,327, 21,230 um2
-=====================  ==================  ==================  ==================
+=====================  ==================  ==================  ==================  ==================
+Class                  Release 1.0 (R6)    Release 1.1 (R17)   Release 1.2 (S9)    Release 1.3 (S11)
+=====================  ==================  ==================  ==================  ==================
+Scan path              1,268               65                  48                  19
+Functional data        654                 1,195               1,436               204
+SRAM inputs            618                 448                 798                 515
+Reset and test pins    0                   4                   0                   0
+Output ports           0                   35                  38                  11
+Mixed                  276                 22                  7                   16
+Total                  2,816, 24,008 um2   1,769, 14,452 um2   2,327, 21,230 um2   765, 9,268 um2
+=====================  ==================  ==================  ==================  ==================
 
-The scan class fell to 5% of 1.0's in 1.1, because consecutive flops of a chain now share a leaf, and stays there.
-The SRAM inputs take 350 cells more than in 1.1, because their clock pins now arrive up to 0.38 ns before the last
-flop. The functional class grew again. Its largest group in S9 is the crossing inputs, 174 cells on the 136 paths
-from ``cross_in`` to stage 1, which are now short (section Crossing bus). The next groups stand between register
-banks behind different clock gates, whose branches part seven levels up:
-
-- 237 cells between the coefficient slopes and the step registers of the apply unit (``u_coef.slope_even`` and
-  ``slope_odd`` to ``u_coef.step``), against 218 in 1.1
-- six groups of 43 to 74 cells from the live configuration (``u_frontend.cfg``) to registers of the solver behind
-  ``u_solver.u_datapath.u_config_gate``
-
-Their clocks differ by at most 71 ps, so what they pay for is the derates on a long uncommon path and the margins, as
-the scan paths did. In 1.1 the largest group had 486 cells between the configuration's shadow and live registers
-(``u_frontend.written`` to ``u_frontend.cfg``). In S9 the data inputs of ``u_frontend.cfg`` carry 14 hold cells in
-all, where 554 stood on them in 1.1 counted the same way. Where the clock gates of such a pair stand in the tree is left to the tree builder, and these counts
-move with it from layout to layout.
+The scan class fell to 5% of 1.0's in 1.1, because consecutive flops of a chain share a leaf, and stays small. In
+1.3 the functional class fell from 1,436 to 204 cells. The largest groups of 1.2 stood between register banks behind
+different clock gates, whose branches parted seven levels up (237 cells between the apply unit's coefficient slopes
+and step registers, six groups of 43 to 74 from the live configuration to the solver), and paid for the derates on a
+long uncommon path and the 0.10 ns margin. With the margin at 0.06 ns and a tree with fewer levels, the largest group
+left is the crossing inputs, 155 cells on the 136 paths from ``cross_in`` to stage 1 (174 in S9), which carry the
+0.10 ns of their class; no pair of gated banks carries more than 10. The SRAM inputs keep about one cell on each data
+input (section Clock trees), 515 in all, of which 518 cells reach ``A_DIN`` and 13 ``A_ADDR``, mixed cells included.
+Where the clock gates of a pair stand in the tree is left to the tree builder, and these counts move with it from
+layout to layout.
 
 Routing
 -------
@@ -488,15 +511,20 @@ cells' grid.
 - Global routing uses the full capacity of every layer. The channel mouths need Metal3 and Metal5 at their full
   capacity, and any adjustment left overflow there or under the TopMetal1 via stacks (Global route: the SRAM
   channels). The stage reads the router's final congestion table and stops on any overflow that is left.
-- Timing is repaired on the global routes, in an incremental session of the router, and the stage stops if the
-  worst setup or hold slack is below -0.1 ns before it starts detailed routing.
+- Timing is repaired on the global routes, in an incremental session of the router.
+- Power is recovered on the repaired global routes (since release 1.3): cells on paths whose setup slack at the slow
+  corner is above 0.40 ns are sized down, and buffers that do not pay taken out, as long as that margin stays. Design
+  repair and hold repair then run again behind it. In run Y4 it resized 1,338 cells, 1,055 of them down, and gave
+  back 0.10 mW and 2,007 um2 against the same flow without it (run Y6), for 0.13 ns of setup slack at sign-off. The
+  stage stops if the worst setup or hold slack is below -0.1 ns before it starts detailed routing.
 - Antennas are repaired on the global routes with ``sg13g2_antennanp`` diodes at a 30% margin, and the detailed
   router cures the rest with jumpers.
-- After detailed routing, timing is repaired on extracted wires in rounds that route and extract again, aiming at
-  0.45 ns of setup slack and keeping 15% of the slew and load limits in hand, for the 12% of extra capacitance at
-  which sign-off times the slow corner (Routed timing: the read enable of the capture flops). A margin of 0.6 ns
-  gained nothing. This repair may spend 20% of cell area for 1% of the period (``routed_area_per_period``), since
-  the core has room.
+- After detailed routing, timing is repaired on extracted wires in rounds that route and extract again, keeping 15%
+  of the slew and load limits in hand. The repair reads the nominal extraction, and sign-off read the worst setup
+  endpoint 0.08 to 0.16 ns below the repair's last figure on the layouts of S10, Y1 and S11 (Slack correlation: the
+  flow against sign-off). It aims at 0.40 ns of setup slack, which left 0.28 to 0.31 ns at sign-off. Until 1.2 it
+  aimed at 0.45 ns. This repair may spend 20% of cell area for 1% of the period (``routed_area_per_period``), since the core
+  has room.
 - Fill is plain ``sg13g2_fill_*`` cells, placed once the repairs are done. Decap cells break rule M1.b.
 - The stage fails on any router marker, antenna violation or open that is left, and writes the database and the DEF
   before extraction, which drops the router's patches.
@@ -508,26 +536,27 @@ left them alone. The repair on extracted wires then gained only 0.07 ns, and R5 
 corner. A higher price of period in area alone gave exactly the same round. With the rules loaded, the repair on the
 global routes mends these nets while cells can still move.
 
-Results of run S9 (the routing stage of ``make signoff``, flow extraction):
+Results of run S11 (the routing stage of ``make signoff``, flow extraction):
 
 ==============================  ==================================================================
 Figure                          Value
 ==============================  ==================================================================
-Global route overflow           0 before and after repair
-Global route, worst setup       -0.11 ns before repair, +0.53 ns after
-Global route, worst hold        +0.01 ns before repair, +0.10 ns after
+Global route overflow           0 before and after repair and after power recovery
+Global route, worst setup       -0.00 ns before repair, +0.52 ns after, +0.37 ns after recovery
+Global route, worst hold        +0.04 ns before repair, +0.06 ns after
 Detailed route                  0 markers, 0 antenna violations, 0 wiring faults
-Cells (without fill)            64,521, of them 11,213 buffers (clock trees included), 522 delays
-Cell area                       1,054,970 um2, 51.8% of the core with macros
-Fill cells                      176,812
-Setup WNS, func, slow           0.00 ns (worst +0.36 ns)
-Hold, worst, fast               +0.12 ns
+Cells (without fill)            60,954, of them 7,912 buffers (clock trees included), 449 delays
+Cell area                       1,021,179 um2, 51.1% of the core with macros
+Fill cells                      178,593
+Setup WNS, func, slow           0.00 ns (worst +0.24 ns)
+Hold, worst, fast               +0.10 ns
 ==============================  ==================================================================
 
-Release 1.1's layout (run R17) had 63,900 cells on 1,045,232 um2, 51.6% with the macros, and +0.26 ns and +0.14 ns
-in the same report, and release 1.0's (run R6) 67,802 cells on 1,081,210 um2, 52.4%, with +0.24 ns and +0.12 ns.
-The 522 delay cells (183 in 1.1) are all hold cells, 295 inserted and 227 resized from buffers, and the hold cells
-grew from 1,769 to 2,327 (section Clock trees). The full sign-off of this layout is run S10, on the same DEF and GDS.
+Release 1.2's layout (run S9) had 64,521 cells on 1,054,970 um2, 51.8% with the macros, 11,213 buffers and 522 delay
+cells, and +0.36 ns and +0.12 ns in the same report. Release 1.1's layout (run R17) had 63,900 cells on
+1,045,232 um2, 51.6%, with +0.26 ns and +0.14 ns, and release 1.0's (run R6) 67,802 cells on 1,081,210 um2, 52.4%,
+with +0.24 ns and +0.12 ns. The 449 delay cells are all hold cells, and the hold cells fell from 2,327 to 765 (section
+Clock trees). The full sign-off of this layout is run S11.
 
 ECO
 ---
@@ -537,7 +566,7 @@ and fast Liberty with the routing stage's slow and fast parasitics (capacitance 
 does) and times the flow's constraints with the clock trees built. It fixes two kinds of fault:
 
 - endpoints that the routed repair left below zero in setup or hold, repaired with the flow's margins (0.05 ns setup,
-  0.1 ns hold). Fill is removed and every placed cell locked, so that only new and resized cells move into the rows
+  0.06 ns hold). Fill is removed and every placed cell locked, so that only new and resized cells move into the rows
   that fill gave up. The changed nets are routed again, fill goes back in, and the stage fails on any antenna
   violation, wiring fault or router marker.
 - straps over IR hot spots, each listed in ``ir_straps`` in the settings with its rail, layer, box (um) and reason.
@@ -550,7 +579,7 @@ the IR record (IR hot spots at virus load).
 
 The stage writes what it found and did to ``build/flow/eco/eco.rpt``. When nothing is below zero and no strap is
 listed, the routed database and its parasitics go on unchanged. Otherwise it extracts again and records the timing
-after. Run E1 read R6, and the same stage read the layouts of runs R17 and S9, and none of them found anything to
+after. Run E1 read R6, and the same stage read the layouts of runs R17, S9 and S11, and none of them found anything to
 fix:
 
 .. code-block:: text
@@ -560,9 +589,13 @@ fix:
          nothing to fix: the routed database goes on unchanged
    S9    before   worst setup +0.357 ns (0 endpoints below 0), worst hold +0.121 ns (0 below 0)
          nothing to fix: the routed database goes on unchanged
+   S11   before   worst setup +0.237 ns (0 endpoints below 0), worst hold +0.100 ns (0 below 0)
+         nothing to fix: the routed database goes on unchanged
 
 On R5 the same stage had mended 158 of 163 failing endpoints. A class of that size is more than an ECO round should
-carry, and its cause was mended in the routing stage instead (Closure on the locked outline, section E1).
+carry, and its cause was mended in the routing stage instead (Closure on the locked outline, section E1). A variant
+that repaired every endpoint below 0.27 ns of setup or 0.065 ns of hold on the scaled extraction (run Y2a) inserted
+3,472 buffers in one round and left setup worse, so the stage still repairs only what is below zero.
 
 Final layout and views
 ----------------------

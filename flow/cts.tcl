@@ -31,9 +31,8 @@ estimate_parasitics -placement
 # 1.0 had 92 and 417, and the crossing flops' 34 clusters with sg13g2_buf_8 where 1.0 had
 # sg13g2_buf_4: 0.7 mW more in the trees at virus load.
 # Left to the libraries' pace, the leaves aim at 94 ps at the registers and hold six sinks on
-# average, and the builder then delays the ungated branches with single-fanout buffers to meet
-# the deeper gated ones. At 0.13 ns and clusters up to 200 um wide the leaves fill up to the
-# fanout limit, and the tree needs 171 buffers fewer and less skew (run Y2).
+# average. At 0.13 ns and clusters up to 200 um wide they fill up to the fanout limit, and the
+# trees need 87 buffers fewer and a level less on most paths (run S11 against S9).
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
   -sink_clustering_buffer $cts_leaf_buffers -max_slew $cts_max_slew -sink_clustering_max_diameter $cts_cluster_diameter
 

@@ -79,8 +79,8 @@ detailed_route {*}$route_args -droute_time_limit $route_time_limit -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
 # The repair reads the nominal extraction. At the slow corner sign-off read the worst endpoint
-# 0.08 to 0.09 ns below it on the layouts of 1.2 and of run Y1, so the margin leaves about
-# 0.3 ns at sign-off.
+# 0.08 to 0.16 ns below its last figure on the layouts of 1.2, run Y1 and 1.3, so the margin
+# leaves 0.28 to 0.31 ns at sign-off.
 price_period_in_area $routed_area_per_period
 repair_extracted $routed_setup_margin $hold_margin [list -ext_model_file $rc_rules] $route_args \
   [list -slew_margin $limit_margin -cap_margin $limit_margin]

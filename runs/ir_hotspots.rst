@@ -1,11 +1,11 @@
-IR hot spots at virus load (S3, S7, S10)
-========================================
+IR hot spots at virus load (S3, S7, S10, S11)
+=============================================
 
-The IR analysis of sign-off runs S3 (release 1.0), S7 (release 1.1) and S10 (release 1.2) feeds each rail at its five taps on the
+The IR analysis of sign-off runs S3 (release 1.0), S7 (release 1.1), S10 (release 1.2) and S11 (release 1.3) feeds each rail at its five taps on the
 TopMetal1 straps and nowhere else, and takes its load from the virus run's window over the frame that runs on the
 first grid with the refit forced at line 16 (244,406 to 336,664 ns of 347,820). The maps and the tables below are
 drawn by ``scripts/ir_map.py`` (``make ir-map``) from the per-pin voltages of each run, on the DEF that it judged; the
-script fails on any other DEF. The maps are those of S10.
+script fails on any other DEF. The maps are those of S11.
 
 .. image:: ../doc/images/ir_VDD.png
    :width: 600
@@ -137,6 +137,39 @@ VSS   1167, 212        5.59       0.47      6.99        17.01              0.34 
   either edge; the crossing shows only in the spine, where the long run between the stages passes (0.19 mW within
   50 um of the VDD spot at y = 562 um).
 - No spot is over half the 2% limit at 1.25 times (12 mV), so none needs clearing, and ``ir_straps`` stays empty.
+
+Release 1.3 (S11)
+-----------------
+
+Release 1.3 changed the clock tree, the repair margins and the long-net length, and nothing in the grid or the taps
+(Power and area recovery on the 1.2 floorplan). On S11's layout the virus load draws 66.0 mW (65.977), 9.97 mW of it
+in the clock trees, and the worst drops are 5.38 mV on VDD and 5.88 mV on VSS (0.49%), 7.35 mV at 1.25 times.
+
+====  ===============  =========  ========  ==========  =================  ===================  =============================  ==================  ================
+Rail  Bin centre (um)  Drop (mV)  Drop (%)  x1.25 (mV)  Margin to 24.0 mV  Power in 50 um (mW)  Modules (mW)                   Clock buffers (mW)  Nearest tap (um)
+====  ===============  =========  ========  ==========  =================  ===================  =============================  ==================  ================
+VDD   1368, 338        5.38       0.45      6.73        17.27              0.52                 u_apply 0.52                   1 (0.01)            586
+VDD   1242, 12         5.25       0.44      6.56        17.44              0.24                 u_apply 0.20                   4 (0.04)            729
+VDD   1342, 188        5.24       0.44      6.55        17.45              0.37                 u_apply 0.34                   2 (0.03)            652
+VDD   1443, 62         5.21       0.43      6.51        17.48              0.38                 u_apply 0.33                   5 (0.04)            626
+VDD   1242, 538        4.84       0.40      6.06        17.94              0.55                 u_apply 0.28, u_crossing 0.15  9 (0.12)            601
+VDD   1568, 438        4.78       0.40      5.98        18.02              0.44                 u_apply 0.32                   12 (0.12)           376
+VSS   1292, 38         5.88       0.49      7.35        16.65              0.45                 u_apply 0.39                   8 (0.07)            744
+VSS   1393, 212        5.81       0.48      7.26        16.74              0.36                 u_apply 0.30                   2 (0.06)            610
+VSS   1468, 38         5.68       0.47      7.10        16.90              0.36                 u_apply 0.32                   4 (0.04)            634
+VSS   1568, 188        5.47       0.46      6.83        17.16              0.41                 u_apply 0.38                   3 (0.03)            464
+VSS   1368, 512        5.37       0.45      6.72        17.28              0.35                 u_apply 0.28, u_crossing 0.03  4 (0.04)            597
+VSS   1568, 438        5.22       0.43      6.53        17.47              0.44                 u_apply 0.32                   12 (0.12)           391
+====  ===============  =========  ========  ==========  =================  ===================  =============================  ==================  ================
+
+- The hot spots stay over the apply datapath in the south of the spine, 380 to 740 um from the nearest tap. The
+  worst VSS spot moved to the south edge of the spine, on a buffer of the ``clk_pix`` tree at (1,281.8, 26.8) um,
+  with 0.45 mW within 50 um; the worst VDD spot is a cell of the apply unit at (1,356.7, 332.3) um.
+- The crossing flops see at most 3.20 mV (VDD) and 3.27 mV (VSS) in the west bank and 2.24 and 2.98 mV in the east
+  bank, against 2.79, 2.99, 2.31 and 3.17 mV in S10. The bus keeps four repeaters a bit instead of six, and no hot
+  spot lies on either edge.
+- No spot is over half the 2% limit at 1.25 times (12 mV), so none needs clearing, and ``ir_straps`` stays empty.
+- The VSS map keeps the step at mid-height.
 
 Seen in the grid model
 ----------------------

@@ -51,12 +51,18 @@ T12    T8, SRAM clock pins at -0.15 ns built as skew         1,824    257       
 T13    T8, SRAM clock tree path of 0.25 ns in their views    1,620    573       1.652 .. 2.226    8.61
 =====  ====================================================  =======  ========  ================  ========
 
-Left to the libraries' pace the leaves aim at 94 ps at the registers. The clusters then stay small, and the builder
-delays the ungated branches with single-fanout buffers until they meet the gated ones, which carry a clock gate and
-three or four levels of their own. A slower leaf slew alone fills the clusters but spreads the arrivals (T4, T5); wider
-clusters alone tighten them and cost buffers (T6). Together (T8) the leaves fill up to the fanout limit, the
-single-fanout buffers fall from 32 to 16 and those with two loads from 32 to 13, and both skew and latency fall. T8
-went into the flow. Gate copies and useful skew changed nothing (T2, T3). T13's latency includes the 0.25 ns lead.
+Left to the libraries' pace the leaves aim at 94 ps at the registers, and the clusters stay small (six sinks on
+average in S10). The builder also delays ungated branches and lone clock gates with buffers that drive a single load,
+until they meet the gated subtrees, which carry a clock gate and three or four levels of their own. A slower leaf slew
+alone fills the clusters but spreads the arrivals (T4, T5); wider clusters alone tighten them and cost buffers (T6).
+Together (T8) the leaves fill up to the fanout limit, and buffers, skew and latency fall. T8 went into the flow. Gate
+copies and useful skew changed nothing (T2, T3). T13's latency includes the 0.25 ns lead.
+
+The single-load buffers were not removed. The builder's own fanout table for ``clk_pix`` (CTS-0016) shows 16 against
+32 in T8, but it leaves out the gated subtrees. Over the whole tree, on the tree stage's database, ``make
+clock-causes`` counts 149 buffers with one load in S11 against 123 in S10: 102 drive another buffer (86), 25 a clock
+gate alone (5), 22 a register or SRAM (32). What brought the power down is the fuller leaves: 1,269 leaves against 1,351,
+1,715 buffers in both trees against 1,802. A tree without the lone gates' balancing buffers was not found.
 
 Runs
 ----

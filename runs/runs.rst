@@ -12,13 +12,14 @@ router's estimates. After routing they come from the flow's extraction, with the
 and DRC the router's own marker count (for ``S*``, sign-off's DRC deck). Area is standard-cell area and cells the
 instance count, both without fill. A dash is a figure that the run did not reach or did not record.
 
-Runs R7 to R18, X1 to X6 and H1, H2 were made in build folders of their own, each from a copy of the flow with the change in
-its row, and S5 to S10 from clean checkouts; for ``S*`` rows from release 1.1 on, setup and hold are sign-off's. Records of the runs: ``cts_tree.rst`` (C1, C2), ``channels.rst`` (G1 to G8),
+Runs R7 to R18, X1 to X6, H1, H2 and Y1 to Y7 were made in build folders of their own, each from a copy of the flow with the change in
+its row, and S5 to S11 from clean checkouts; for ``S*`` rows from release 1.1 on, setup and hold are sign-off's. Records of the runs: ``cts_tree.rst`` (C1, C2), ``channels.rst`` (G1 to G8),
 ``route_timing.rst`` (R1 to R4), ``outline_closure.rst`` (R5, R6, E1), ``clock_causes.rst`` (A1, the 1.0 layout read
-again), ``clock_recovery.rst`` (R7 to R18 and the partial sign-offs P1 to P7), ``signoff_full.rst`` (S1 to S8),
+again), ``clock_recovery.rst`` (R7 to R18 and the partial sign-offs P1 to P7), ``signoff_full.rst`` (S1 to S11),
 ``ir_hotspots.rst``, ``vss_spine_straps.rst`` and ``scan_flop_power.rst`` (IR and power of the sign-off runs),
-``crossing_stages.rst`` (X1 to X6 and H1, H2, release 1.2), ``full_drc_deck.rst`` (D1, D2; the 103 markers of D2
-are the minimum-density rules of the unfilled block).
+``crossing_stages.rst`` (X1 to X6 and H1, H2, release 1.2), ``full_drc_deck.rst`` (D1 to D3; the markers of D2 and
+D3 are the minimum-density rules of the unfilled block), ``slack_correlation.rst`` (the flow against sign-off on S10's
+layout) and ``power_recovery.rst`` (Y1 to Y7 and the tree probes T1 to T13, release 1.3).
 
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======
 Run  Change                                             Stage reached  Setup  TNS     Hold   Overflow  DRC  Area (um2)  Cells
@@ -72,4 +73,13 @@ S9   make signoff, clean checkout of 1e876ec (X6)       sign-off       +0.45  0.
 S10  make signoff --release, clean checkout b078896     sign-off       +0.45  0.00    +0.12  0         0    1,054,970   64,521
 D1   whole DRC deck on S7's layout, stopped             DRC deck       -      -       -      -         0    -           -
 D2   whole DRC deck on S9's layout (S10's GDS)          DRC deck       -      -       -      -         103  -           -
+Y1   routed margin 0.38, hold 0.07, power recovery      final          +0.23  0.00    +0.11  0         0    1,044,686   63,862
+Y2   Y1, tree T8, hold margins by class, margin 0.40    final          +0.20  0.00    +0.11  0         0    1,029,382   62,507
+Y2a  Y2, ECO to 0.27 / 0.065 ns on scaled wires         ECO            +0.15  0.00    +0.11  0         0    -           -
+Y3   Y2, SRAM clock lead 0.10 ns in the flow's views    final          +0.24  0.00    +0.12  0         0    1,035,545   63,481
+Y4   Y2, long nets split every 600 um                   final          +0.24  0.00    +0.10  0         0    1,021,179   60,954
+Y5   Y4, long nets split every 800 um                   final          +0.20  0.00    +0.10  0         0    1,017,844   60,671
+Y6   Y4 without the power recovery                      final          +0.33  0.00    +0.10  0         0    1,023,186   60,919
+Y7   Y4, tree skew bound 0.2 ns, SRAM clock lead        final          +0.25  0.00    +0.10  0         0    -           -
+S11  make signoff --release, clean checkout 0f2111a     sign-off       +0.28  0.00    +0.10  0         0    1,021,179   60,954
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======

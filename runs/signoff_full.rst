@@ -1,4 +1,4 @@
-Full sign-off of the routed block (S1 to S10)
+Full sign-off of the routed block (S1 to S11)
 =============================================
 
 S1 and S2 are ``signoff run signoff/ccm.toml -j 8`` on ``build/flow/final`` (DEF and GDS), with the kit's extra DRC
@@ -337,3 +337,64 @@ DRC rules and density were run on the same GDS as run D2 (The kit's whole DRC de
 
 Release 1.1 still rebuilds: ``make final FLOW_THREADS=8`` in a clean checkout of commit ``a0e3f7c`` (tag ``v1.1``)
 gave the DEF and GDS of S7 (SHA-256 ``13998edf...`` and ``8b20cafd...``), in 8 minutes.
+
+S11: release 1.3, release bars, from a clean checkout
+-----------------------------------------------------
+
+Release 1.3 changed the clock tree, the hold margins, the routed setup margin, the long-net length and added power
+recovery on the global routes (Power and area recovery on the 1.2 floorplan). The record was renewed first, with
+``signoff run signoff/ccm.toml --record --only bench,size,placement,slack,exceptions,constrained,power,routing`` on a
+build of the committed flow whose final DEF equals run Y4's (commit ``0f2111a``). S11 is ``make signoff FLOW_THREADS=8
+SIGNOFF_ARGS=--release`` in a fresh clone of commit ``0f2111a`` with an empty build folder, 42 minutes. It built the
+same DEF and GDS as that build (SHA-256 ``585e3933...`` and ``2940d517...``) and passed every check under the release
+bars, and the own checks after it passed (routed floorplan 13 of 13, scan shift through 9 chains of 8,400 flops, the
+four-state reset check, the clock report at three corners, clock causes with the SRAM neighbours, 765 hold cells
+classed, chain ends, crossing report, slack correlation, the final netlist's equivalence in 111 s, hand-off):
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1347 s
+   PASS  drc          3 of 3 items passed, 1417 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  rtl          7 of 7 items passed, 2103 s
+           note: not a full proof: 277 of 29222 compare points rest on 20000 random cycles (u_apply.s2_clip[0], ...)
+   PASS  goals        11 of 11 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS ccm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+======================  ===========  ==========
+Mode, corner            Setup (ns)   Hold (ns)
+======================  ===========  ==========
+func, slow              +0.281       +0.357
+func, typical           +2.242       +0.204
+func, fast              +2.817       +0.101
+shift, slow             +15.561      +0.357
+shift, fast             +18.208      +0.101
+======================  ===========  ==========
+
+======================================  =====================  =====================
+Figure                                  S10 (X6, release 1.2)  S11 (Y4, release 1.3)
+======================================  =====================  =====================
+Worst setup, worst hold                 +0.449, +0.121 ns      +0.281, +0.101 ns
+Clock skew over the registers           225 ps                 202 ps
+Port skew, clock slew                   60 ps, 89 ps           56 ps, 93 ps
+Power, virus workload (load window)     68.0 mW (67.9987)      66.0 mW (65.977)
+Clock tree power, virus workload        11.28 mW               9.97 mW
+Sequential, combinational, macros       34.16, 21.25, 1.31 mW  34.61, 20.09, 1.31 mW
+IR drop, VDD and VSS                    5.48, 6.10 mV          5.38, 5.88 mV
+DRC markers, router markers             0, 0                   0, 0
+Placed cells, cell area                 64,521, 1.055 mm2      60,954, 1.021 mm2
+Die, utilization                        4.567 mm2, 51.8%       4.567 mm2, 51.1%
+Wire length                             4.57 m                 4.51 m
+Coverage, lines and branches            96.6%, 93.2%           96.6%, 93.2%
+Mutants, all and control                30 of 30, 17 of 20     30 of 30, 17 of 20
+======================================  =====================  =====================
+
+The worst setup slack sits 31 ps above the 0.25 ns that release 1.3 keeps: on this layout sign-off read the worst
+endpoint 0.16 ns below the routed repair's last nominal figure (0.439 ns), against 0.08 ns on S10's (Slack
+correlation: the flow against sign-off). The ``rtl`` check proved the next states of 8,123 of the 8,400 registers and left
+277 points to its random cycles, three more than S10's 274, among them ``u_apply.s2_clip[0]`` and ``[1]``. The kit's extra DRC rules and density were run on the same GDS as run D3.
+
+Release 1.2 still rebuilds: ``make final FLOW_THREADS=4`` in a clean checkout of commit ``b078896`` gave the DEF and
+GDS of S10 (SHA-256 ``efe4ff2e...`` and ``de0e4741...``), in 4 minutes 35 seconds.

@@ -43,12 +43,34 @@ What changed in the flow (runs Y1 to Y4, run record *Power and area recovery on 
 
 - The routed repair's setup margin stays on the nominal extraction and comes down from 0.45 to 0.40 ns. Sign-off read
   the worst endpoint 0.08 to 0.09 ns below the flow's last nominal figure on S10 and on run Y1 (0.396 to 0.310 ns),
-  so the margin leaves about 0.3 ns at sign-off.
+  so the margin was to leave about 0.3 ns at sign-off; on 1.3's layout it left 0.281 ns (below).
 - The hold margin is 0.06 ns for every endpoint, and 0.10 ns at the SRAM clock pins and at the first crossing stage,
   set as extra hold uncertainty on those clock pins in the flow's sessions only (``hold_margin_by_class``).
 - A second route to the same end, an ECO stage that repaired to 0.27 ns of setup and 0.065 ns of hold on the scaled
   extraction (run Y2a), inserted 3,472 buffers in one round and left setup at +0.150 ns, worse than the +0.200 ns
   that it started from. It was not kept, and the ECO stage still repairs only endpoints below zero.
 
-Not checked: the table was made on one layout per release. The typical corner has no row, since sign-off times it in
+On release 1.3's layout (S11's files, the same command run by ``make signoff``) the same rows read:
+
+.. code-block:: text
+
+                                              worst slack                   sign-off - nominal        sign-off - scaled
+   mode  corner check class         count  nominal   scaled  signoff   near     mean      p1     max     mean      p1     max
+   func  slow   setup crossing        954    2.147    1.871    1.905    104   -0.051  -0.383  -0.027   -0.018  -0.023   0.035
+   func  slow   setup SRAM inputs     939    1.205    0.898    0.941     49   -0.341  -0.475  -0.201    0.017  -0.012   0.043
+   func  slow   setup SRAM outputs    780    1.131    1.091    1.091    780   -0.001  -0.025   0.012    0.002  -0.006   0.017
+   func  slow   setup ports           219    1.282    1.203    1.225    147   -0.054  -0.085  -0.028    0.013  -0.002   0.122
+   func  slow   setup flop to flop  16775    0.439    0.237    0.281    776   -0.116  -0.310  -0.028    0.067  -0.024   0.114
+   func  fast   hold  crossing        954    0.114    0.114    0.123    894   -0.017  -0.103   0.016    0.002  -0.009   0.022
+   func  fast   hold  SRAM inputs     939    0.183    0.153    0.145    939   -0.052  -0.112  -0.012   -0.003  -0.012   0.015
+   func  fast   hold  SRAM outputs    780    1.655    1.661    1.663    780    0.001  -0.009   0.010    0.000  -0.002   0.003
+   func  fast   hold  ports           138    0.126    0.122    0.155    138    0.014  -0.010   0.044    0.024   0.009   0.063
+   func  fast   hold  flop to flop  16850    0.105    0.100    0.101  16528   -0.009  -0.042   0.020   -0.001  -0.011   0.028
+
+The class margins held: at the fast corner sign-off's worst hold is +0.145 ns at the SRAM inputs, +0.123 ns at the
+crossing and +0.101 ns flop to flop. At slow setup sign-off read the worst endpoint 0.16 ns below the nominal figure
+(0.439 against 0.281 ns), twice the gap of S10's layout, and the near flop to flop endpoints 0.024 ns below the
+scaled figure in the worst percent. The 0.40 ns margin therefore left 31 ps above the 0.25 ns that release 1.3 keeps.
+
+Not checked: the tables were made on one layout per release. The typical corner has no row, since sign-off times it in
 ``func`` only and no margin is set there.
