@@ -144,5 +144,68 @@ The target is listed as missed with Y4's 515 cells. What limits it is the 400 ps
 already spreads over about 0.2 ns at the slow corner, and the macros would have to stand 0.35 ns before their
 launching registers.
 
-Not checked: no variant was repeated with another seed or thread count, and Y7 went no further than the flow's own
-reports. The stream power of these trials was not measured.
+Release 1.3 against 1.2 (S10 to S11)
+------------------------------------
+
+S11 is the clean-checkout sign-off of Y4's settings and built Y4's DEF again (Full sign-off of the routed block).
+Power by group is sign-off's at virus load:
+
+=====================  ==========  ==========  ==========
+Power group            S10 (mW)    S11 (mW)    Change
+=====================  ==========  ==========  ==========
+Sequential             34.159      34.607      +0.448
+Combinational          21.253      20.088      -1.165
+Clock                  11.279      9.973       -1.306
+Macro                  1.308       1.308       0.000
+Total                  67.999      65.977      -2.022
+=====================  ==========  ==========  ==========
+
+Area and power of the instances by class, from sign-off's instance power list and the cells' LEF sizes. Classes go
+by instance name: hold cells are those that hold repair inserted (``hold*``), and the buffers that it resized into
+delay cells stay in their own class.
+
+=================  ========  ==========  ========  ========  ==========  ========
+Class              S10       S10 um2     S10 mW    S11       S11 um2     S11 mW
+=================  ========  ==========  ========  ========  ==========  ========
+Flops              8,400     534,275     34.16     8,400     534,045     34.61
+Logic              37,337    361,688     11.45     37,268    360,153     11.46
+Repair buffers     7,201     56,591      3.73      7,187     55,361      4.64
+Ties               3,843     27,891      0.00      3,843     27,891      0.00
+Clock buffers      1,802     26,487      11.14     1,715     21,312      9.83
+Long-net buffers   3,463     26,476      5.09      1,568     11,922      3.12
+Hold cells         2,100     17,783      0.22      601       6,840       0.07
+Port buffers       364       3,720       0.91      364       3,611       0.94
+All cells          64,521    1,054,970   68.00     60,954    1,021,179   65.98
+=================  ========  ==========  ========  ========  ==========  ========
+
+Hold cells by the pins that they feed (``make hold-report``, fast corner, resized buffers included):
+
+=====================  ======  ======
+Class                  S10     S11
+=====================  ======  ======
+Scan path              48      19
+Functional data        1,436   204
+SRAM inputs            798     515
+Output ports           38      11
+Mixed                  7       16
+Total                  2,327   765
+Area (um2)             21,230  9,268
+=====================  ======  ======
+
+Clock figures (``make clock-report`` on the routed database, tree stage figures from the tree builder):
+
+=========================================  ==================  ==================
+Figure                                     S10                 S11
+=========================================  ==================  ==================
+``clk_pix`` latency, slow                  1.894 .. 2.273 ns   1.787 .. 2.167 ns
+``clk_pix`` skew, slow / typical / fast    379 / 268 / 206 ps  380 / 232 / 171 ps
+``clk_fab`` skew, slow / typical / fast    71 / 49 / 40 ps     66 / 42 / 26 ps
+``clk_pix`` leaves, path depth             1,351, 8 to 10      1,269, 7 to 9
+Clock buffers, both trees                  1,802               1,715
+Clock tree power at virus load             11.28 mW            9.97 mW
+Worst clock slew at a register (typical)   89 ps               93 ps
+=========================================  ==================  ==================
+
+Not checked: no variant was repeated with another placement seed; Y4 with four threads and S11 with eight gave the
+same DEF. Y7 went no further than the flow's own reports. The stream power of the trials was not measured; that of
+1.3's layout is in the integration notes (section Power).
