@@ -472,19 +472,19 @@ Fill and density
 ----------------
 
 The block is handed over without metal or active fill. Its rows hold plain filler cells (``sg13g2_fill_*``), which
-carry only the supply rails. The kit's density rules, run once on the release GDS (run D2, in the run record The
+carry only the supply rails. The kit's density rules, run once on the release GDS (run D3, in the run record The
 kit's whole DRC deck and its density rules), give these densities over the block's outline:
 
 ==========  ==========  ===============  =================================================================
 Layer       Density     Kit's bounds     Markers on the block alone
 ==========  ==========  ===============  =================================================================
-Activ       32.64%      35% to 55%       global minimum (AFil.g); every 800 um window at 25% or more
-GatPoly     24.62%      at least 15%     none
-Metal1      25.60%      35% to 60%       global minimum (M1.j), 9 windows under 25% (M1Fil.h)
-Metal2      14.82%      35% to 60%       global minimum (M2.j), 22 windows under 25% (M2Fil.h)
-Metal3      18.93%      35% to 60%       global minimum (M3.j), 20 windows under 25% (M3Fil.h)
-Metal4      17.97%      35% to 60%       global minimum (M4.j), 20 windows under 25% (M4Fil.h)
-Metal5      14.90%      35% to 60%       global minimum (M5.j), 24 windows under 25% (M5Fil.h)
+Activ       32.54%      35% to 55%       global minimum (AFil.g); every 800 um window at 25% or more
+GatPoly     24.79%      at least 15%     none
+Metal1      25.39%      35% to 60%       global minimum (M1.j), 10 windows under 25% (M1Fil.h)
+Metal2      14.68%      35% to 60%       global minimum (M2.j), 22 windows under 25% (M2Fil.h)
+Metal3      18.47%      35% to 60%       global minimum (M3.j), 20 windows under 25% (M3Fil.h)
+Metal4      17.95%      35% to 60%       global minimum (M4.j), 20 windows under 25% (M4Fil.h)
+Metal5      15.26%      35% to 60%       global minimum (M5.j), 24 windows under 25% (M5Fil.h)
 TopMetal1   17.56%      25% to 70%       global minimum (TM1.c)
 TopMetal2   0.00%       25% to 70%       global minimum (TM2.c); the layer is the chip's
 ==========  ==========  ===============  =================================================================
@@ -507,8 +507,8 @@ counts.
 DRC deck
 --------
 
-The release sign-off (run S10) ran the kit's main DRC rules with no marker. The kit's whole deck, main rules, extra
-rules and density, was run once on the same GDS (run D2, 85 minutes): the 862 rules of the main and extra decks gave
+The release sign-off (run S11) ran the kit's main DRC rules with no marker. The kit's whole deck, main rules, extra
+rules and density, was run once on the same GDS (run D3, 68 minutes): the 862 rules of the main and extra decks gave
 no marker, and the density rules gave only the minimum-density markers above. The deck takes the SRAM macros as
 black boxes.
 

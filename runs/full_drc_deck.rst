@@ -1,5 +1,5 @@
-The kit's whole DRC deck and its density rules (D1, D2)
-=======================================================
+The kit's whole DRC deck and its density rules (D1 to D3)
+=========================================================
 
 The sign-off command runs the kit's main DRC rules on every run, and leaves the extra rules and the density rules
 out at this size, at a release too. Both were run once with the configuration's deck set switched to the whole deck,
@@ -56,3 +56,36 @@ to be fixed in the layout, and there is none. The release sign-off (S10) runs th
 
 Not checked: the inside of the kit's SRAM macros, which the deck takes as black boxes, and the density that the
 chip's fill will give, which only the chip can check.
+
+D3: release 1.3
+---------------
+
+D3 is the same command on release 1.3's GDS (the files of a build of commit ``0f2111a``'s flow, whose GDS equals
+S11's, SHA-256 ``2940d517...``), four threads beside other runs, 68 minutes. The 862 rules of the main and extra decks
+gave no marker: front end 41 and wells 9 (10 and 9 minutes), back end 540 (9 minutes), and the six extra parts 179,
+1, 1, 1, 2 and 88 rules (14 to 56 minutes, one core each). The density rules gave 104 markers, all of them
+minimum-density rules of the unfilled block:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 16 items passed, 4102 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1304.88, 875.07) in ccm
+           fail rule/M1Fil.h: 10 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 ...
+           ...
+
+==============  ==========  ================  ==========================================================
+Layer           Density     Kit's bounds      Markers
+==============  ==========  ================  ==========================================================
+Activ           32.54%      35% to 55%        AFil.g (global minimum), 1
+GatPoly         24.79%      at least 15%      none
+Metal1          25.39%      35% to 60%        M1.j (global minimum), 1; M1Fil.h (800 um windows), 10
+Metal2          14.68%      35% to 60%        M2.j, 1; M2Fil.h, 22
+Metal3          18.47%      35% to 60%        M3.j, 1; M3Fil.h, 20
+Metal4          17.95%      35% to 60%        M4.j, 1; M4Fil.h, 20
+Metal5          15.26%      35% to 60%        M5.j, 1; M5Fil.h, 24
+TopMetal1       17.56%      25% to 70%        TM1.c (global minimum), 1
+TopMetal2       0.00%       25% to 70%        TM2.c (global minimum), 1; the layer is the chip's
+==============  ==========  ================  ==========================================================
+
+Against D2 one more Metal1 window falls below 25%, and no maximum-density rule has a marker. The release sign-off
+(S11) runs the main rules, with no marker.

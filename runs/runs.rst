@@ -82,4 +82,5 @@ Y5   Y4, long nets split every 800 um                   final          +0.20  0.
 Y6   Y4 without the power recovery                      final          +0.33  0.00    +0.10  0         0    1,023,186   60,919
 Y7   Y4, tree skew bound 0.2 ns, SRAM clock lead        final          +0.25  0.00    +0.10  0         0    -           -
 S11  make signoff --release, clean checkout 0f2111a     sign-off       +0.28  0.00    +0.10  0         0    1,021,179   60,954
+D3   whole DRC deck on S11's GDS                        DRC deck       -      -       -      -         104  -           -
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======

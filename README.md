@@ -9,7 +9,7 @@ a 136-bit raw-capture bus across the block on its own clock. The block is one fl
 
 ![Routed layout](doc/images/ccm_routed.png)
 
-*Routed layout of run S10: STAT stack west, STATE stack east, GRID macros south, TopMetal1 straps north to south,
+*Routed layout of run S11: STAT stack west, STATE stack east, GRID macros south, TopMetal1 straps north to south,
 the crossing bus across the macro-free band between the west and east edges.*
 
 ## Status
@@ -23,9 +23,11 @@ and area recovery on the 1.2 floorplan*). `make signoff SIGNOFF_ARGS=--release` 
 sign-off of the routed block*), and the project's own checks that it runs after the command passed. The record had
 been renewed with `--record` on a build of the same commit's flow, whose final DEF and GDS equal S11's. The kit's
 whole DRC deck, extra rules and density included, was run once on the release GDS as run D3 (`-D decks=full`, run
-record *The kit's whole DRC deck and its density rules*). Release 1.3 is the commit tagged `v1.3`, which carries this
+record *The kit's whole DRC deck and its density rules*): no marker in the 862 main and extra rules, and only
+minimum-density markers, so the block is handed over unfilled. Release 1.3 is the commit tagged `v1.3`, which carries this
 status and the manifest `runs/ccm-1.3-manifest.txt`. The commits after `0f2111a` change documents, records and two
-comments in the flow's scripts; `make final` in a clean checkout of the tagged commit gives S11's DEF and GDS again.
+comments in the flow's scripts; `make final FLOW_THREADS=8` in a clean checkout of commit `60ef6c8`, the last to
+touch those scripts, gave S11's DEF and GDS again.
 
 **Release 1.2** is commit `139d7cb`, tagged `v1.2`, with the layout and sign-off inputs of commit `b078896`, signed off
 as run S10 (`--release`). `make final FLOW_THREADS=4` in a clean checkout of `b078896` rebuilt that layout on
@@ -61,7 +63,7 @@ stream-power` on the final database.
 | routed wire from each `cross_in` pin to its flop, and from each stage-2 flop to its pin, at most 300 um | 224 and 141 um | 206 and 125 um | met |
 | `clk_fab` skew, at most 150 ps at every corner (slow / typical / fast) | 71 / 49 / 40 ps | 66 / 42 / 26 ps | met |
 | DRC (main deck), LVS, antennas | 0, clean, 0 | 0, clean, 0 | met |
-| kit's whole DRC deck, no marker outside the minimum-density rules | D2 | D3 | see run D3 |
+| kit's whole DRC deck (`-D decks=full`), no marker outside the minimum-density rules | 862 rules, 0 markers; 103 minimum-density markers (D2) | 862 rules, 0 markers; 104 minimum-density markers, no maximum (D3) | met; handed over unfilled |
 | equivalence of the final netlist with the RTL | equivalent | equivalent | met |
 | scan shift, latency, crossing latency, throughput | pass, 14, 2, 1000 per kcycle | pass, 14, 2, 1000 per kcycle | met |
 
