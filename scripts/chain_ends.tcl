@@ -7,11 +7,7 @@ proc fail {message} {
 }
 
 # INPUTS
-foreach name {CHECK_CORNER CHECK_DB CHECK_SPEF CHECK_CHAINS CHECK_REPORT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-}
+require_env {CHECK_CORNER CHECK_DB CHECK_SPEF CHECK_CHAINS CHECK_REPORT}
 set corner $::env(CHECK_CORNER)
 set checks {slow {max setup} fast {min hold}}
 if {![dict exists $checks $corner]} {

@@ -7,11 +7,7 @@ proc fail {message} {
 }
 
 # INPUTS
-foreach name {CHECK_DB CHECK_SPEF CHECK_REPORT} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-}
+require_env {CHECK_DB CHECK_SPEF CHECK_REPORT}
 require_files database $::env(CHECK_DB) parasitics $::env(CHECK_SPEF)
 set sdc [shift_sdc]
 

@@ -7,6 +7,8 @@ import re
 import sys
 import textwrap
 
+from ir_map import InputError, number
+
 CHECKS = {"max": "setup", "min": "hold"}
 NEAR_NS = 1.0                             # sign-off slack above the class's worst that still counts as near
 UNMATCHED_LIMIT = 0.01
@@ -23,20 +25,6 @@ CLASS_RULES = [
     ("flop to flop", "every other endpoint of functional mode"),
 ]
 CLASSES = [name for name, _ in CLASS_RULES]
-
-
-class InputError(Exception):
-    pass
-
-
-def number(text, path, line):
-    try:
-        value = float(text)
-    except ValueError:
-        raise InputError(f"{path}:{line}: cannot parse '{text}' as a number")
-    if not math.isfinite(value):
-        raise InputError(f"{path}:{line}: '{text}' is not a finite number")
-    return value
 
 
 # An escaped bracket and a bare one name the same pin, so names are compared without backslashes.

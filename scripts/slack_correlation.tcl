@@ -7,11 +7,7 @@ proc fail {message} {
 }
 
 # INPUTS
-foreach name {CHECK_MODE CHECK_CORNER CHECK_DB CHECK_SPEF CHECK_TABLE} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    fail "$name is not set"
-  }
-}
+require_env {CHECK_MODE CHECK_CORNER CHECK_DB CHECK_SPEF CHECK_TABLE}
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set sdcs [dict create func $func_sdc shift $shift_sdc]

@@ -1,6 +1,14 @@
 # INPUTS
-# Arguments go in pairs of a description and a file. A fault goes to the fail proc of the script
-# that sources this file, which names its own check.
+# A fault goes to the fail proc of the script that sources this file, which names its own check.
+proc require_env {names} {
+  foreach name $names {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      fail "$name is not set"
+    }
+  }
+}
+
+# Arguments go in pairs of a description and a file.
 proc require_files {args} {
   foreach {what path} $args {
     if {![file isfile $path]} {
