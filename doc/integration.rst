@@ -208,9 +208,9 @@ The pin loads are the capacitance of the clock pins in the slow corner's Liberty
 release 1.1: 85.8 and 16.8 fF). Each is the wire from the pin to the root buffer of its tree and that buffer's input.
 In 1.3 the tree builder put the ``clk_pix`` root buffer near the core centre, at (1,267.4, 973.4) um, so the pin
 drives 879 um of net (30 um in 1.2, 672 um in 1.1), and the chip's clock driver sees about nine times 1.2's load. The
-``clk_fab`` root buffer stands 141 um from its pin (126 um in 1.2). The two clocks are asynchronous to each other and no data passes between them. Both trees are
-built and balanced inside the block, so the chip's tree ends at one pin per clock and takes the block's insertion
-delay as the latency of that pin.
+``clk_fab`` root buffer stands 141 um from its pin (126 um in 1.2). The two clocks are asynchronous to each other
+and no data passes between them. Both trees are built and balanced inside the block, so the chip's tree ends at one
+pin per clock and takes the block's insertion delay as the latency of that pin.
 
 The latencies below run from the edge at the pin to every flop and SRAM clock pin of the clock, the late arrival
 without derates, on extracted wires, with the constraints' ``sg13g2_buf_4`` driving the pin. The minimum and maximum

@@ -43,8 +43,9 @@ wrappers' clock-gated capture banks, commit `a55424d`). The testbench and its ca
 ### Release 1.3 targets
 
 Power and area recovery, each figure against 1.2's. Sign-off figures are those of runs S10 and S11; own figures those
-of `make hold-report`, `make clock-report`, `make clock-causes`, `make crossing-report`, `make chain-ends` and `make
-stream-power` on the final database.
+of `make hold-report`, `make clock-report`, `make clock-causes`, `make crossing-report` and `make chain-ends` on the
+final database of each run, and of `make stream-power` on S10's build and on a build of commit `0f2111a` whose final
+DEF equals S11's.
 
 | target | 1.2 (S10) | 1.3 (S11) | state |
 |---|---|---|---|
