@@ -6,13 +6,13 @@ nearest. We synthesized the whole block at each value and placed two of them on 
 (2,449.92 x 1,636.74 um core). Synthesis is ``make synth`` with ``SYNTH_PARAMETERS=TERMS=N``, and placement is
 ``make place`` in a build folder of its own, at commit ``7805244`` (the RTL of commit ``a75f225``).
 
-======  ================  ===========  ===========  ===================  ==========  ==========
-TERMS   synthesis cells   flops        placed cells cell area (um2)      utilization WNS placed
-======  ================  ===========  ===========  ===================  ==========  ==========
-2       50,393            8,261        55,116       952,596              55.3%       0.00 ns
-3       50,539            8,345        55,427       961,235              55.5%       0.00 ns
-4       57,218            9,500        not placed
-======  ================  ===========  ===========  ===================  ==========  ==========
+=====  ===============  =====  ============  ===============  ===========  ==========
+TERMS  synthesis cells  flops  placed cells  cell area (um2)  utilization  WNS placed
+=====  ===============  =====  ============  ===============  ===========  ==========
+2      50,393           8,261  55,116        952,596          55.3%        0.00 ns
+3      50,539           8,345  55,427        961,235          55.5%        0.00 ns
+4      57,218           9,500  not placed
+=====  ===============  =====  ============  ===============  ===========  ==========
 
 The first synthesis of the complete RTL (before the apply unit's coefficient path was rebuilt) gave 62,247 cells at
 ``TERMS`` = 3. The rebuilt coefficient path took the apply unit from 32,470 to 25,479 cells.
