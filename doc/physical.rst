@@ -435,10 +435,21 @@ Most of the ``clk_pix`` tree's skew is the SRAM clock pins, which the tree build
 shorter branches. We leave them early. Their data inputs hold 0.36 to 0.41 ns after the clock at the fast corner
 (``A_DIN`` in the kit's Liberty), against about 0.23 ns of clock to output of the launching flop, so an input
 launched by a flop clocked with its macro needs about 0.2 ns of delay. ``make clock-causes`` sets each macro's clock
-pin against the registers that launch into it and capture from it (``sram_clock.rpt``). At the fast corner the
-launching registers arrive 0.07 ns after their macro on average in S11, 0.00 to 0.11 ns by macro (0.04 ns, -0.06 to
-+0.10 ns in S9), and the capturing registers 0.09 ns after. The read data, which launches at the macro's clock, keeps
-more than 1 ns of setup slack. A lead of the macros' clocks in the tree (runs Y3 and Y7) took the hold cells on the
+pin against the registers that launch into it and capture from it (``sram_clock.rpt``). The registers' arrival minus
+their macro's, the mean over all of them and the range of the means by macro, on the routed layouts:
+
+======  ======  ====================  ====================  ========================  ========================
+Run     Corner  SRAM clock pins (ns)  Flops (ns)            Launching registers (ns)  Capturing registers (ns)
+======  ======  ====================  ====================  ========================  ========================
+S9      slow    1.894 .. 2.122        2.043 .. 2.273        0.168 (0.041 .. 0.269)    0.183 (0.041 .. 0.287)
+S9      fast    0.762 .. 0.858        0.798 .. 0.968        0.044 (-0.002 .. 0.099)   0.079 (0.022 .. 0.121)
+S11     slow    1.787 .. 2.003        1.961 .. 2.167        0.201 (0.055 .. 0.268)    0.211 (0.029 .. 0.292)
+S11     fast    0.686 .. 0.776        0.729 .. 0.858        0.072 (0.034 .. 0.109)    0.088 (0.034 .. 0.118)
+======  ======  ====================  ====================  ========================  ========================
+
+The macros now stand a little further ahead of their launching registers, which took the hold cells on their inputs
+from 798 to 515, but far from the 0.2 ns at the fast corner that would spare most of them. The read data, which
+launches at the macro's clock, keeps more than 1 ns of setup slack. A lead of the macros' clocks in the tree (runs Y3 and Y7) took the hold cells on the
 SRAM inputs from 515 to 454 at best but broke the 400 ps of skew that release 1.3 allows, so it was not kept.
 
 Once the tree is built the chains are ordered along it (section Scan). Then ``::clock_tree_built`` is set and the

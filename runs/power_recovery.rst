@@ -128,9 +128,10 @@ SRAM inputs: three attempts
 The SRAM inputs' hold at the fast corner is 0.36 to 0.41 ns (``A_DIN``, Liberty), against about 0.23 ns of clock to
 output of the launching flop, so a data input launched from a flop clocked with its macro needs about 0.2 ns of delay.
 ``make clock-causes`` sets each macro's clock pin against the registers that launch into it and capture from it
-(``sram_clock.rpt``). On S10 the launching registers arrived 0.04 ns after their macro on average at the fast corner
-(-0.06 to +0.10 ns), and on Y4 0.07 ns after (0.00 to +0.11 ns). The target of 300 hold cells on the SRAM inputs
-would need the macros about 0.2 ns ahead of their launching registers at the fast corner, 0.35 ns at the slow one.
+(``sram_clock.rpt``). On S10 the launching registers arrived 0.044 ns after their macro on average at the fast
+corner (-0.002 to 0.099 ns by macro), and on Y4 0.072 ns after (0.034 to 0.109 ns). The target of 300 hold cells
+on the SRAM inputs would need the macros about 0.2 ns ahead of their launching registers at the fast corner, 0.35 ns
+at the slow one.
 
 1. Margins by class (Y2, Y4): 507 and 515 cells. The count follows the clock, not the margin.
 2. A clock lead in the tree (Y3): the flow's SRAM views carry a clock tree path of 0.10, 0.07 and 0.05 ns on

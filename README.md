@@ -162,13 +162,14 @@ sign-off, and the three pairs of repeated script code share one helper each. Wha
 
 - Hold cells on the SRAM data inputs: 515 against the target of 300 (798 in 1.2). The macros' data inputs hold
   0.36 to 0.41 ns after the clock at the fast corner, against about 0.23 ns of clock to output of the launching flop,
-  and the launching registers arrive 0.00 to 0.11 ns after their macro, so nearly every data input needs one delay
-  cell. Fewer would need the macros clocked about 0.2 ns ahead of those registers at the fast corner. Three attempts
+  and the launching registers arrive 0.03 to 0.11 ns after their macro on average, so nearly every data input
+  needs one delay cell. Sparing most of them needs the macros clocked about 0.2 ns ahead of those registers at the
+  fast corner. Three attempts
   (hold margins by class; a clock lead of the macros in the tree; a tighter tree with that lead) gave 507, 454 and
   615 cells, and the one that gave 454 broke the 400 ps skew target (run record *Power and area recovery on the 1.2
   floorplan*, section SRAM inputs).
 - Worse than 1.2, each by design or with its cause: setup +0.281 against +0.449 ns and hold +0.101 against
-  +0.121 ns, since the margins were given back; `clk_pix` skew 380 against 379 ps at the slow corner; the worst clock
+  +0.121 ns, since the margins were given back; `clk_pix` skew 380 against 379 ps at the slow corner, as the new tree spreads; the worst clock
   slew at a register 93 against 89 ps, since the leaves now aim at 0.13 ns; the flops draw 34.61 against 34.16 mW at
   virus load, on the slower data edges of nets with fewer repeaters; the scan chains' last flops stand up to 2,128 um
   from their `scan_out` pins (1,785 um), with at least 25.81 ns of shift setup slack (26.10 ns) and 0.26 ns of hold
