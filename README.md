@@ -25,9 +25,10 @@ been renewed with `--record` on a build of the same commit's flow, whose final D
 whole DRC deck, extra rules and density included, was run once on the release GDS as run D3 (`-D decks=full`, run
 record *The kit's whole DRC deck and its density rules*): no marker in the 862 main and extra rules, and only
 minimum-density markers, so the block is handed over unfilled. Release 1.3 is the commit tagged `v1.3`, which carries this
-status and the manifest `runs/ccm-1.3-manifest.txt`. The commits after `0f2111a` change documents, records and two
-comments in the flow's scripts; `make final FLOW_THREADS=8` in a clean checkout of commit `60ef6c8`, the last to
-touch those scripts, gave S11's DEF and GDS again.
+status and the manifest `runs/ccm-1.3-manifest.txt`. The commits after `0f2111a` change documents, records, two
+comments in the flow's scripts and the input checks of three own report scripts: `make final FLOW_THREADS=8` in a
+clean checkout of commit `60ef6c8`, the last to touch the flow's scripts, gave S11's DEF and GDS again, and the hold
+cell, chain end and slack correlation reports of commit `dcb8246` on S11's build equal S11's own.
 
 **Release 1.2** is commit `139d7cb`, tagged `v1.2`, with the layout and sign-off inputs of commit `b078896`, signed off
 as run S10 (`--release`). `make final FLOW_THREADS=4` in a clean checkout of `b078896` rebuilt that layout on
