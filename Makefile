@@ -10,8 +10,9 @@ SIGNOFF ?= signoff
 SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/ccm_flow.sdc
 FUNC_SDC := constraints/ccm_func.sdc
+GRADE_SDC := constraints/ccm_func_150.sdc
 SHIFT_SDC := constraints/ccm_shift.sdc
-SDCS := $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC)
+SDCS := $(FLOW_SDC) $(FUNC_SDC) $(GRADE_SDC) $(SHIFT_SDC)
 LIBS := $(VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
         $(VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
         $(VIEWS)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib
@@ -22,6 +23,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_HOOKS)
 export FLOW_BUILD := $(BUILD)
 export FLOW_SDC := $(FLOW_SDC)
 export FLOW_SDC_FUNC := $(FUNC_SDC)
+export FLOW_SDC_GRADE := $(GRADE_SDC)
 export FLOW_SDC_SHIFT := $(SHIFT_SDC)
 export FLOW_THREADS
 export SYNTH_SOURCES := $(SOURCES)
@@ -78,10 +80,11 @@ detail: stitch
 
 timing: detail
 	$(call stage,timing_func,$(BUILD)/detail/inputs.sha256 flow/timing.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/detail/slack_func.rpt,FLOW_MODE=func $(PNR_RUN) flow/timing.tcl)
+	$(call stage,timing_func_150,$(BUILD)/detail/inputs.sha256 flow/timing.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/detail/slack_func_150.rpt,FLOW_MODE=func_150 $(PNR_RUN) flow/timing.tcl)
 	$(call stage,timing_shift,$(BUILD)/detail/inputs.sha256 flow/timing.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/detail/slack_shift.rpt,FLOW_MODE=shift $(PNR_RUN) flow/timing.tcl)
 
 place: timing
-	@cat $(BUILD)/detail/cells.rpt $(BUILD)/detail/slack_func.rpt $(BUILD)/detail/slack_shift.rpt
+	@cat $(BUILD)/detail/cells.rpt $(BUILD)/detail/slack_func.rpt $(BUILD)/detail/slack_func_150.rpt $(BUILD)/detail/slack_shift.rpt
 
 equiv: place
 	$(call stage,equiv,$(BUILD)/detail/inputs.sha256 $(SOURCES) tools/equiv/run.sh tools/equiv/job.yaml tools/equiv/netlist.tcl,$(BUILD)/equiv/work/report.json,$(EQUIV_RUN))
@@ -96,13 +99,13 @@ early: place
 
 checkfp: place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/detail/$(TOP).def --settings flow/settings.tcl \
-	  --chains $(BUILD)/stitch/chains.rpt --config signoff/$(TOP).toml
+	  --chains $(BUILD)/stitch/chains.rpt --config signoff/$(TOP)_common.toml
 
 # The routed design against the outline's utilization and the sign-off supply sources.
 checkfp-routed:
 	@test -f $(BUILD)/final/$(TOP).def || { echo "no final layout in $(BUILD)"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/final/$(TOP).def --settings flow/settings.tcl \
-	  --chains $(BUILD)/stitch/chains.rpt --config signoff/$(TOP).toml --stage routed
+	  --chains $(BUILD)/stitch/chains.rpt --config signoff/$(TOP)_common.toml --stage routed
 
 checkfp-selftest: place
 	@mkdir -p $(BUILD)/selftest
@@ -115,7 +118,7 @@ checkfp-selftest: place
 	else \
 	  cat $(BUILD)/selftest/broken.out; echo "check_floorplan failed for another reason"; exit 1; \
 	fi
-	$(PYTHON) tests/cases/move_source.py signoff/$(TOP).toml $(BUILD)/selftest/moved_source.toml
+	$(PYTHON) tests/cases/move_source.py signoff/$(TOP)_common.toml $(BUILD)/selftest/moved_source.toml
 	@if $(PYTHON) scripts/check_floorplan.py --def $(BUILD)/detail/$(TOP).def --settings flow/settings.tcl \
 	  --chains $(BUILD)/stitch/chains.rpt --config $(BUILD)/selftest/moved_source.toml > $(BUILD)/selftest/moved_source.out; then \
 	  cat $(BUILD)/selftest/moved_source.out; echo "check_floorplan passed a moved supply source"; exit 1; \
@@ -134,7 +137,7 @@ picture: place
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 SRAM_LIBS := $(foreach macro,$(MACROS),$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,\
   $(BUILD)/lib/$(macro)_$(corner).lib))
-REPORT_RUNS := func:slow func:typ func:fast shift:slow shift:fast
+REPORT_RUNS := func_150:slow func_150:typ func_150:fast func:slow shift:slow shift:fast
 KLAYOUT ?= klayout
 
 # The SRAM views state the read data's capacitance limit in farads, where the unit is pF.
@@ -238,6 +241,24 @@ ir-map-selftest:
 	$(PYTHON) tests/cases/break_voltage.py --fault column $(IR_SIGNOFF) signoff/$(TOP).toml $(BUILD)/selftest/ir
 	@if $(PYTHON) scripts/ir_map.py $(BUILD)/selftest/ir $(BUILD)/final/$(TOP).def $(BUILD)/selftest/ir/ccm.toml \
 	  $(BUILD)/selftest/ir/out > $(BUILD)/selftest/ir.out 2>&1; then \
+# SPEED GRADES
+# The 150 MHz grade's design description is written from design.json; the check fails on a copy
+# whose pixel clock was renamed.
+.PHONY: design-grades grade-design-selftest
+design-grades:
+	$(PYTHON) scripts/grade_design.py --out design_150.json
+
+grade-design-selftest:
+	@mkdir -p $(BUILD)/selftest
+	sed 's/"port": "clk_pix"/"port": "clk_pixel"/' design.json > $(BUILD)/selftest/design.json
+	@if $(PYTHON) scripts/grade_design.py --source $(BUILD)/selftest/design.json > $(BUILD)/selftest/grade.out; then \
+	  cat $(BUILD)/selftest/grade.out; echo "grade design passed a design without clk_pix"; exit 1; \
+	elif grep -q '^grade design: FAIL, .* has 0 clk_pix entries' $(BUILD)/selftest/grade.out; then \
+	  cat $(BUILD)/selftest/grade.out; echo "grade design failed the design without clk_pix, as it must"; \
+	else \
+	  cat $(BUILD)/selftest/grade.out; echo "grade design failed for another reason"; exit 1; \
+	fi
+
 	  cat $(BUILD)/selftest/ir.out; echo "ir_map passed a voltage file without its Voltage column"; exit 1; \
 	elif grep -q 'no column Voltage' $(BUILD)/selftest/ir.out; then \
 	  cat $(BUILD)/selftest/ir.out; echo "ir_map failed the broken voltage file, as it must"; \

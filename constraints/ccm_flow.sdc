@@ -1,8 +1,9 @@
 # FUNCTIONAL CONSTRAINTS
-# The layout flow keeps scan_en and test_mode live, so that scan_en gets a buffer tree and the
+# The layout is built for the 150 MHz grade, and the specification's 133 MHz constraints judge
+# the same layout. The layout flow keeps scan_en and test_mode live, so that scan_en gets a buffer tree and the
 # shift paths get hold repair at the functional periods. Sign-off holds both pins in each mode.
 set ::ccm_test_pins_free 1
-source [file join [file dirname [info script]] ccm_func.sdc]
+source [file join [file dirname [info script]] ccm_func_150.sdc]
 
 # TEST PINS
 set pixel_clock [at_mean_arrival clk_pix]

@@ -4,7 +4,12 @@ source $::env(FLOW_HOOKS)
 set build $::env(FLOW_BUILD)
 set flow_sdc $::env(FLOW_SDC)
 set func_sdc $::env(FLOW_SDC_FUNC)
+set grade_sdc $::env(FLOW_SDC_GRADE)
 set shift_sdc $::env(FLOW_SDC_SHIFT)
+
+# Constraints by mode: the specification's functional mode at 133 MHz, the 150 MHz grade's, and
+# scan shift.
+set mode_sdcs [dict create func $func_sdc func_150 $grade_sdc shift $shift_sdc]
 
 proc read_libraries {} {
   foreach lib $::slow_libs {
@@ -153,7 +158,11 @@ proc end_clear_of_synchronizers {chain} {
 # sign-off where wires dominate. On the 1.2 layout the worst percent of the SRAM inputs and of the
 # crossing's first stage lost up to 0.10 ns to sign-off, and flop to flop paths 0.05 ns. Their
 # clock pins get the difference as hold uncertainty, so that each class is padded to its own margin.
+# A clock pin's uncertainty replaces the clock's, so the constraints' own value is added back.
 proc hold_margin_by_class {} {
+  if {![info exists ::hold_uncertainty_ns]} {
+    error "the constraints set no hold_uncertainty_ns"
+  }
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -163,6 +172,6 @@ proc hold_margin_by_class {} {
       lappend pins [get_pins [$inst getName]/CLK]
     }
   }
-  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::hold_margin_wires}] $pins
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty_ns + $::hold_margin_wires}] $pins
   puts "hold margin: [llength $pins] clock pins of SRAMs and crossing stage 1 get [format %.3f $::hold_margin_wires] ns more"
 }

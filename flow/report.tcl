@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 set stage $::env(FLOW_STAGE)
 set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
-set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+set sdc [dict get $mode_sdcs $mode]
 
 read_corner_libraries [list $corner]
 read_db $build/$stage/$top.odb

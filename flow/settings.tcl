@@ -91,7 +91,6 @@ set max_wire_length 600                   ;# um, so that no long net hangs on a 
 set limit_margin 15                       ;# percent of each slew and capacitance limit kept in hand
 set hold_margin 0.06                      ;# flop to flop, fast corner
 set hold_margin_wires 0.04                ;# added at SRAM inputs and crossing stage 1
-set hold_uncertainty 0.05                 ;# the constraints' own, which a clock pin's uncertainty replaces
 set routed_setup_margin 0.40              ;# on the nominal extraction
 set recover_setup_margin 0.40             ;# kept at the slow corner when cells are sized down on global routes
 set routed_area_per_period 20             ;# percent of area that 1% of the period is worth; the core has room

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # One session a mode, because each mode's constraints replace the other's.
 set mode $::env(FLOW_MODE)
-set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+set sdc [dict get $mode_sdcs $mode]
 
 read_libraries
 read_db $build/detail/$top.odb

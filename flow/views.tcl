@@ -117,6 +117,6 @@ if {$view eq "lib"} {
 # Each mode's constraints as the timer reads them on the final layout, port budgets resolved
 # against the tree's mean arrival.
 if {$view eq "sdc"} {
-  read_checked_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+  read_checked_sdc [dict get $mode_sdcs $mode]
   write_sdc $build/views/${top}_$mode.sdc
 }

@@ -36,6 +36,12 @@ for unit in tests/unit/*/; do
   step "unit_$name" bash "$unit/run.sh" "$(pwd)/$out/unit/$name"
 done
 
+# SPEED GRADE
+# The 150 MHz grade's design description follows design.json, and its configuration reads.
+step grade_design python3 scripts/grade_design.py
+step grade_design_selftest make grade-design-selftest
+step grade_config signoff run signoff/ccm_150.toml --only lock,design -j 2 --out "$out/signoff_grade"
+
 # RTL SIGN-OFF: LOCK, DESIGN, BENCH, COVERAGE AND MUTANTS
 step signoff_function signoff_step --only lock,design,bench,coverage,mutants -j 8 --out "$out/signoff_function"
 

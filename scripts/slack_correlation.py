@@ -183,7 +183,9 @@ def main():
             if corner not in views:
                 raise InputError(f"run {run}: corner {corner} is not in corner_views")
             view = views[corner][0]
-            signoff = read_signoff_table(os.path.join(args.signoff, "timing", mode, view, "sta.tsv"))
+            # A grade's functional mode (func_150) is the func mode of that grade's sign-off run.
+            signoff_mode = mode.split("_")[0]
+            signoff = read_signoff_table(os.path.join(args.signoff, "timing", signoff_mode, view, "sta.tsv"))
             nominal = read_flow_table(os.path.join(args.tables, f"{mode}_{corner}_nominal.tsv"))
             scaled = read_flow_table(os.path.join(args.tables, f"{mode}_{corner}_scaled.tsv"))
 
@@ -237,27 +239,27 @@ def main():
     lines += ["", "Join:"]
     for mode, corner, view, joined, unmatched, share, moved in summaries:
         counts = " and ".join(f"{sum(1 for key in joined if key[1] == check)} {check}" for check in CHECKS.values())
-        lines.append(f"  {mode:<5} {corner:<4} {view:<16} {counts} endpoints joined, {len(unmatched)} unmatched "
+        lines.append(f"  {mode:<8} {corner:<4} {view:<16} {counts} endpoints joined, {len(unmatched)} unmatched "
                      f"({100 * share:.2f}%), {moved} with another startpoint in the flow")
         lines += [f"    unmatched {endpoint} {check}" for endpoint, check in unmatched[:5]]
 
     def numbers(values):
         return " ".join(f"{value:7.3f}" for value in values)
 
-    head = f"{'mode':<5} {'corner':<6} {'check':<5} {'class':<12} {'count':>6}"
+    head = f"{'mode':<8} {'corner':<6} {'check':<5} {'class':<12} {'count':>6}"
     diff_head = f"{'sign-off - nominal':^23}  {'sign-off - scaled':^23}"
     diff_columns = f"{'mean':>7} {'p1':>7} {'max':>7}  {'mean':>7} {'p1':>7} {'max':>7}"
     lines += ["", f"Near endpoints (sign-off within {NEAR_NS:.1f} ns of the class's worst), ns",
-              f"{'':<38} {'worst slack':^26} {'':>6}  {diff_head}",
+              f"{'':<41} {'worst slack':^26} {'':>6}  {diff_head}",
               f"{head} {'nominal':>8} {'scaled':>8} {'signoff':>8} {'near':>6}  {diff_columns}"]
     for row in results:
         mode, corner, _, check, name, count, worst_nominal, worst_scaled, worst_signoff, near = row[:10]
-        lines.append(f"{mode:<5} {corner:<6} {check:<5} {name:<12} {count:6d} {worst_nominal:8.3f} "
+        lines.append(f"{mode:<8} {corner:<6} {check:<5} {name:<12} {count:6d} {worst_nominal:8.3f} "
                      f"{worst_scaled:8.3f} {worst_signoff:8.3f} {near:6d}  {numbers(row[10:13])}  {numbers(row[13:16])}")
-    lines += ["", "All endpoints, ns", f"{'':<38}  {diff_head}", f"{head}  {diff_columns}"]
+    lines += ["", "All endpoints, ns", f"{'':<41}  {diff_head}", f"{head}  {diff_columns}"]
     for row in results:
         mode, corner, _, check, name, count = row[:6]
-        lines.append(f"{mode:<5} {corner:<6} {check:<5} {name:<12} {count:6d}  "
+        lines.append(f"{mode:<8} {corner:<6} {check:<5} {name:<12} {count:6d}  "
                      f"{numbers(row[16:19])}  {numbers(row[19:22])}")
 
     columns = ["mode", "corner", "signoff_corner", "check", "class", "endpoints", "worst_nominal_ns",

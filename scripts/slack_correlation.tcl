@@ -10,7 +10,7 @@ proc fail {message} {
 require_env {CHECK_MODE CHECK_CORNER CHECK_DB CHECK_SPEF CHECK_TABLE}
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-set sdcs [dict create func $func_sdc shift $shift_sdc]
+set sdcs $mode_sdcs
 if {![dict exists $sdcs $mode]} {
   fail "mode $mode is not one of [dict keys $sdcs]"
 }
