@@ -31,7 +31,7 @@ export SYNTH_SDC := $(FLOW_SDC)
 export SYNTH_DIR := $(BUILD)/synth
 
 .PHONY: ci synth floorplan scan pdn global stitch detail place timing equiv equiv-final early checkfp checkfp-routed checkfp-selftest picture clean \
-  cts route eco final gds netlist spef lib lef sdc views layout-picture signoff
+  cts groute route eco final gds netlist spef lib lef sdc views layout-picture signoff
 
 # A stage runs again only when the content of its inputs or its command changes: its folder
 # keeps the SHA-256 of the inputs of its last good run, and the previous stage's sum is among them.
@@ -155,8 +155,13 @@ cts: place $(SRAM_LIBS)
 	$(call stage,cts_timing,$(BUILD)/cts/inputs.sha256 flow/report.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/cts/timing/slack_shift_fast.rpt,$(call report_runs,cts))
 	@cat $(BUILD)/cts/timing/slack_*.rpt
 
-route: cts
-	$(call stage,route,$(BUILD)/cts/inputs.sha256 flow/route.tcl $(FLOW_COMMON) $(SDCS) $(SRAM_LIBS),$(BUILD)/route/$(TOP).odb,$(PNR_RUN) flow/route.tcl)
+# Global routing and its repairs are a stage of their own, so that a change is judged on the
+# global routes before detailed routing starts.
+groute: cts
+	$(call stage,groute,$(BUILD)/cts/inputs.sha256 flow/groute.tcl $(FLOW_COMMON) $(SDCS) $(SRAM_LIBS),$(BUILD)/groute/$(TOP).odb,$(PNR_RUN) flow/groute.tcl)
+
+route: groute
+	$(call stage,route,$(BUILD)/groute/inputs.sha256 flow/route.tcl $(FLOW_COMMON) $(SDCS) $(SRAM_LIBS),$(BUILD)/route/$(TOP).odb,$(PNR_RUN) flow/route.tcl)
 	$(call stage,route_timing,$(BUILD)/route/inputs.sha256 flow/report.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/route/timing/slack_shift_fast.rpt,$(call report_runs,route))
 	@cat $(BUILD)/route/timing/slack_*.rpt
 
@@ -219,8 +224,8 @@ signoff: final views
 	$(MAKE) checkfp-routed scan-shift xcheck clock-report clock-causes hold-report chain-ends crossing-report slack-correlation equiv-final handoff
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_shift equiv early selftest \
-	  lib cts cts_timing route route_timing eco final equiv_final views views_lib views_sdc handoff ir)
+	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_func_150 timing_shift equiv early selftest \
+	  lib cts cts_timing groute route route_timing eco final equiv_final views views_lib views_sdc handoff ir)
 	rm -f $(BUILD)/taps.json $(BUILD)/$(TOP).png
 
 # The test command of the README: model, unit tests, RTL sign-off, flow through placement.

@@ -175,3 +175,60 @@ proc hold_margin_by_class {} {
   set_clock_uncertainty -hold [expr {$::hold_uncertainty_ns + $::hold_margin_wires}] $pins
   puts "hold margin: [llength $pins] clock pins of SRAMs and crossing stage 1 get [format %.3f $::hold_margin_wires] ns more"
 }
+
+# ENDPOINT TABLE
+# The worst setup path of every endpoint below the threshold, with its logic depth and its data
+# path split into cell and wire delay. Each point's arrival less the one before it is a wire delay
+# where the point is a cell input or an output port, and a cell delay where it is a cell output.
+proc write_endpoint_table {file {threshold 0.0}} {
+  set table [open $file w]
+  puts $table [join {endpoint startpoint start_cell end_cell slack_ns depth launch_ns cell_ns wire_ns arrival_ns required_ns} \t]
+  set rows 0
+  foreach path [find_timing_paths -path_delay max -slack_max $threshold -group_path_count 10000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set points [get_property $path points]
+    set previous {}
+    set cells 0
+    set cell_delay 0.0
+    set wire_delay 0.0
+    foreach point $points {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne {}} {
+        set step [expr {$arrival - $previous}]
+        set port [get_ports -quiet [get_full_name $pin]]
+        if {$port eq {} && [get_property $pin direction] eq "output"} {
+          set cell_delay [expr {$cell_delay + $step}]
+          incr cells
+        } else {
+          set wire_delay [expr {$wire_delay + $step}]
+        }
+      } else {
+        set launch $arrival
+        set from_clock_pin [expr {[get_ports -quiet [get_full_name $pin]] eq {} && [get_property $pin direction] eq "input"}]
+      }
+      set previous $arrival
+    }
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set cell_names {}
+    foreach pin [list $start $end] {
+      if {[get_ports -quiet [get_full_name $pin]] ne {}} {
+        lappend cell_names port
+      } else {
+        lappend cell_names [get_property [get_cells -of_objects $pin] ref_name]
+      }
+    }
+    # The timer starts a path at the register's or SRAM's output, whose arrival (launch) holds the
+    # clock's latency and the clock-to-output or access time. A path that starts at a clock pin
+    # counts that arc as a cell but not as a level. Buffers and inverters count as levels.
+    set depth [expr {$from_clock_pin ? $cells - 1 : $cells}]
+    set last [lindex $points end]
+    puts $table [join [list [get_full_name $end] [get_full_name $start] {*}$cell_names \
+      [format %.4f [get_property $path slack]] $depth [format %.4f $launch] [format %.4f $cell_delay] \
+      [format %.4f $wire_delay] [format %.4f [get_property $last arrival]] [format %.4f [get_property $last required]]] \t]
+    incr rows
+  }
+  close $table
+  puts "endpoint table: $rows endpoints below [format %.3f $threshold] ns in [file tail $file]"
+}

@@ -1,0 +1,80 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_corner_libraries {slow fast}
+read_db $build/cts/$top.odb
+set ::clock_tree_built 1
+read_checked_sdc $flow_sdc
+hold_margin_by_class
+set_wire_parasitics
+set_routing_layers -signal $signal_layers
+set_dont_use $dont_use
+
+# Estimates on the global routes follow the extraction rules, so that the repair on them sees
+# the long nets from the SRAM pin edges as extraction will.
+use_extraction_rules $rc_rules
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# The endpoint tables hold every setup endpoint below the routed repair's margin.
+file mkdir $build/groute
+checked_global_route "global route" -congestion_report_file $build/groute/congestion.rpt
+estimate_parasitics -global_routing
+puts "global route, before repair"
+write_endpoint_table $build/groute/endpoints_before_repair.tsv $routed_setup_margin
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+checked_global_route "repair on global routes" -end_incremental
+estimate_parasitics -global_routing
+puts "global route, after repair"
+write_endpoint_table $build/groute/endpoints_after_repair.tsv $routed_setup_margin
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# POWER RECOVERY
+# Setup repair only sizes up and buffers, so paths with slack to spare keep cells that they no
+# longer need. On the repaired global routes those cells are sized down and buffers that do not
+# pay are taken out, as long as setup keeps recover_setup_margin at the slow corner. Limits and
+# hold at the fast corner are repaired again behind it.
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+checked_global_route "power recovery" -end_incremental
+estimate_parasitics -global_routing
+puts "global route, after power recovery"
+write_endpoint_table $build/groute/endpoints_after_recovery.tsv $routed_setup_margin
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+check_antennas
+
+write_db $build/groute/$top.odb
+
+# Detailed routing takes most of the flow's time, so it starts only on routes that meet timing
+# within a small margin. The database above is kept for the record either way.
+foreach side {max min} {
+  set worst [sta::worst_slack_cmd $side]
+  if {$worst < $route_slack_floor * 1e-9} {
+    error [format "worst %s slack %.3f ns at global route is below %.3f ns" $side [expr {$worst * 1e9}] $route_slack_floor]
+  }
+}
