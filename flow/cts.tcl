@@ -17,6 +17,68 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length -slew_margin $limit_margin -cap_margin $limit_margin
 detailed_placement
 
+# CLOCK PIN AND ROOT BUFFERS
+# Each clock port drives a single buffer placed at its pin, which drives a root buffer at the
+# centre of the clock's sinks, and the tree is built from the root buffer's output. The chip then
+# sees one buffer input and a few microns of wire at the port, a load that no tree change moves.
+# Without the root buffer the tree builder starts its branches at the pin buffer on the edge
+# (trial T2: skew 389 ps, setup 0.2 ns worse after the tree). In 1.3 the pin drove the 879 um
+# wire to the builder's root near the centre itself (107 fF).
+set block [ord::get_db_block]
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set core [$block getCoreArea]
+set inset [dbu [expr {2 * $row_height}]]
+
+proc insert_clock_buffer {net name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_pin_buffer] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells $name]
+  puts [format "%s: %s at (%.1f, %.1f)" [$net getName] $name [microns $x] [microns $y]]
+  return $output
+}
+
+set clock_buffers {}
+foreach port {clk_pix clk_fab} {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_center $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr sinks
+    }
+  }
+  set pin_box [$bterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set pin_net [insert_clock_buffer $port_net ${port}_pin_buffer $x $y]
+  insert_clock_buffer $pin_net ${port}_root_buffer [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]
+  lappend clock_buffers ${port}_pin_buffer ${port}_root_buffer
+}
+global_connect
+detailed_placement
+foreach name $clock_buffers {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
 # CLOCK TREES
 # From here on the estimates follow the extraction rules, so that the tree is balanced on the
 # wires that it will get. On the flow's own wire values (Metal4) the tree met 0.32 ns of skew
@@ -50,8 +112,6 @@ puts "fabric tree: $fabric_leaves leaf drivers changed to sg13g2_buf_2"
 
 # ROOT PATH
 # From each clock port the tree runs through single buffers until its first branch.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
 set center_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
 set center_y [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
 foreach port {clk_pix clk_fab} {

@@ -78,6 +78,7 @@ set synchronizer_flops {u_reset_*.stage*}  ;# no chain may end on one
 # CLOCK TREE
 # No sg13g2_buf_16 in the trees: with it the trunks drew 0.04 mW more than 1.0's trees at virus
 # load (11.16 against 11.12 mW), without it 10.98 mW, with less slew at the pins (67 ps).
+set clock_pin_buffer sg13g2_buf_8        ;# 8 fF at the clock pins, against 15 fF allowed
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_leaf_buffers {sg13g2_buf_2 sg13g2_buf_4}     ;# drivers of the sink clusters
 set cts_cluster_size 8                    ;# the library's fanout limit
