@@ -190,24 +190,31 @@ netlist: final
 spef: final
 	@ls -l $(BUILD)/final/$(TOP)_*.spef
 
-# Timing models of the functional mode at every corner and of shift at the slow and fast ones,
-# one session each, with their port tables.
+# Timing models of each functional grade at every corner and of shift at the slow and fast ones,
+# one session each, with their port tables: ccm_CORNER for 133 MHz, ccm_func_150_CORNER for the
+# 150 MHz grade and ccm_shift_CORNER. Shift runs at 25 MHz in both grades.
 VIEW_CORNERS := slow typ fast
 SHIFT_CORNERS := slow fast
-MODELS := $(VIEW_CORNERS) $(addprefix shift_,$(SHIFT_CORNERS))
-MODEL_SDCS := $(BUILD)/views/$(TOP)_func_model.sdc $(BUILD)/views/$(TOP)_shift_model.sdc
+MODELS := $(VIEW_CORNERS) $(addprefix func_150_,$(VIEW_CORNERS)) $(addprefix shift_,$(SHIFT_CORNERS))
+MODEL_SDCS := $(BUILD)/views/$(TOP)_func_model.sdc $(BUILD)/views/$(TOP)_func_150_model.sdc $(BUILD)/views/$(TOP)_shift_model.sdc
+VIEW_SDCS := $(TOP)_func.sdc $(TOP)_func_150.sdc $(TOP)_shift.sdc
 
-$(MODEL_SDCS): $(BUILD)/views/$(TOP)_%_model.sdc: constraints/$(TOP)_%.sdc
+$(BUILD)/views/$(TOP)_func_model.sdc $(BUILD)/views/$(TOP)_shift_model.sdc: $(BUILD)/views/$(TOP)_%_model.sdc: constraints/$(TOP)_%.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
+# The grade's file sets the period and sources the functional constraints, which are copied in.
+$(BUILD)/views/$(TOP)_func_150_model.sdc: $(GRADE_SDC) $(FUNC_SDC)
+	@mkdir -p $(@D)
+	(grep -v '^source ' $(GRADE_SDC); sed '/set_driving_cell/d' $(FUNC_SDC)) > $@
+
 lib lef: final $(MODEL_SDCS)
-	$(call stage,views_lib,$(BUILD)/final/inputs.sha256 flow/views.tcl scripts/lef_pins.py $(FLOW_COMMON) $(MODEL_SDCS),$(BUILD)/views/$(TOP)_shift_fast_ports.txt,(for corner in $(VIEW_CORNERS); do FLOW_VIEW=lib FLOW_MODE=func FLOW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done && for corner in $(SHIFT_CORNERS); do FLOW_VIEW=lib FLOW_MODE=shift FLOW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done))
+	$(call stage,views_lib,$(BUILD)/final/inputs.sha256 flow/views.tcl scripts/lef_pins.py $(FLOW_COMMON) $(MODEL_SDCS),$(BUILD)/views/$(TOP)_shift_fast_ports.txt,(for mode in func func_150; do for corner in $(VIEW_CORNERS); do FLOW_VIEW=lib FLOW_MODE=$$mode FLOW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done; done && for corner in $(SHIFT_CORNERS); do FLOW_VIEW=lib FLOW_MODE=shift FLOW_CORNER=$$corner $(PNR_RUN) flow/views.tcl || exit 1; done))
 	@ls -l $(BUILD)/views/$(TOP).lef $(foreach model,$(MODELS),$(BUILD)/views/$(TOP)_$(model).lib $(BUILD)/views/$(TOP)_$(model)_ports.txt)
 
 sdc: final
-	$(call stage,views_sdc,$(BUILD)/final/inputs.sha256 flow/views.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/views/$(TOP)_shift.sdc,for mode in func shift; do FLOW_VIEW=sdc FLOW_MODE=$$mode FLOW_CORNER=slow $(PNR_RUN) flow/views.tcl || exit 1; done)
-	@ls -l $(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc
+	$(call stage,views_sdc,$(BUILD)/final/inputs.sha256 flow/views.tcl $(FLOW_COMMON) $(SDCS),$(BUILD)/views/$(TOP)_shift.sdc,for mode in func func_150 shift; do FLOW_VIEW=sdc FLOW_MODE=$$mode FLOW_CORNER=slow $(PNR_RUN) flow/views.tcl || exit 1; done)
+	@ls -l $(addprefix $(BUILD)/views/,$(VIEW_SDCS))
 
 views: gds lef lib netlist spef sdc layout-picture
 
@@ -216,36 +223,24 @@ layout-picture: final
 	  PICTURE_WIDTH=800 $(OPENROAD) -no_init -exit scripts/picture.tcl
 	@ls -l $(BUILD)/final/$(TOP).png
 
-# The whole sign-off: the command on the final layout, then the project's own checks and figures.
-# SIGNOFF_ARGS adds options of the command, such as --release or --record.
+# The whole sign-off: the command on the final layout for the specification at 133 MHz and for
+# the 150 MHz grade, then the project's own checks and figures. The second run goes ahead whatever
+# the first one gives, and the target fails if either fails. SIGNOFF_ARGS adds options of the
+# command, such as --release or --record.
 SIGNOFF_ARGS ?=
 signoff: final views
-	$(SIGNOFF) run signoff/$(TOP).toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff-full
-	$(MAKE) checkfp-routed scan-shift xcheck clock-report clock-causes hold-report chain-ends crossing-report slack-correlation equiv-final handoff
+	@status=0; \
+	$(SIGNOFF) run signoff/$(TOP).toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff-full || status=1; \
+	$(SIGNOFF) run signoff/$(TOP)_150.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff-150 || status=1; \
+	exit $$status
+	$(MAKE) checkfp-routed scan-shift xcheck clock-report clock-causes hold-report chain-ends crossing-report slack-correlation \
+	  ir-map-150 equiv-final handoff
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_func_150 timing_shift equiv early selftest \
 	  lib cts cts_timing groute route route_timing eco final equiv_final views views_lib views_sdc handoff ir)
 	rm -f $(BUILD)/taps.json $(BUILD)/$(TOP).png
 
-# The test command of the README: model, unit tests, RTL sign-off, flow through placement.
-ci:
-	bash scripts/ci.sh
-
-# IR MAP
-# Maps and hot spots of the last whole sign-off. They read its folder and the final DEF and
-# never rebuild them, so a DEF or taps from another layout show as a failure.
-IR_SIGNOFF ?= build/signoff-full
-.PHONY: ir-map ir-map-selftest
-
-ir-map:
-	$(PYTHON) scripts/ir_map.py $(IR_SIGNOFF) $(BUILD)/final/$(TOP).def signoff/$(TOP).toml $(BUILD)/ir
-
-ir-map-selftest:
-	@mkdir -p $(BUILD)/selftest
-	$(PYTHON) tests/cases/break_voltage.py --fault column $(IR_SIGNOFF) signoff/$(TOP).toml $(BUILD)/selftest/ir
-	@if $(PYTHON) scripts/ir_map.py $(BUILD)/selftest/ir $(BUILD)/final/$(TOP).def $(BUILD)/selftest/ir/ccm.toml \
-	  $(BUILD)/selftest/ir/out > $(BUILD)/selftest/ir.out 2>&1; then \
 # SPEED GRADES
 # The 150 MHz grade's design description is written from design.json; the check fails on a copy
 # whose pixel clock was renamed.
@@ -264,6 +259,30 @@ grade-design-selftest:
 	  cat $(BUILD)/selftest/grade.out; echo "grade design failed for another reason"; exit 1; \
 	fi
 
+# The test command of the README: model, unit tests, RTL sign-off, flow through placement.
+ci:
+	bash scripts/ci.sh
+
+# IR MAP
+# Maps and hot spots of the last whole sign-off. They read its folder and the final DEF and
+# never rebuild them, so a DEF or taps from another layout show as a failure.
+# ir-map-150 maps the grade's run, whose virus load draws more at 150 MHz.
+IR_SIGNOFF ?= build/signoff-full
+IR_CONFIG ?= signoff/$(TOP).toml
+IR_DIR ?= $(BUILD)/ir
+.PHONY: ir-map ir-map-150 ir-map-selftest
+
+ir-map:
+	$(PYTHON) scripts/ir_map.py $(IR_SIGNOFF) $(BUILD)/final/$(TOP).def $(IR_CONFIG) $(IR_DIR)
+
+ir-map-150:
+	$(MAKE) ir-map IR_SIGNOFF=build/signoff-150 IR_CONFIG=signoff/$(TOP)_150.toml IR_DIR=$(BUILD)/ir_150
+
+ir-map-selftest:
+	@mkdir -p $(BUILD)/selftest
+	$(PYTHON) tests/cases/break_voltage.py --fault column $(IR_SIGNOFF) signoff/$(TOP).toml $(BUILD)/selftest/ir
+	@if $(PYTHON) scripts/ir_map.py $(BUILD)/selftest/ir $(BUILD)/final/$(TOP).def $(BUILD)/selftest/ir/ccm.toml \
+	  $(BUILD)/selftest/ir/out > $(BUILD)/selftest/ir.out 2>&1; then \
 	  cat $(BUILD)/selftest/ir.out; echo "ir_map passed a voltage file without its Voltage column"; exit 1; \
 	elif grep -q 'no column Voltage' $(BUILD)/selftest/ir.out; then \
 	  cat $(BUILD)/selftest/ir.out; echo "ir_map failed the broken voltage file, as it must"; \
@@ -275,19 +294,26 @@ grade-design-selftest:
 # The hand-off set, all from the frozen database in $(BUILD)/final, is checked and then copied into
 # one folder with its manifest. The sign-off verdict in the manifest holds only for the files that
 # that run judged.
-HANDOFF ?= $(BUILD)/handoff/$(TOP)-1.3
+HANDOFF ?= $(BUILD)/handoff/$(TOP)-1.4
 SIGNOFF_REPORT ?= build/signoff-full/report.json
-HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-  $(foreach corner,$(SHIFT_CORNERS),$(TOP)_shift_$(corner).lib) $(TOP)_func.sdc $(TOP)_shift.sdc ir_VDD.png ir_VSS.png hotspots.csv
+GRADE_SIGNOFF_REPORT ?= build/signoff-150/report.json
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
+  $(foreach model,$(MODELS),$(TOP)_$(model).lib) $(VIEW_SDCS) ir_VDD.png ir_VSS.png hotspots.csv
 MANIFEST_ARGS = --database $(BUILD)/final/$(TOP).odb --basis def=$(BUILD)/final/$(TOP).def synth=$(BUILD)/synth/$(TOP).v \
-  --signoff-report $(SIGNOFF_REPORT) --signoff-config signoff/$(TOP).toml --tools tools/README.rst
+  --signoff $(TOP) $(SIGNOFF_REPORT) signoff/$(TOP).toml --signoff $(TOP)_150 $(GRADE_SIGNOFF_REPORT) signoff/$(TOP)_150.toml \
+  --tools tools/README.rst
 HANDOFF_REQUIRE ?= --require-pass
 
 .PHONY: liberty-check lef-check handoff handoff-selftest
 
+# The chip sizes its clock drivers from the models' clock pin loads.
+CLOCK_PIN_LIMIT_FF := 15
+
 liberty-check: lib
-	@$(PYTHON) scripts/liberty_check.py \
+	@$(PYTHON) scripts/liberty_check.py --clock-pin-limit-ff $(CLOCK_PIN_LIMIT_FF) \
 	  $(foreach corner,$(VIEW_CORNERS),--model func $(corner) $(BUILD)/views/$(TOP)_$(corner).lib $(BUILD)/views/$(TOP)_$(corner)_ports.txt) \
+	  $(foreach corner,$(VIEW_CORNERS),--model func_150 $(corner) \
+	    $(BUILD)/views/$(TOP)_func_150_$(corner).lib $(BUILD)/views/$(TOP)_func_150_$(corner)_ports.txt) \
 	  $(foreach corner,$(SHIFT_CORNERS),--model shift $(corner) \
 	    $(BUILD)/views/$(TOP)_shift_$(corner).lib $(BUILD)/views/$(TOP)_shift_$(corner)_ports.txt) \
 	  > $(BUILD)/views/liberty_check.txt; status=$$?; cat $(BUILD)/views/liberty_check.txt; exit $$status
@@ -300,7 +326,7 @@ handoff: gds lef lib netlist spef sdc liberty-check lef-check ir-map
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(TOP)_$(corner).spef) \
 	  $(BUILD)/views/$(TOP).lef $(foreach model,$(MODELS),$(BUILD)/views/$(TOP)_$(model).lib) \
-	  $(BUILD)/views/$(TOP)_func.sdc $(BUILD)/views/$(TOP)_shift.sdc \
+	  $(addprefix $(BUILD)/views/,$(VIEW_SDCS)) \
 	  $(BUILD)/ir/ir_VDD.png $(BUILD)/ir/ir_VSS.png $(BUILD)/ir/hotspots.csv $(HANDOFF)/
 	$(PYTHON) scripts/manifest.py --dir $(HANDOFF) --files $(HANDOFF_FILES) $(MANIFEST_ARGS) $(HANDOFF_REQUIRE) \
 	  --out $(HANDOFF)/manifest.txt
@@ -312,7 +338,7 @@ handoff-selftest: lib
 	$(PYTHON) tests/cases/break_liberty.py $(BUILD)/views/$(TOP)_slow.lib $(BUILD)/selftest/$(TOP)_slow.lib \
 	  > $(BUILD)/selftest/break_liberty.log
 	@arc=$$(sed -n 's/^moved arc: \([^ ]*\) .*/\1/p' $(BUILD)/selftest/break_liberty.log); \
-	if $(PYTHON) scripts/liberty_check.py --model func slow $(BUILD)/selftest/$(TOP)_slow.lib \
+	if $(PYTHON) scripts/liberty_check.py --clock-pin-limit-ff $(CLOCK_PIN_LIMIT_FF) --model func slow $(BUILD)/selftest/$(TOP)_slow.lib \
 	  $(BUILD)/views/$(TOP)_slow_ports.txt > $(BUILD)/selftest/liberty_check.out; then \
 	  cat $(BUILD)/selftest/liberty_check.out; echo "liberty check passed an arc moved by 1 ns"; exit 1; \
 	elif [ -n "$$arc" ] && grep -qF "FAIL func slow $$arc: " $(BUILD)/selftest/liberty_check.out; then \

@@ -46,7 +46,8 @@ def number(text, path, line):
 
 
 # CONFIGURATION
-def read_configuration(path, root):
+# A configuration and every file that it includes, in the order read.
+def configuration_tables(path, root):
     tables = []
     pending = [require_file(path)]
     seen = set()
@@ -68,7 +69,11 @@ def read_configuration(path, root):
             for key, value in variables.items():
                 item = item.replace(f"${key}", str(value))
             pending.append(require_file(os.path.join(root, item)))
+    return tables
 
+
+def read_configuration(path, root):
+    tables = configuration_tables(path, root)
     limits = [(name, t["limits"]["ir_drop_pct"]) for name, t in tables if "ir_drop_pct" in t.get("limits", {})]
     sources = {}
     for name, table in tables:

@@ -230,8 +230,14 @@ def read_model(path):
     arcs = {}
     ports = set()
     clock_pin_groups = 0
+    clock_loads = {}
     for name, pin in pins.items():
         ports.add(name)
+        if pin.attributes.get("clock") == "true":
+            try:
+                clock_loads[name] = float(pin.attributes["capacitance"]) * load_scale
+            except (KeyError, ValueError):
+                raise InputError(f"{path}: clock pin {name} has no readable capacitance")
         for timing in pin.children("timing"):
             where = f"{path}: pin {name}"
             kind = timing_kind(timing)
@@ -262,7 +268,7 @@ def read_model(path):
     for (name, kind, clock), tables in list(arcs.items()):
         if kind == "clock_to_output_max" and (name, "clock_to_output_min", clock) not in arcs:
             arcs[(name, "clock_to_output_min", clock)] = tables
-    return library.name(), ports, arcs, time_scale, load_scale, clock_pin_groups
+    return library.name(), ports, arcs, time_scale, load_scale, clock_pin_groups, clock_loads
 
 
 # PORT TABLE
@@ -299,8 +305,8 @@ def port_group(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def compare(label, lib_path, table_path):
-    library, ports, arcs, time_scale, load_scale, clock_pin_groups = read_model(lib_path)
+def compare(label, lib_path, table_path, clock_pin_limit_pf):
+    library, ports, arcs, time_scale, load_scale, clock_pin_groups, clock_loads = read_model(lib_path)
     rows = read_ports(table_path)
     faults = []
     results = defaultdict(list)
@@ -353,6 +359,12 @@ def compare(label, lib_path, table_path):
         mean = sum(differences) / len(differences)
         over = sum(1 for difference, bound in pairs if abs(difference) > bound)
         print(f"{group:<16} {check:<20} {len(pairs):>6} {worst * 1000:>+9.1f} {mean * 1000:>+9.1f} {over:>5}")
+    if not clock_loads:
+        faults.append("no clock pin in the Liberty")
+    for name, load in sorted(clock_loads.items()):
+        print(f"{label}: clock pin {name} {load * 1000:.2f} fF (limit {clock_pin_limit_pf * 1000:.1f} fF)")
+        if load > clock_pin_limit_pf:
+            faults.append(f"{name}: clock pin load {load * 1000:.2f} fF over {clock_pin_limit_pf * 1000:.1f} fF")
     print(f"{label}: {sum(len(pairs) for pairs in results.values())} values compared, {clock_pin_groups} clock pin groups "
           f"not compared, {len(faults)} faults")
     for fault in faults:
@@ -365,6 +377,8 @@ def main():
                                      "and corner.")
     parser.add_argument("--model", nargs=4, action="append", required=True,
                         metavar=("MODE", "CORNER", "LIBERTY", "PORTS"))
+    parser.add_argument("--clock-pin-limit-ff", type=float, required=True,
+                        help="largest capacitance of a clock pin in the models")
     args = parser.parse_args()
     print(f"tolerance: a difference fails where it exceeds {TOLERANCE_NS * 1000:.0f} ps and "
           f"{TOLERANCE_SHARE * 100:.0f}% of the timer's value")
@@ -373,7 +387,7 @@ def main():
     for mode, corner, lib_path, table_path in args.model:
         label = f"{mode} {corner}"
         try:
-            library, found = compare(label, lib_path, table_path)
+            library, found = compare(label, lib_path, table_path, args.clock_pin_limit_ff / 1000.0)
         except (InputError, OSError) as error:
             print(f"FAIL {label} {error}")
             faults += 1

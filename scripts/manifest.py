@@ -8,6 +8,8 @@ import subprocess
 import sys
 import tomllib
 
+from ir_map import InputError, configuration_tables
+
 GENERATOR = "scripts/manifest.py"
 STAMP = re.compile(rb"generated-by: (\S+) (\S+)(?: source=([0-9a-f]+))?")
 SIGNED_ROLES = ("def", "gds", "synth")
@@ -94,15 +96,25 @@ def repository_state():
 
 
 # SIGN-OFF
+# The [files] table of a configuration, which may come from a file that it includes.
+def configuration_files(path):
+    try:
+        tables = configuration_tables(path, ".")
+    except InputError as error:
+        raise ManifestError(str(error))
+    files = {}
+    for _, table in tables:
+        files.update(table.get("files", {}))
+    return files
+
+
 def signoff_state(report_path, config_path, signed):
     with open(report_path) as handle:
         report = json.load(handle)
-    with open(config_path, "rb") as handle:
-        config = tomllib.load(handle)
     for key in ("verdict", "inputs"):
         if key not in report:
             raise ManifestError(f"{report_path}: no '{key}'")
-    paths = config.get("files", {})
+    paths = configuration_files(config_path)
     lines = []
     matches = True
     for role in SIGNED_ROLES:
@@ -137,8 +149,8 @@ def main():
     parser.add_argument("--database", required=True, help="the routed database that the hand-off was written from")
     parser.add_argument("--basis", nargs="*", default=[], metavar="ROLE=PATH",
                         help="files the hand-off was made from, such as def=... and synth=...")
-    parser.add_argument("--signoff-report", required=True)
-    parser.add_argument("--signoff-config", required=True)
+    parser.add_argument("--signoff", nargs=3, action="append", required=True, metavar=("NAME", "REPORT", "CONFIG"),
+                        help="a sign-off run of these files: its configuration's name, report.json and configuration")
     parser.add_argument("--tools", required=True, help="the tools' README with the table of versions")
     parser.add_argument("--out", required=True)
     parser.add_argument("--require-pass", action="store_true",
@@ -176,15 +188,16 @@ def main():
 
         # The files that the sign-off run judged: a basis file of that role, or the hand-off
         # file of the same name.
-        signed = {row[0]: (row[1], row[3]) for row in basis_rows[1:]}
-        with open(args.signoff_config, "rb") as handle:
-            config_files = tomllib.load(handle).get("files", {})
-        for role in SIGNED_ROLES:
-            if role not in signed and role in config_files:
-                for name, entry in files:
-                    if os.path.basename(name) == os.path.basename(config_files[role]):
-                        signed[role] = (os.path.join(args.dir, name), entry["sha256"])
-        report, matches, signoff_rows = signoff_state(args.signoff_report, args.signoff_config, signed)
+        runs = []
+        for name, report_path, config_path in args.signoff:
+            signed = {row[0]: (row[1], row[3]) for row in basis_rows[1:]}
+            config_files = configuration_files(config_path)
+            for role in SIGNED_ROLES:
+                if role not in signed and role in config_files:
+                    for file_name, entry in files:
+                        if os.path.basename(file_name) == os.path.basename(config_files[role]):
+                            signed[role] = (os.path.join(args.dir, file_name), entry["sha256"])
+            runs.append((name, report_path) + signoff_state(report_path, config_path, signed))
 
         header, tools = read_tools(args.tools)
         faults += stamp_faults(files, tools)
@@ -194,22 +207,25 @@ def main():
         print("manifest: FAIL")
         return 1
 
-    verdict = report["verdict"]
-    if matches:
-        applies = f"{verdict}, and it applies to these files: the run judged exactly the final DEF, GDS and synthesized netlist below"
-    else:
-        applies = f"{verdict} in the report, but the run does not match these files, so no sign-off verdict applies to them"
     tree = "clean" if not changed else f"not clean, {len(changed)} paths changed or untracked"
-    if args.require_pass and not (matches and verdict == "PASS"):
-        faults.append(f"the hand-off is not signed off: {applies}")
+    verdicts = []
+    for name, report_path, report, matches, _ in runs:
+        verdict = report["verdict"]
+        if matches:
+            applies = f"{verdict}, and it applies to these files: the run judged exactly the final DEF, GDS and synthesized netlist below"
+        else:
+            applies = f"{verdict} in the report, but the run does not match these files, so no sign-off verdict applies to them"
+        if args.require_pass and not (matches and verdict == "PASS"):
+            faults.append(f"the hand-off is not signed off by {name}: {applies}")
+        verdicts.append(f"- Sign-off {name}: {applies} ({report_path}, release {str(report.get('release', False)).lower()})")
 
-    title = f"{report.get('top', 'Block')} hand-off"
+    title = f"{runs[0][2].get('top', 'Block')} hand-off"
     out = [f"Generated by {GENERATOR}; do not edit.", "", title, "=" * len(title), ""]
     out += [f"- Folder: {args.dir}",
             f"- Database: {args.database}, SHA-256 {basis_rows[0][3]}",
-            f"- Commit: {commit}, work tree {tree}",
-            f"- Sign-off: {applies} ({args.signoff_report}, release {str(report.get('release', False)).lower()})",
-            "", "Files", "-----", ""]
+            f"- Commit: {commit}, work tree {tree}"]
+    out += verdicts
+    out += ["", "Files", "-----", ""]
     # Tools go by their make variable, so that the manifest, which is committed, names none of them.
     variables = {row[0]: (row[2].strip("`") if len(row) > 2 and row[2] else "?") for row in tools}
 
@@ -223,13 +239,14 @@ def main():
     out += ["", "Made from", "---------", ""]
     out += table(["Role", "Path", "Bytes", "SHA-256"], basis_rows)
     out += ["", "Sign-off inputs", "---------------", ""]
-    out += table(["Role", "Judged path", "SHA-256 in the report", "File here", "Hashes"], signoff_rows)
+    out += table(["Run", "Role", "Judged path", "SHA-256 in the report", "File here", "Hashes"],
+                 [(name,) + row for name, _, _, _, rows in runs for row in rows])
     out += ["", "Tools (named in tools/README.rst)", "---------------------------------", ""]
     out += table(["Variable", "Version"], [(variables[row[0]], row[1]) for row in tools])
     with open(args.out, "w") as handle:
         handle.write("\n".join(out) + "\n")
 
-    print("\n".join(out[:9]))
+    print("\n".join(out[:8 + len(runs)]))
     for fault in faults:
         print(f"FAIL {fault}")
     print(f"manifest: {'FAIL' if faults else 'wrote'} {args.out}, {len(files)} files")
