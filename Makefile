@@ -720,10 +720,10 @@ chain-ends-selftest:
 # extraction and with its scaled corner copy, beside the slack of a whole sign-off run, by
 # endpoint class. The typical copy of the extraction is the nominal one (scale 1.0), and unlike
 # the routing stage's own file it follows the final database through an ECO.
-SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_OUT ?= build/signoff-150
 CORRELATION_DB ?= $(BUILD)/final/$(TOP).odb
 CORRELATION_DIR ?= $(CHECKS)/correlation
-CORRELATION_RUNS := func:slow func:fast shift:slow shift:fast
+CORRELATION_RUNS := func_150:slow func_150:fast shift:slow shift:fast
 CORRELATION_ARGS = --tables $(CORRELATION_DIR) --settings flow/settings.tcl --runs $(CORRELATION_RUNS)
 .PHONY: slack-correlation slack-correlation-selftest
 

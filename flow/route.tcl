@@ -19,9 +19,10 @@ set route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top
 detailed_route {*}$route_args -droute_time_limit $route_time_limit -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-# The repair reads the nominal extraction. At the slow corner sign-off read the worst endpoint
-# 0.08 to 0.16 ns below its last figure on the layouts of 1.2, run Y1 and 1.3, so the margin
-# leaves 0.28 to 0.31 ns at sign-off.
+# The repair reads the nominal extraction. At the slow corner sign-off read the worst endpoints
+# 0.16 ns below it on 1.3's layout and 0.26 to 0.28 ns below it at 6.666 ns (run F3), where the
+# scaled extraction agrees with sign-off. The gap lies in the cells, which slow down under 12% more
+# load, and in the launching clock; the wires themselves add under 10 ps.
 price_period_in_area $routed_area_per_period
 repair_extracted $routed_setup_margin $hold_margin [list -ext_model_file $rc_rules] $route_args \
   [list -slew_margin $limit_margin -cap_margin $limit_margin]

@@ -92,7 +92,7 @@ set max_wire_length 600                   ;# um, so that no long net hangs on a 
 set limit_margin 15                       ;# percent of each slew and capacitance limit kept in hand
 set hold_margin 0.06                      ;# flop to flop, fast corner
 set hold_margin_wires 0.04                ;# added at SRAM inputs and crossing stage 1
-set routed_setup_margin 0.40              ;# on the nominal extraction
+set routed_setup_margin 0.40              ;# on the nominal extraction, +0.18 ns at the grade's sign-off
 set recover_setup_margin 0.40             ;# kept at the slow corner when cells are sized down on global routes
 set routed_area_per_period 20             ;# percent of area that 1% of the period is worth; the core has room
 

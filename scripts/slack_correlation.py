@@ -8,11 +8,13 @@ import sys
 import textwrap
 
 from ir_map import InputError, number
+import endpoint_record
 
 CHECKS = {"max": "setup", "min": "hold"}
 NEAR_NS = 1.0                             # sign-off slack above the class's worst that still counts as near
 UNMATCHED_LIMIT = 0.01
 TAIL_SHARE = 0.01
+GAP_ROWS = 12                             # worst sign-off setup endpoints traced to their parts
 FLOW_COLUMNS = ["endpoint", "check", "slack_ns", "startpoint"]
 RECORD = re.compile(r"^[a-z_]+$")
 CROSSING_PORT = re.compile(r"^cross_(in|out)(\[\d+\])?$")
@@ -30,6 +32,37 @@ CLASSES = [name for name, _ in CLASS_RULES]
 # An escaped bracket and a bare one name the same pin, so names are compared without backslashes.
 def plain_name(name):
     return re.sub(r"\\(.)", r"\1", name)
+
+
+# GAP BY PART OF THE PATH
+# Launch is the clock's arrival at the startpoint, capture the required time's change, which is
+# the capture clock's arrival less the setup time, so that the slack's change is
+# capture - launch - cells - wires.
+def gap_rows(tables, mode, corner, signoff, nominal, scaled):
+    paths = {}
+    for flow in ("nominal", "scaled"):
+        path = os.path.join(tables, f"{mode}_{corner}_{flow}_paths.tsv")
+        try:
+            rows = endpoint_record.read_table(path)
+        except endpoint_record.InputError as error:
+            raise InputError(str(error))
+        paths[flow] = {plain_name(row["endpoint"]): row for row in rows}
+    worst = sorted((value[0], key) for key, value in signoff.items() if key[1] == "setup")
+    rows = []
+    for slack, key in worst:
+        name = key[0]
+        if name not in paths["nominal"] or name not in paths["scaled"]:
+            continue
+        low, high = paths["nominal"][name], paths["scaled"][name]
+        rows.append((name, slack, nominal[key][0], scaled[key][0],
+                     high["launch_ns"] - low["launch_ns"], high["cell_ns"] - low["cell_ns"],
+                     high["wire_ns"] - low["wire_ns"], high["required_ns"] - low["required_ns"],
+                     plain_name(low["startpoint"]) == plain_name(high["startpoint"])))
+        if len(rows) == GAP_ROWS:
+            break
+    if not rows:
+        raise InputError(f"{mode} {corner}: none of the worst sign-off setup endpoints is in the path tables")
+    return rows
 
 
 # SETTINGS
@@ -175,6 +208,7 @@ def main():
     # JOIN
     results = []
     summaries = []
+    gaps = []
     try:
         views = tcl_dict(args.settings, "corner_views")
         scales = tcl_dict(args.settings, "corner_rc_scale")
@@ -206,6 +240,8 @@ def main():
             unlisted = [group for group in grouped if group[1] not in CLASSES]
             if unlisted:
                 raise InputError(f"{mode} {corner}: class {unlisted[0][1]} has endpoints but no table row")
+            if mode != "shift" and corner == "slow":
+                gaps.append((mode, corner, gap_rows(args.tables, mode, corner, signoff, nominal, scaled)))
             for check in CHECKS.values():
                 if not any(group[0] == check for group in grouped):
                     raise InputError(f"{mode} {corner}: no {check} endpoints joined")
@@ -261,6 +297,21 @@ def main():
         mode, corner, _, check, name, count = row[:6]
         lines.append(f"{mode:<8} {corner:<6} {check:<5} {name:<12} {count:6d}  "
                      f"{numbers(row[16:19])}  {numbers(row[19:22])}")
+
+    for mode, corner, rows in gaps:
+        lines += ["", f"Worst {len(rows)} sign-off setup endpoints of {mode} {corner}: the scaled extraction less the "
+                  f"nominal one, by part of the path, ns",
+                  f"{'signoff':>8} {'nominal':>8} {'scaled':>8}  {'launch':>7} {'cells':>7} {'wires':>7} "
+                  f"{'capture':>7}  endpoint"]
+        for row in rows:
+            lines.append(" ".join(f"{value:8.3f}" for value in row[1:4]) + "  " +
+                         " ".join(f"{value:+7.3f}" for value in row[4:8]) + f"  {row[0]}{'' if row[8] else ' *'}")
+        same = [row for row in rows if row[8]]
+        if same:
+            totals = [sum(row[index] for row in same) / len(same) for index in range(4, 8)]
+            lines.append(f"{'mean':>26}  " + " ".join(f"{value:+7.3f}" for value in totals) +
+                         f"  over the {len(same)} endpoints whose worst path starts alike in both")
+        lines.append("* the worst path starts at another register in the scaled extraction, so its parts differ")
 
     columns = ["mode", "corner", "signoff_corner", "check", "class", "endpoints", "worst_nominal_ns",
                "worst_scaled_ns", "worst_signoff_ns", "near_endpoints"]

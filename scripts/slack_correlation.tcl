@@ -63,6 +63,14 @@ foreach {delay check} {max setup min hold} {
 }
 close $table
 
+# WORST SETUP PATHS
+# At the slow corner of a functional mode, every setup endpoint below the routed margin plus 0.2 ns,
+# with its path split into clock, cell and wire delay, so that a gap to sign-off can be traced to
+# its part.
+if {$mode ne "shift" && $corner eq "slow"} {
+  write_endpoint_table [file rootname $::env(CHECK_TABLE)]_paths.tsv [expr {$routed_setup_margin + 0.2}]
+}
+
 # COVERAGE
 # Every endpoint with a finite slack must have a row. An unconstrained one reads INF, which Tcl
 # takes for a number.
