@@ -176,6 +176,25 @@ proc hold_margin_by_class {} {
   puts "hold margin: [llength $pins] clock pins of SRAMs and crossing stage 1 get [format %.3f $::hold_margin_wires] ns more"
 }
 
+# ROUTING SESSION
+# Both routing stages repair setup at the slow corner and hold at the fast one. Their estimates
+# follow the extraction rules, so that the repairs see the long nets from the SRAM pin edges as
+# extraction will.
+proc open_routing_session {from} {
+  read_corner_libraries {slow fast}
+  read_db $::build/$from/$::top.odb
+  set ::clock_tree_built 1
+  read_checked_sdc $::flow_sdc
+  hold_margin_by_class
+  set_wire_parasitics
+  set_routing_layers -signal $::signal_layers
+  set_dont_use $::dont_use
+  use_extraction_rules $::rc_rules
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 # ENDPOINT TABLE
 # The worst setup path of every endpoint below the threshold, with its logic depth and its data
 # path split into cell and wire delay. Each point's arrival less the one before it is a wire delay

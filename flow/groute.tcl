@@ -1,22 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_corner_libraries {slow fast}
-read_db $build/cts/$top.odb
-set ::clock_tree_built 1
-read_checked_sdc $flow_sdc
-hold_margin_by_class
-set_wire_parasitics
-set_routing_layers -signal $signal_layers
-set_dont_use $dont_use
-
-# Estimates on the global routes follow the extraction rules, so that the repair on them sees
-# the long nets from the SRAM pin edges as extraction will.
-use_extraction_rules $rc_rules
+open_routing_session cts
 
 # GLOBAL ROUTE
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 # The endpoint tables hold every setup endpoint below the routed repair's margin.
 file mkdir $build/groute
 checked_global_route "global route" -congestion_report_file $build/groute/congestion.rpt

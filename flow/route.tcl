@@ -1,17 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_corner_libraries {slow fast}
-read_db $build/groute/$top.odb
-set ::clock_tree_built 1
-read_checked_sdc $flow_sdc
-hold_margin_by_class
-set_wire_parasitics
-set_routing_layers -signal $signal_layers
-set_dont_use $dont_use
-use_extraction_rules $rc_rules
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+open_routing_session groute
 
 # DETAILED ROUTE
 lassign [split $signal_layers -] bottom_layer top_layer
