@@ -234,12 +234,52 @@ signoff: final views
 	$(SIGNOFF) run signoff/$(TOP)_150.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) --out build/signoff-150 || status=1; \
 	exit $$status
 	$(MAKE) checkfp-routed scan-shift xcheck clock-report clock-causes hold-report chain-ends crossing-report slack-correlation \
-	  ir-map-150 equiv-final handoff
+	  cell-classes ir-map-150 equiv-final handoff
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,synth floorplan scan pdn place stitch detail timing_func timing_func_150 timing_shift equiv early selftest \
 	  lib cts cts_timing groute route route_timing eco final equiv_final views views_lib views_sdc handoff ir)
 	rm -f $(BUILD)/taps.json $(BUILD)/$(TOP).png
+
+# CELLS BY CLASS
+# Count and area of the final layout's cells by class, fill and macros apart. The self-test reads
+# the cells with the macros' LEF alone, which must fail.
+CELL_LEFS := $(filter-out %_tech.lef,$(LEFS))
+.PHONY: cell-classes cell-classes-selftest endpoint-record endpoint-record-selftest
+cell-classes:
+	@test -f $(BUILD)/final/$(TOP).def || { echo "no final layout in $(BUILD)"; exit 1; }
+	$(PYTHON) scripts/cell_classes.py --def $(BUILD)/final/$(TOP).def --lef $(CELL_LEFS)
+
+cell-classes-selftest:
+	@mkdir -p $(BUILD)/selftest
+	@if $(PYTHON) scripts/cell_classes.py --def $(BUILD)/final/$(TOP).def --lef $(filter %_bist.lef,$(CELL_LEFS)) \
+	  > $(BUILD)/selftest/cell_classes.out; then \
+	  cat $(BUILD)/selftest/cell_classes.out; echo "cell classes passed cells without a LEF size"; exit 1; \
+	elif grep -q '^cell classes: FAIL, no LEF size for sg13g2_' $(BUILD)/selftest/cell_classes.out; then \
+	  cat $(BUILD)/selftest/cell_classes.out; echo "cell classes failed the cells without a LEF size, as they must"; \
+	else \
+	  cat $(BUILD)/selftest/cell_classes.out; echo "cell classes failed for another reason"; exit 1; \
+	fi
+
+# ENDPOINTS AT GLOBAL ROUTE
+# Every setup endpoint below the routed margin at each step of the global route stage, by class
+# and unit. The self-test garbles the slack of one row, which must fail.
+GROUTE_TABLES := before_repair after_repair after_recovery
+endpoint-record:
+	$(PYTHON) scripts/endpoint_record.py $(foreach table,$(GROUTE_TABLES),$(table)=$(BUILD)/groute/endpoints_$(table).tsv) \
+	  --threshold 0.4 --report $(BUILD)/groute/endpoints.rpt
+
+endpoint-record-selftest:
+	@mkdir -p $(BUILD)/selftest
+	sed '2s/\t[-0-9.]*\t\([0-9]*\t\)/\tslack\t\1/' $(BUILD)/groute/endpoints_before_repair.tsv > $(BUILD)/selftest/endpoints.tsv
+	@if $(PYTHON) scripts/endpoint_record.py broken=$(BUILD)/selftest/endpoints.tsv --report $(BUILD)/selftest/endpoints.rpt \
+	  > $(BUILD)/selftest/endpoints.out; then \
+	  cat $(BUILD)/selftest/endpoints.out; echo "endpoint record passed a row without a slack"; exit 1; \
+	elif grep -q '^endpoint record: FAIL, .*endpoints.tsv:2: unparsed line' $(BUILD)/selftest/endpoints.out; then \
+	  cat $(BUILD)/selftest/endpoints.out; echo "endpoint record failed the row without a slack, as it must"; \
+	else \
+	  cat $(BUILD)/selftest/endpoints.out; echo "endpoint record failed for another reason"; exit 1; \
+	fi
 
 # SPEED GRADES
 # The 150 MHz grade's design description is written from design.json; the check fails on a copy
