@@ -425,6 +425,30 @@ Not covered
   netlist run uses the synthesized netlist, not the routed one.
 - Extracted parasitics and on-chip variation in the clock figures, which rest on wire estimates from placement.
 
+Speed grade and hand-off checks
+-------------------------------
+
+Release 1.4 signs the same layout off twice, at 133 MHz with ``signoff/ccm.toml`` and at 150 MHz with
+``signoff/ccm_150.toml``. The bench runs unchanged under both, and the grade's configuration passes the bench its
+period with ``design_150.json``. Four checks of our own came with it, each seen to fail once on a broken input:
+
+==============================  ==========================================  ===========================================
+target                          fails when                                  self-test, as run on a build of run F4
+==============================  ==========================================  ===========================================
+``scripts/grade_design.py``     ``design_150.json`` differs from what       ``make grade-design-selftest``: a design
+(CI step ``grade_design``)      ``design.json`` gives, or the design has    whose pixel clock was renamed fails with
+                                not exactly one ``clk_pix`` entry           "0 clk_pix entries"
+``make liberty-check``          an arc of a model differs from the timer's  1.3's models (S11) fail with ``clk_pix``
+                                port table by over 20 ps and 2%, or a       107.2 fF and ``clk_fab`` 24.7 fF
+                                clock pin of any model loads over 15 fF
+``make endpoint-record``        a row of a global-route endpoint table      ``make endpoint-record-selftest``: a row
+                                does not parse                              whose slack is a word fails at line 2
+``make cell-classes``           a cell of the final DEF has no LEF size,    ``make cell-classes-selftest``: the cells
+                                or the DEF has no components                read with the SRAM LEFs alone fail
+==============================  ==========================================  ===========================================
+
+``make cell-classes`` and ``make endpoint-record`` only report: they make no verdict on the figures.
+
 Netlist against the RTL
 -----------------------
 

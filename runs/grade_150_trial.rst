@@ -62,5 +62,5 @@ Diagnosis
 What followed
 -------------
 
-The clock pin buffers (runs F2 and F3, ``clock_pins.rst``) and the margins from the correlation came next. No
+The clock pin buffers (runs F2 and F3, ``grade_150_closure.rst``) and the margins from the correlation came next. No
 RTL, floorplan or placement change was needed, so none was made. P8 did not run the IR, bench or layout checks.

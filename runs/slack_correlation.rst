@@ -72,5 +72,31 @@ crossing and +0.101 ns flop to flop. At slow setup sign-off read the worst endpo
 (0.439 against 0.281 ns), twice the gap of S10's layout, and the near flop to flop endpoints 0.024 ns below the
 scaled figure in the worst percent. The 0.40 ns margin therefore left 31 ps above the 0.25 ns that release 1.3 keeps.
 
+Where the 1.3 gap lies
+----------------------
+
+From release 1.4 on, the report also traces the worst sign-off setup endpoints of the slow corner to the parts of
+their paths: at each endpoint the scaled extraction less the nominal one, for the launching clock's arrival, the
+cells, the wires and the required time (the capturing clock less the setup time). On S11's files (the 1.4 scripts
+run on S11's build, ``make slack-correlation SIGNOFF_OUT=...``), the twelve worst endpoints read:
+
+.. code-block:: text
+
+    signoff  nominal   scaled   launch   cells   wires capture  endpoint
+      0.281    0.439    0.237   +0.120  +0.188  +0.001  +0.108  u_apply.s4_primary[9]$_DFF_P_/D
+      0.331    0.485    0.287   +0.120  +0.184  +0.001  +0.106  u_apply.s4_primary[13]$_DFF_P_/D
+      0.338    0.449    0.239   +0.112  +0.199  +0.003  +0.105  u_apply.s4_primary[52]$_DFF_P_/D
+   ...
+                         mean   +0.115  +0.179  +0.002  +0.104
+
+All twelve are register paths of the apply unit's matrix product (``s4_primary``) and coefficient lanes, 25 to 40
+levels deep. The gap is in the cells: with 12% more load each cell of such a path is slower, 0.18 ns over the path,
+and the launching clock is 0.12 ns later while the capturing clock gains back 0.10 ns. The wires' own delay changes
+by 1 to 3 ps. Sign-off lies between the two extractions (0.281 ns against 0.439 and 0.237 ns), nearer the scaled one.
+On S10's files the same script gives the same parts (launch +0.113, cells +0.165, wires +0.002, capture +0.106 ns
+over the four worst endpoints whose path starts alike), so 1.3's larger gap is no new kind. The worst-to-worst
+figures mislead: S10's worst nominal endpoint (0.528 ns) was not its worst at sign-off, and at the same endpoints
+sign-off read 0.07 to 0.12 ns below nominal on S10 against 0.11 to 0.16 ns on S11.
+
 Not checked: the tables were made on one layout per release. The typical corner has no row, since sign-off times it in
 ``func`` only and no margin is set there.

@@ -1,0 +1,66 @@
+Speed grade 150 MHz: clock pins and hold padding (F2 to F4)
+============================================================
+
+Trial F1 (``grade_150_trial.rst``) met 6.666 ns with 1.3's flow, so the changes of release 1.4 are the ones that
+the grade does not force: the load at the clock pins, and the hold cells that the faster grade brought. Each run
+below is ``make final`` in a build folder of its own from a copy of the flow with the change in its row, and the
+partial sign-offs P9 to P12 are ``signoff run ... --only slack,clocks,electrical,power[,ir]`` on their layouts.
+
+Clock pins
+----------
+
+In 1.3 the tree builder put its root buffer near the core centre, so the ``clk_pix`` pin drove 879 um of wire
+itself: 107.2 fF in the Liberty models, and 24.7 fF at ``clk_fab``. A chip integrator sizes the clock driver
+from that figure, so the block must show a small load that later tree changes do not move.
+
+- F2 put one ``sg13g2_buf_8`` at each clock pin before the tree. The tree builder then started its branches at the
+  pin buffer on the north edge: after the tree setup stood at -0.19 ns (F1: -0.01 ns), and the routed tree had
+  389 ps of skew at the slow corner. The routed repair left -0.165 ns, and the ECO stage -0.012 ns. Rejected.
+- F3 added a second ``sg13g2_buf_8`` at the centre of the clock's sinks (the mean of their pin positions, found by
+  query), driven by the pin buffer, and builds the tree from its output. The tree then branches where 1.3's did.
+
+====================================  ===================  ===================  ===================
+Routed, clk_pix at slow / typ / fast  1.3 (S11)            F1                   F3
+====================================  ===================  ===================  ===================
+Skew, ps                              380 / 232 / 171      310 / 220 / 175      320 / 216 / 168
+Latency at slow, ns                   1.787 to 2.167       1.609 to 1.918       1.767 to 2.087
+clk_fab skew, ps                      66 / 42 / 26         74 / 56 / 43         48 / 53 / 56
+clk_pix pin in the models, fF         107.2                -                    10.1 / 10.4 / 10.9
+clk_fab pin in the models, fF         24.7                 -                    11.4 / 11.6 / 11.9
+====================================  ===================  ===================  ===================
+
+The F1 and F3 figures are the flow's route reports (extracted wires, propagated clocks); the skew of F3 and S11 is
+the same in ``make clock-report``. The two buffers add about 0.16 ns to F1's insertion, and the latency stays
+below 1.3's, which the 2.3 ns target was set from.
+
+Hold cells
+----------
+
+F3 held 1,118 hold cells against 1,000 allowed (1.3: 765); F1 had 1,052, so the period brought them, not the
+clock pins. By stage, F3 inserted 475 at the tree stage (1.3: 533), 128 on the global routes (50) and 315 in the
+routed repair (18). The routed repair's log named the cause:
+
+.. code-block:: text
+
+   [INFO RSZ-0033] No hold violations found.
+   [INFO RSZ-9495] 419 endpoints meet hold too narrowly for coupling and variation. They are padded for up to 0.6 % of the area (3 % under skew on purpose); a -hold_margin just under 0 (HOLD_SLACK_MARGIN) leaves that out, and lets hold fail by that much.
+   [INFO RSZ-0032] Inserted 315 hold buffers.
+
+Every endpoint already met the flow's hold margins by class (0.06 ns, and 0.10 ns at the SRAM clock pins and the
+first crossing stage), which the correlation table sets from the worst percent of each class at sign-off. The
+router's own padding on top of them is what 1.3 did not need (31 endpoints there). F4 passes the routed repair's
+hold step the option that pads only the endpoints that miss the margins (the layout tool's hook, tools/):
+
+===================  ======  ======  =====
+Hold cells           1.3     F3      F4
+===================  ======  ======  =====
+Scan path            19      12      10
+Functional data      204     410     155
+SRAM inputs          515     617     582
+Output ports         11      66      44
+Mixed                16      12      12
+Total                765     1,118   803
+===================  ======  ======  =====
+
+F4's routed worst hold at the fast corner is +0.09 ns in the flow's report (F3: +0.11 ns), its slow setup +0.18 ns
+as F3's, and its cell area after the routed repair 2,306 um2 below F3's.
