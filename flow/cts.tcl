@@ -103,12 +103,25 @@ clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_s
 # a few microns, and sg13g2_buf_2 drives it. The builder picks sg13g2_buf_4, which draws about a
 # fifth more at 125 MHz with every crossing bit toggling. All leaves change alike, so the tree
 # stays balanced.
-set fabric_leaves 0
-foreach leaf [get_cells -quiet -filter "ref_name == sg13g2_buf_4" clkbuf_leaf_*_clk_fab] {
-  replace_cell [get_full_name $leaf] sg13g2_buf_2
-  incr fabric_leaves
+# The leaves are found as the drivers of the fabric flops' clock pins, since their names follow
+# the root net's: in 1.4 a match on the old names found none and left 23 leaves as they were.
+set fabric_leaves [dict create]
+foreach pin [all_registers -clock clk_fab -clock_pins] {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set fabric_leaves [get_full_name [get_cells -of_objects $driver]] 1
+  }
 }
-puts "fabric tree: $fabric_leaves leaf drivers changed to sg13g2_buf_2"
+if {[dict size $fabric_leaves] == 0} {
+  error "fabric tree: no leaf drivers found"
+}
+set changed 0
+foreach leaf [dict keys $fabric_leaves] {
+  if {[get_property [get_cells $leaf] ref_name] eq "sg13g2_buf_4"} {
+    replace_cell $leaf sg13g2_buf_2
+    incr changed
+  }
+}
+puts "fabric tree: $changed of [dict size $fabric_leaves] leaf drivers changed to sg13g2_buf_2"
 
 # ROOT PATH
 # From each clock port the tree runs through single buffers until its first branch.
