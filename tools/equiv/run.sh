@@ -15,6 +15,27 @@ work=$(realpath "$FLOW_BUILD")/$stage_dir/work
 rm -rf "$work"
 mkdir -p "$work/in"
 
+# FINAL NETLIST: compared with the placed netlist, which the placed job has proved equal to the
+# RTL. At 6.666 ns the repairs after placement rebuild about 1,600 cones of logic, and a direct
+# proof of the final netlist against the RTL left 116 points of the apply unit's products
+# undecided after 3,600 s, where the two netlists keep enough common structure to be compared in
+# seconds. The placed job's verdict must be on record and EQUIVALENT.
+if [ "$EQUIV_FROM" != detail ]; then
+  placed=$(realpath "$FLOW_BUILD")/equiv/work
+  verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' "$placed/report.json" 2>/dev/null || true)
+  if [ "$verdict" != EQUIVALENT ]; then
+    echo "equivalence of the placed netlist with the RTL is not on record as EQUIVALENT in $placed/report.json (${verdict:-no verdict})"
+    exit 1
+  fi
+  cp "$placed/in/net.v" "$work/in/placed.v"
+  cp "$placed/in/ref.v.boxes" "$work/in/ref.v.boxes"
+  EQUIV_DIR=$work laypnr -threads "$FLOW_THREADS" -no_init -no_splash -exit tools/equiv/netlist.tcl
+  cp $libs "$work/in/"
+  cp tools/equiv/job_final.yaml "$work/job.yaml"
+  cd "$work"
+  exec eqcheck --config job.yaml
+fi
+
 # REFERENCE: the RTL without its scan outputs, with every macro kept as synthesis keeps them
 lib_flags=""
 for lib in $libs; do
