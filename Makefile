@@ -90,8 +90,9 @@ equiv: place
 	$(call stage,equiv,$(BUILD)/detail/inputs.sha256 $(SOURCES) tools/equiv/run.sh tools/equiv/job.yaml tools/equiv/netlist.tcl,$(BUILD)/equiv/work/report.json,$(EQUIV_RUN))
 
 # The final netlist, clock trees, routed repair and ECO stage included, against the RTL.
-equiv-final: final
-	$(call stage,equiv_final,$(BUILD)/final/inputs.sha256 $(SOURCES) tools/equiv/run.sh tools/equiv/job.yaml tools/equiv/netlist.tcl,$(BUILD)/equiv_final/work/report.json,EQUIV_FROM=final $(EQUIV_RUN))
+# It is proved equal to the placed netlist, which make equiv proves equal to the RTL.
+equiv-final: final equiv
+	$(call stage,equiv_final,$(BUILD)/final/inputs.sha256 $(BUILD)/equiv/inputs.sha256 tools/equiv/run.sh tools/equiv/job_final.yaml tools/equiv/netlist.tcl,$(BUILD)/equiv_final/work/report.json,EQUIV_FROM=final $(EQUIV_RUN))
 
 early: place
 	@rm -rf $(BUILD)/early
