@@ -25,11 +25,12 @@ Routed, scaled extraction    +0.15           -
 Sign-off (P8)                +0.086          0, hold +0.086
 ===========================  ==============  ===========================
 
-The endpoints below 0.40 ns before repair, by class:
+The endpoints below 0.40 ns before repair, by class (sum is the sum of their slacks, depth the mean and the largest
+number of cells on the path):
 
 .. code-block:: text
 
-   group                  ends    worst       TNS      depth  cell ns  wire ns  wire %
+   group                  ends    worst       sum      depth  cell ns  wire ns  wire %
    register to register    197   +0.027     52.64    29.0/40    5.187    0.043     0.8
    SRAM read                 7   +0.364      2.67      1.0/1    0.233    0.004     1.9
 

@@ -66,7 +66,7 @@ def summary(rows, key):
         groups.setdefault(key(row), []).append(row)
     lines = []
     width = max([len(name) for name in groups] + [5])
-    lines.append(f"{'group':<{width}}  {'ends':>5}  {'worst':>7}  {'TNS':>8}  {'depth':>9}  {'cell ns':>7}  {'wire ns':>7}  {'wire %':>6}")
+    lines.append(f"{'group':<{width}}  {'ends':>5}  {'worst':>7}  {'sum':>8}  {'depth':>9}  {'cell ns':>7}  {'wire ns':>7}  {'wire %':>6}")
     for name, group in sorted(groups.items(), key=lambda item: min(r["slack_ns"] for r in item[1])):
         worst = min(r["slack_ns"] for r in group)
         total = sum(r["slack_ns"] for r in group)
@@ -98,7 +98,7 @@ def main():
                 out.append("")
                 continue
             out.append("")
-            out.append("by class (depth mean/max, delays are means of each endpoint's worst path)")
+            out.append("by class (sum of the slacks, depth mean/max, delays are means of each endpoint's worst path)")
             out.extend(summary(rows, endpoint_class))
             out.append("")
             out.append("by unit")
