@@ -820,3 +820,31 @@ slack-correlation-selftest:
 	else \
 	  cat $$out; echo "slack-correlation failed for another reason"; exit 1; \
 	fi
+
+# GRADES SIDE BY SIDE
+# The worst sign-off slack by endpoint class of the specification's run and the grade's run on the
+# same layout. The selftest cuts the grade's slow functional table short, which must fail.
+GRADE_SLACK_DIR ?= $(CHECKS)/grade
+GRADE_SLACK_SPEC ?= build/signoff-full
+GRADE_SLACK_GRADE ?= build/signoff-150
+GRADE_SLACK_RUNS = --run "133 MHz" $(GRADE_SLACK_SPEC) --run "150 MHz" $(GRADE_SLACK_GRADE)
+.PHONY: grade-slack grade-slack-selftest
+
+grade-slack:
+	$(PYTHON) scripts/grade_slack.py $(GRADE_SLACK_RUNS) --report $(GRADE_SLACK_DIR)/grade_slack.rpt
+
+grade-slack-selftest:
+	@table=$(GRADE_SLACK_GRADE)/timing/func/slow_1p08V_125C/sta.tsv; \
+	test -f $$table || { echo "no $$table, run make signoff first"; exit 1; }; \
+	cut=$(CHECKS)/selftest/grade_cut; rm -rf $$cut; \
+	for mode in func shift; do for view in slow_1p08V_125C fast_1p32V_m40C; do \
+	  mkdir -p $$cut/timing/$$mode/$$view; \
+	  cp $(GRADE_SLACK_GRADE)/timing/$$mode/$$view/sta.tsv $$cut/timing/$$mode/$$view/; done; done; \
+	lines=$$(wc -l < $$table); head -n $$((lines / 2)) $$table > $$cut/timing/func/slow_1p08V_125C/sta.tsv; \
+	out=$(CHECKS)/selftest/grade_cut.out; \
+	if $(PYTHON) scripts/grade_slack.py --run "133 MHz" $(GRADE_SLACK_SPEC) --run cut $$cut \
+	  --report $(CHECKS)/selftest/grade_cut.rpt > $$out; then \
+	  cat $$out; echo "grade slack passed a table cut short"; exit 1; \
+	elif grep -q '^grade slack: FAIL, .*sta.tsv: no end record' $$out; then \
+	  cat $$out; echo "grade slack failed the table cut short, as it must"; \
+	else cat $$out; echo "grade slack failed for another reason"; exit 1; fi
