@@ -12,7 +12,7 @@ Ports
 =================== ====== ===== ========= =====================================================================
 port                dir    width clock     meaning
 =================== ====== ===== ========= =====================================================================
-``clk_pix``         in     1               pixel clock, 7.5 ns (40 ns in shift)
+``clk_pix``         in     1               pixel clock, 7.5 ns, or 6.666 ns in the 150 MHz grade (40 ns in shift)
 ``rst_pix_n``       in     1     async     pixel-domain reset, active low
 ``s_axis_tdata``    in     36    clk_pix   red [35:24], clear [23:12], blue [11:0]; a configuration beat carries
                                            the register address in [31:24] and the data in [23:0]
@@ -203,7 +203,8 @@ Modes
 ========= =========== ============= ================================================================
 mode      ``scan_en`` ``test_mode`` clocks
 ========= =========== ============= ================================================================
-``func``  0           0             ``clk_pix`` 7.5 ns, ``clk_fab`` 8.0 ns, asynchronous to each other
+``func``  0           0             ``clk_pix`` 7.5 ns (6.666 ns in the 150 MHz grade), ``clk_fab`` 8.0 ns,
+                                    asynchronous to each other
 ``shift`` 1           1             both clock ports at 40 ns
 ========= =========== ============= ================================================================
 

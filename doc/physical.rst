@@ -4,15 +4,48 @@ Gypsophila-CCM physical design notes
 The block is laid out flat in IHP SG13G2 as one level, ``ccm``, with its 15 SRAMs in three groups: the STAT stack on
 the west, the STATE stack on the east and the GRID macros in the south. The logic fills the spine between the stacks,
 the crossing bus runs straight across a macro-free band at 0.35 H, and the supply enters at five TopMetal1 taps per
-rail. The layout in force is run Y4 (release 1.3), built with ``make final`` in ``build/flow`` from the settings in
-``flow/settings.tcl``. Sign-off run S11 built it again identically from a clean checkout and signed it off under the
-release bars. Release 1.1 changed the clock tree stage. Release 1.2 placed the two crossing banks at their edges and
-changed the leaf drivers of the fabric tree (Crossing stages at the edges). Release 1.3 changed the clock tree's leaf
-slew and cluster span, the hold and routed setup margins and the long-net length, and added power recovery on the
-global routes (Power and area recovery on the 1.2 floorplan); its placement is 1.2's (the same detailed-placement
-DEF). Macros, pins, grid and taps are still those of run R6 (release 1.0), and their figures name R6. The figures of
-placement name S9, which S11 shares, and those of clock trees, routing and sign-off name S11. Every figure below names
-the run that printed it, and the runs are listed in Layout runs.
+rail. The layout in force is run F5 (release 1.4), built with ``make final`` in ``build/flow`` from the settings in
+``flow/settings.tcl`` for the 150 MHz speed grade (``clk_pix`` at 6.666 ns) and signed off at both periods. Sign-off
+run S14 built it again identically from a clean checkout and signed it off under the release bars with
+``signoff/ccm.toml`` (133 MHz) and ``signoff/ccm_150.toml`` (150 MHz). Release 1.1 changed the clock tree stage.
+Release 1.2 placed the two crossing banks at their edges and changed the leaf drivers of the fabric tree (Crossing
+stages at the edges). Release 1.3 changed the clock tree's leaf slew and cluster span, the hold and routed setup
+margins and the long-net length, and added power recovery on the global routes (Power and area recovery on the 1.2
+floorplan). Release 1.4 builds for the faster grade, drives each clock tree from a buffer at its pin and a root
+buffer at the centre of its sinks, and pads hold only where the flow's margins are missed (section Speed grade).
+Macros, pins, grid and taps are still those of run R6 (release 1.0), and their figures name R6. The figures of the
+other sections name the run that printed them, S9 and S11 for 1.2 and 1.3, S14 for 1.4, and the runs are listed in
+Layout runs.
+
+Speed grade
+-----------
+
+From release 1.4 the flow builds for ``clk_pix`` at 6.666 ns: ``constraints/ccm_flow.sdc`` sources
+``ccm_func_150.sdc``, which sets ``pixel_period_ns`` and sources the specification's ``ccm_func.sdc``, so the two
+functional modes differ in the pixel period alone (and the pixel reset's bound, which is one period). Every other
+period, budget and uncertainty is the specification's. The same DEF and GDS are then judged twice.
+
+Trial F1 took 1.3's RTL and flow to the new period before any other change (Speed grade 150 MHz: trial at 6.666 ns).
+No endpoint fell below zero at global route, before or after repair, and a partial sign-off of the grade read
++0.086 ns of setup. The 204 endpoints below the routed margin of 0.40 ns before repair are register paths of the
+datapaths with 18 to 40 levels, whose delay is 99% in cells and 1 to 2% in wires, so neither pipelining nor the
+floorplan was needed. The solver's one-cycle divider step keeps +0.36 ns. The RTL stays as frozen, and the pixel
+latency stays 14 cycles.
+
+The changes of 1.4 in the flow (Speed grade 150 MHz: clock pins and hold padding, runs F2 to F5):
+
+- Each clock port drives an ``sg13g2_buf_8`` placed at its pin, found from the port's pin shape, and that buffer
+  drives a second one at the mean position of the clock's sinks, from whose output the tree is built. The chip sees
+  10.1 to 10.9 fF at ``clk_pix`` and 11.3 to 11.8 fF at ``clk_fab`` in the Liberty models (1.3: 107.2 and 24.7 fF).
+  With the pin buffer alone the tree builder branched at the north edge and lost 0.2 ns of setup (run F2).
+- Global routing, its repairs, power recovery and antenna repair form a stage of their own (``flow/groute.tcl``),
+  whose database is kept, and each of its steps writes every setup endpoint below the routed margin with its depth
+  and its cell and wire delay (``make endpoint-record``).
+- The routed repair pads hold only at endpoints that miss the flow's margins. At 6.666 ns the layout tool's own
+  padding of endpoints that met them narrowly took 315 hold cells (18 at 7.5 ns), and the hold cells came to 1,118.
+- The fabric tree's leaves are found by query as the drivers of the ``clk_fab`` flops' clock pins. Matched by name
+  after the new root, they had gone unchanged (run F4).
+- The hold uncertainty is read from the constraints (``hold_uncertainty_ns``), not repeated in the settings.
 
 Core and die
 ------------
@@ -407,13 +440,17 @@ gates against the deeper gated subtrees, did not go away: on the tree stage's da
 9.97 mW at virus load in S11. No buffer distance is given, because the tree builder buffers the long wire from a port
 on its own (Clock tree: buffer distance and the test-pin delays). ``clk_pix`` has one tree over every register, clock
 gate and the 15 SRAM clock pins, with the branches behind the 42 clock gates balanced against the rest. In run S11
-its root runs from the north pin through one buffer to (1,267.4, 973.4) um, 136 um from the core centre, and
-branches there.
+its root ran from the north pin through one buffer to (1,267.4, 973.4) um, 136 um from the core centre, and branched
+there. Since 1.4 the flow places the pin buffer at (1,369.0, 1,731.2) um and the root buffer at the mean of the
+8,141 sinks, which detailed placement puts at (1,408.3, 962.4) um, 193 um from the core centre, and the tree branches
+at its output.
 
-The fabric tree runs from the west pin through two buffers to (1,257.8, 708.8) um in S11, 213 um from the core
-centre, and branches there towards the two banks, about 1.2 mm west and 1.3 mm east (section Crossing bus). In 1.1
-both banks stood near the east pins and the tree branched first at (1,801.7, 693.6) um. Once the tree is built, the
-stage changes the fabric tree's leaf drivers from ``sg13g2_buf_4`` to ``sg13g2_buf_2`` (22 of them in S11, 37 in S9). The banks are
+The fabric tree ran from the west pin through two buffers to (1,257.8, 708.8) um in S11, 213 um from the core
+centre, and branched there towards the two banks, about 1.2 mm west and 1.3 mm east (section Crossing bus). In 1.1
+both banks stood near the east pins and the tree branched first at (1,801.7, 693.6) um. In 1.4 its pin buffer stands at (17.6, 672.8) um and its root buffer at
+(1,305.1, 616.0) um, the mean of the 274 flops between the two banks, and the tree branches after one more buffer at
+(1,299.6, 667.2) um. Once the tree is built, the stage changes the fabric tree's leaf drivers from ``sg13g2_buf_4``
+to ``sg13g2_buf_2`` (23 of 35 in S14, 22 in S11, 37 in S9), found as the drivers of the fabric flops' clock pins. The banks are
 packed in their regions, so each cluster spans a few microns, and ``sg13g2_buf_4`` draws about a fifth more at
 125 MHz with every crossing bit toggling. All leaves change alike, so the tree stays balanced. The builder keeps its
 full buffer list, because a fabric tree built from ``sg13g2_buf_2`` and ``_4`` alone (runs R12 and R15) left its
@@ -467,37 +504,38 @@ padded to 0.10 ns.
 The stage then legalizes and writes a timing report for each mode and corner, one session each
 (``flow/report.tcl``).
 
-On the routed database (run S11, extracted wires), over every flop and SRAM clock pin of ``clk_pix`` (8,141 pins, 15
-of them SRAMs) and the 274 flops of ``clk_fab``, late arrival without derates (``make clock-report``):
+On the routed database (run S14, extracted wires), over every flop and SRAM clock pin of ``clk_pix`` (8,141 pins, 15
+of them SRAMs) and the 274 flops of ``clk_fab``, late arrival without derates (``make clock-report``), with run S11's
+figures beside them:
 
-========  ==========================  =========  ==========================  =========
-Corner    clk_pix latency             Skew       clk_fab latency             Skew
-========  ==========================  =========  ==========================  =========
-slow      1.787 .. 2.167 ns           380 ps     1.208 .. 1.274 ns           66 ps
-typical   1.085 .. 1.317 ns           232 ps     0.747 .. 0.788 ns           42 ps
-fast      0.686 .. 0.858 ns           171 ps     0.484 .. 0.510 ns           26 ps
-========  ==========================  =========  ==========================  =========
+========  ==========================  ===============  ==========================  ===============
+Corner    clk_pix latency, S14        Skew, S14 (S11)  clk_fab latency, S14        Skew, S14 (S11)
+========  ==========================  ===============  ==========================  ===============
+slow      1.763 .. 2.080 ns           317 (380) ps     1.183 .. 1.231 ns           48 (66) ps
+typical   1.080 .. 1.294 ns           214 (232) ps     0.721 .. 0.776 ns           55 (42) ps
+fast      0.690 .. 0.856 ns           167 (171) ps     0.464 .. 0.523 ns           59 (26) ps
+========  ==========================  ===============  ==========================  ===============
 
 The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner, and so does
-the 0.15 ns of skew that the report allows ``clk_fab``, whose banks stand 2.3 mm apart. The ``clk_pix`` flops alone
-spread over 206 ps at the slow corner (1.961 .. 2.167 ns), and the SRAM clock pins arrive at 1.787 .. 2.003 ns. The
-last sink arrives 0.11 ns earlier than in 1.2 (2.273 ns, S9) and 0.17 ns later than in 1.1 (1.997 ns, run R17).
-``make clock-causes`` lists every sink and tree level behind these figures, and each SRAM clock pin against its
-registers.
+the 0.15 ns of skew that the report allows ``clk_fab``, whose banks stand 2.3 mm apart. The pin and root buffers add
+about 0.16 ns before the tree's first branch, and the last sink still arrives 0.09 ns earlier than in 1.3 (2.167 ns,
+S11), within the 2.3 ns that release 1.4 allows. ``make clock-causes`` lists every sink and tree level behind these
+figures, and each SRAM clock pin against its registers.
 
 Hold cells of the final database by the pins that they feed (``make hold-report``, fast corner):
 
-=====================  ==================  ==================  ==================  ==================
-Class                  Release 1.0 (R6)    Release 1.1 (R17)   Release 1.2 (S9)    Release 1.3 (S11)
-=====================  ==================  ==================  ==================  ==================
-Scan path              1,268               65                  48                  19
-Functional data        654                 1,195               1,436               204
-SRAM inputs            618                 448                 798                 515
-Reset and test pins    0                   4                   0                   0
-Output ports           0                   35                  38                  11
-Mixed                  276                 22                  7                   16
-Total                  2,816, 24,008 um2   1,769, 14,452 um2   2,327, 21,230 um2   765, 9,268 um2
-=====================  ==================  ==================  ==================  ==================
+=====================  ================  ================  ================  ===============  ===============
+Class                  1.0 (R6)          1.1 (R17)         1.2 (S9)          1.3 (S11)        1.4 (S14)
+=====================  ================  ================  ================  ===============  ===============
+Scan path              1,268             65                48                19               9
+Functional data        654               1,195             1,436             204              156
+SRAM inputs            618               448               798               515              599
+Reset and test pins    0                 4                 0                 0                1
+Output ports           0                 35                38                11               55
+Mixed                  276               22                7                 16               12
+Total                  2,816, 24,008     1,769, 14,452     2,327, 21,230     765, 9,268 um2   832, 10,369 um2
+                       um2               um2               um2
+=====================  ================  ================  ================  ===============  ===============
 
 The scan class fell to 5% of 1.0's in 1.1, because consecutive flops of a chain share a leaf, and stays small. In
 1.3 the functional class fell from 1,436 to 204 cells. The largest groups of 1.2 stood between register banks behind
@@ -508,12 +546,13 @@ left is the crossing inputs, 155 cells on the 136 paths from ``cross_in`` to sta
 0.10 ns of their class; no pair of gated banks carries more than 10. The SRAM inputs keep about one cell on each data
 input (section Clock trees), 515 in all, of which 518 cells reach ``A_DIN`` and 13 ``A_ADDR``, mixed cells included.
 Where the clock gates of a pair stand in the tree is left to the tree builder, and these counts move with it from
-layout to layout.
+layout to layout. In 1.4 the SRAM inputs and the output ports take more cells than in 1.3 and the functional data
+fewer. Before the routed repair stopped padding endpoints that meet the margins, the 1.4 layout held 1,118 (run F3).
 
 Routing
 -------
 
-``flow/route.tcl`` routes signals on Metal2 to Metal5. Metal1 carries pin access only, TopMetal1 only the grid, and
+``flow/groute.tcl`` and ``flow/route.tcl`` route signals on Metal2 to Metal5. Metal1 carries pin access only, TopMetal1 only the grid, and
 TopMetal2 nothing. The tracks are those of the floorplan (0.48 um in x, 0.42 um in y on Metal1 to Metal5), on the
 cells' grid.
 
@@ -522,6 +561,10 @@ cells' grid.
 - Global routing uses the full capacity of every layer. The channel mouths need Metal3 and Metal5 at their full
   capacity, and any adjustment left overflow there or under the TopMetal1 via stacks (Global route: the SRAM
   channels). The stage reads the router's final congestion table and stops on any overflow that is left.
+- Global routing and its repairs form a stage of their own since release 1.4 (``make groute``), so that a change
+  is judged on the global routes before detailed routing starts. Before and after each of its repairs it writes the
+  worst path of every setup endpoint below the routed margin with its logic depth and its cell and wire delay, and
+  ``make endpoint-record`` reports them by class and unit.
 - Timing is repaired on the global routes, in an incremental session of the router.
 - Power is recovered on the repaired global routes (since release 1.3): cells on paths whose setup slack at the slow
   corner is above 0.40 ns are sized down, and buffers that do not pay taken out, as long as that margin stays. Design
@@ -532,9 +575,13 @@ cells' grid.
   router cures the rest with jumpers.
 - After detailed routing, timing is repaired on extracted wires in rounds that route and extract again, keeping 15%
   of the slew and load limits in hand. The repair reads the nominal extraction, and sign-off read the worst setup
-  endpoint 0.08 to 0.16 ns below the repair's last figure on the layouts of S10, Y1 and S11 (Slack correlation: the
-  flow against sign-off). It aims at 0.40 ns of setup slack, which left 0.28 to 0.31 ns at sign-off. Until 1.2 it
-  aimed at 0.45 ns. This repair may spend 20% of cell area for 1% of the period (``routed_area_per_period``), since the core
+  endpoint 0.08 to 0.16 ns below the repair's last figure on the layouts of S10, Y1 and S11, and 0.26 to 0.28 ns
+  below it on the 1.4 layouts at 6.666 ns (Slack correlation: the flow against sign-off). The gap lies in the cells,
+  which slow down under the 12% of extra load at which sign-off times the slow corner, and in the launching clock;
+  the wires' own delay changes by a few picoseconds. The repair aims at 0.40 ns of setup slack, which left 0.28 to
+  0.31 ns at sign-off at 7.5 ns and leaves 0.13 to 0.18 ns at 6.666 ns, above the grade's 0.05 ns. Until 1.2 it aimed
+  at 0.45 ns. Since 1.4 its hold step pads only endpoints that miss the flow's margins: the layout tool's own padding
+  of endpoints that meet them narrowly took 315 hold cells on the first 1.4 layout (run F3), and 18 on 1.3's. This repair may spend 20% of cell area for 1% of the period (``routed_area_per_period``), since the core
   has room.
 - Fill is plain ``sg13g2_fill_*`` cells, placed once the repairs are done. Decap cells break rule M1.b.
 - The stage fails on any router marker, antenna violation or open that is left, and writes the database and the DEF
@@ -547,27 +594,30 @@ left them alone. The repair on extracted wires then gained only 0.07 ns, and R5 
 corner. A higher price of period in area alone gave exactly the same round. With the rules loaded, the repair on the
 global routes mends these nets while cells can still move.
 
-Results of run S11 (the routing stage of ``make signoff``, flow extraction):
+Results of run S14 (the routing stages of ``make signoff``, flow extraction, the grade's constraints unless a row
+says otherwise), with the counts of ``make cell-classes``:
 
 ==============================  ==================================================================
 Figure                          Value
 ==============================  ==================================================================
 Global route overflow           0 before and after repair and after power recovery
-Global route, worst setup       -0.00 ns before repair, +0.52 ns after, +0.37 ns after recovery
+Global route, worst setup       -0.31 ns before repair, +0.24 ns after, +0.20 ns after recovery
 Global route, worst hold        +0.04 ns before repair, +0.06 ns after
 Detailed route                  0 markers, 0 antenna violations, 0 wiring faults
-Cells (without fill)            60,954, of them 7,912 buffers (clock trees included), 449 delays
-Cell area                       1,021,179 um2, 51.1% of the core with macros
-Fill cells                      178,593
-Setup WNS, func, slow           0.00 ns (worst +0.24 ns)
-Hold, worst, fast               +0.10 ns
+Cells (without fill)            62,720, of them 1,653 clock tree buffers, 6,238 repair buffers,
+                                832 hold cells (528 of them delay cells) and 3,851 ties
+Cell area                       1,042,233 um2, 51.5% of the core with macros
+Fill cells                      177,534
+Setup, slow, 150 MHz / 133 MHz  worst +0.14 ns / +0.98 ns
+Hold, worst, fast               +0.07 ns
 ==============================  ==================================================================
 
-Release 1.2's layout (run S9) had 64,521 cells on 1,054,970 um2, 51.8% with the macros, 11,213 buffers and 522 delay
-cells, and +0.36 ns and +0.12 ns in the same report. Release 1.1's layout (run R17) had 63,900 cells on
-1,045,232 um2, 51.6%, with +0.26 ns and +0.14 ns, and release 1.0's (run R6) 67,802 cells on 1,081,210 um2, 52.4%,
-with +0.24 ns and +0.12 ns. The 449 delay cells are all hold cells, and the hold cells fell from 2,327 to 765 (section
-Clock trees). The full sign-off of this layout is run S11.
+Release 1.3's layout (run S11) had 60,954 cells on 1,021,179 um2, 51.1% with the macros, and +0.24 ns and +0.10 ns
+in the same report at 7.5 ns, with -0.00 ns before repair on the global routes. Release 1.2's layout (run S9) had
+64,521 cells on 1,054,970 um2, 51.8%, with +0.36 ns and +0.12 ns. The 1.4 layout carries 21,054 um2 more cells than
+1.3's: the repair of the faster grade (logic, inverters and repair buffers, 20,521 um2 more), 1,101 um2 of hold cells
+and 325 um2 more in the flops and ties, against 860 um2 less in the clock trees and 33 um2 less of antenna diodes.
+The full sign-off of this layout is run S14 (run S13 built the same files and was stopped at the equivalence check).
 
 ECO
 ---

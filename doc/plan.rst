@@ -338,7 +338,9 @@ smoother
 Cycle budgets
 -------------
 
-- Throughput: one pixel per cycle, 133.3 Mpixel/s, which carries 1920 x 1200 at 45 frames/s with 22% blanking.
+- Throughput: one pixel per cycle, 133.3 Mpixel/s, which carries 1920 x 1200 at 45 frames/s with 22% blanking. The
+  150 MHz speed grade runs the same design with ``clk_pix`` at 6.666 ns, 150 Mpixel/s, which carries 50 frames/s
+  with the same blanking. Every budget below is in cycles and holds in both.
 - Refit: at most 200 cycles a tile at ``TERMS`` = 3 in blanking, so 97 x 200 = 19,400 cycles against the
   requirement's 86,400 (900 a tile). Per tile the solver needs about 25 products from the pipelined multiplier and
   three divisions of 16 cycles.

@@ -89,3 +89,36 @@ TopMetal2       0.00%       25% to 70%        TM2.c (global minimum), 1; the lay
 
 Against D2 one more Metal1 window falls below 25%, and no maximum-density rule has a marker. The release sign-off
 (S11) runs the main rules, with no marker.
+
+D4 and D5: release 1.4
+----------------------
+
+D4 started on the GDS of run F4 and was stopped when F5 replaced that layout. D5 is the same command on release
+1.4's GDS (the files of a clean build of commit ``916d60f``, whose DEF and GDS equal F5's and S13's, SHA-256
+``3b6d4ecb...``), four threads beside the sign-off runs, 73 minutes. The main and extra decks gave no marker in any of
+their parts (front end, wells, back end and the six extra parts, 0 items in each report). The density rules gave 103
+markers, all of them minimum-density rules of the unfilled block:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 16 items passed, 4384 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1304.88, 875.07) in ccm
+           fail rule/M1Fil.h: 9 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 ...
+           ...
+
+==============  ==========  ================  ==========================================================
+Layer           Density     Kit's bounds      Markers
+==============  ==========  ================  ==========================================================
+Activ           32.62%      35% to 55%        AFil.g (global minimum), 1
+GatPoly         24.70%      at least 15%      none
+Metal1          25.53%      35% to 60%        M1.j (global minimum), 1; M1Fil.h (800 um windows), 9
+Metal2          14.63%      35% to 60%        M2.j, 1; M2Fil.h, 22
+Metal3          18.57%      35% to 60%        M3.j, 1; M3Fil.h, 20
+Metal4          17.96%      35% to 60%        M4.j, 1; M4Fil.h, 20
+Metal5          15.13%      35% to 60%        M5.j, 1; M5Fil.h, 24
+TopMetal1       17.56%      25% to 70%        TM1.c (global minimum), 1
+TopMetal2       0.00%       25% to 70%        TM2.c (global minimum), 1; the layer is the chip's
+==============  ==========  ================  ==========================================================
+
+Against D3 one Metal1 window fewer falls below 25%, and no maximum-density rule has a marker. The release sign-off
+(S13) runs the main rules, with no marker.

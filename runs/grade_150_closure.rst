@@ -4,7 +4,7 @@ Speed grade 150 MHz: clock pins and hold padding (F2 to F4)
 Trial F1 (``grade_150_trial.rst``) met 6.666 ns with 1.3's flow, so the changes of release 1.4 are the ones that
 the grade does not force: the load at the clock pins, and the hold cells that the faster grade brought. Each run
 below is ``make final`` in a build folder of its own from a copy of the flow with the change in its row, and the
-partial sign-offs P9 to P12 are ``signoff run ... --only slack,clocks,electrical,power[,ir]`` on their layouts.
+partial sign-offs P8 to P11 are ``signoff run ... --only`` with the checks in their row, on those layouts.
 
 Clock pins
 ----------
@@ -64,3 +64,50 @@ Total                765     1,118   803
 
 F4's routed worst hold at the fast corner is +0.09 ns in the flow's report (F3: +0.11 ns), its slow setup +0.18 ns
 as F3's, and its cell area after the routed repair 2,306 um2 below F3's.
+
+Fabric tree leaves (F5)
+-----------------------
+
+Since release 1.2 the tree stage changes the fabric tree's ``sg13g2_buf_4`` leaves to ``sg13g2_buf_2`` after the
+tree is built. It matched the leaves by name (``clkbuf_leaf_*_clk_fab``), and with the trees built from the root
+buffers the builder names them after the root buffer's net (``clkbuf_leaf_0_clk_fab_root_buffer_out``), so F3, F4 and
+the first clean run of 1.4 (S12) found none and kept 23 leaves as ``sg13g2_buf_4``. The stage printed "0 leaf drivers
+changed" and went on. F5 finds the leaves as the drivers of the ``clk_fab`` flops' clock pins and stops if it finds
+none; it changed 23 of the 35.
+
+The change reaches every later step, and F5 came out with less slack than F4:
+
+==============================================  ==========  ==========
+Figure                                          F4          F5
+==============================================  ==========  ==========
+Setup after the tree, slow (flow)               -0.11       -0.28
+Global route, setup before repair               -0.15       -0.31
+Global route, setup after repair                +0.33       +0.24
+Routed, slow setup (flow, scaled extraction)    +0.176      +0.142
+Routed, fast hold (flow, scaled extraction)     +0.099      +0.072
+Hold cells                                      803         832
+Cell area without fill, um2                     1,043,875   1,042,233
+clk_fab skew, slow / typical / fast, ps         48/53/56    48/55/59
+==============================================  ==========  ==========
+
+A partial sign-off of the grade on F5 (``--only slack,power``, stopped after slack) read setup +0.129 ns and hold
++0.067 ns, the hold at ``scan_in[2]`` to its first flop, a port path in the functional mode whose input has no
+minimum delay. Both stay above the grade's +0.05 ns. F5 is the layout of release 1.4.
+
+Partial sign-offs
+-----------------
+
+=====  ======  ======================  ==================================  ======  ======  ========  ========  =======
+Run    Layout  Configuration           Checks, all passed                  Setup   Hold    Power     Clock     IR
+=====  ======  ======================  ==================================  ======  ======  ========  ========  =======
+P8     F1      ``ccm_150`` (150 MHz)   slack, clocks, electrical, power    +0.086  +0.086  73.88 mW  10.90 mW  -
+P9     F3      ``ccm_150``             slack, clocks, electrical, power,   +0.183  +0.112  73.85 mW  10.93 mW  6.50 mV
+                                       ir
+P10    F3      ``ccm`` (133 MHz)       slack, clocks, power                +1.017  +0.112  66.83 mW  9.77 mW   -
+P11    F4      ``ccm_150``             slack, electrical                   +0.184  +0.090  -         -         -
+=====  ======  ======================  ==================================  ======  ======  ========  ========  =======
+
+Setup and hold are the worst over both modes and every corner, power is that of the virus load window at the
+configuration's period, and clock is the clock trees' share of it. P11 was stopped after its slack and electrical
+checks, since the record runs and S12 judged the same layout in full. The partial runs left out the bench, the
+layout checks and DRC.

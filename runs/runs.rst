@@ -13,13 +13,18 @@ and DRC the router's own marker count (for ``S*``, sign-off's DRC deck). Area is
 instance count, both without fill. A dash is a figure that the run did not reach or did not record.
 
 Runs R7 to R18, X1 to X6, H1, H2 and Y1 to Y7 were made in build folders of their own, each from a copy of the flow with the change in
-its row, and S5 to S11 from clean checkouts; for ``S*`` rows from release 1.1 on, setup and hold are sign-off's. Records of the runs: ``cts_tree.rst`` (C1, C2), ``channels.rst`` (G1 to G8),
+its row, and S5 to S14 from clean checkouts; for ``S*`` rows from release 1.1 on, setup and hold are sign-off's. Records of the runs: ``cts_tree.rst`` (C1, C2), ``channels.rst`` (G1 to G8),
 ``route_timing.rst`` (R1 to R4), ``outline_closure.rst`` (R5, R6, E1), ``clock_causes.rst`` (A1, the 1.0 layout read
-again), ``clock_recovery.rst`` (R7 to R18 and the partial sign-offs P1 to P7), ``signoff_full.rst`` (S1 to S11),
+again), ``clock_recovery.rst`` (R7 to R18 and the partial sign-offs P1 to P7), ``signoff_full.rst`` (S1 to S14),
 ``ir_hotspots.rst``, ``vss_spine_straps.rst`` and ``scan_flop_power.rst`` (IR and power of the sign-off runs),
-``crossing_stages.rst`` (X1 to X6 and H1, H2, release 1.2), ``full_drc_deck.rst`` (D1 to D3; the markers of D2 and
-D3 are the minimum-density rules of the unfilled block), ``slack_correlation.rst`` (the flow against sign-off on S10's
-layout) and ``power_recovery.rst`` (Y1 to Y7 and the tree probes T1 to T13, release 1.3).
+``crossing_stages.rst`` (X1 to X6 and H1, H2, release 1.2), ``full_drc_deck.rst`` (D1 to D5; the markers of D2,
+D3 and D5 are the minimum-density rules of the unfilled block), ``slack_correlation.rst`` (the flow against sign-off on the
+layouts of S10, S11, S12 and S14), ``power_recovery.rst`` (Y1 to Y7 and the tree probes T1 to T13, release 1.3),
+``grade_150_trial.rst`` (F1, release 1.4) and ``grade_150_closure.rst`` (F2 to F5, the partial sign-offs P8 to
+P11 and the table of 1.4 against 1.3).
+
+From release 1.4 on, every layout is built for the 150 MHz grade (6.666 ns) and judged at both periods. Its F and S
+rows give the grade's figures: the flow's rows at 6.666 ns, the sign-off rows from ``signoff/ccm_150.toml``.
 
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======
 Run  Change                                             Stage reached  Setup  TNS     Hold   Overflow  DRC  Area (um2)  Cells
@@ -83,4 +88,15 @@ Y6   Y4 without the power recovery                      final          +0.33  0.
 Y7   Y4, tree skew bound 0.2 ns, SRAM clock lead        final          +0.25  0.00    +0.10  0         0    -           -
 S11  make signoff --release, clean checkout 0f2111a     sign-off       +0.28  0.00    +0.10  0         0    1,021,179   60,954
 D3   whole DRC deck on S11's GDS                        DRC deck       -      -       -      -         104  -           -
+B1   make final, clean checkout 0f2111a, S11's files    final          -      -       -      -         -    as S11      as S11
+F1   1.3's RTL and flow at 6.666 ns                     final          +0.15  0.00    +0.08  0         0    1,047,459   63,158
+F2   F1, a buffer at each clock pin                     ECO            -0.01  -       +0.10  0         0    1,065,880   66,241
+F3   F2, a root buffer at the centre of the sinks       final          +0.18  0.00    +0.11  0         0    1,046,181   63,070
+F4   F3, routed repair without the tool's hold padding  final          +0.18  0.00    +0.10  0         0    1,043,875   62,754
+S12  make signoff --release, clean checkout 0fd0945     sign-off       +0.18  0.00    +0.09  0         0    1,043,875   62,754
+D4   whole DRC deck on F4's GDS, stopped                DRC deck       -      -       -      -         -    -           -
+F5   F4, fabric tree leaves found by query              final          +0.14  0.00    +0.07  0         0    1,042,233   62,720
+S13  as S12 on 73eec89 (F5), stopped at equiv-final     sign-off       +0.13  0.00    +0.07  0         0    1,042,233   62,720
+D5   whole DRC deck on F5's GDS (S13's)                 DRC deck       -      -       -      -         103  -           -
+S14  make signoff --release, clean checkout 99597e7     sign-off       +0.13  0.00    +0.07  0         0    1,042,233   62,720
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======
