@@ -111,3 +111,55 @@ Setup and hold are the worst over both modes and every corner, power is that of 
 configuration's period, and clock is the clock trees' share of it. P11 was stopped after its slack and electrical
 checks, since the record runs and S12 judged the same layout in full. The partial runs left out the bench, the
 layout checks and DRC.
+
+Release 1.4 against release 1.3
+-------------------------------
+
+Layout F5 as signed off in run S14 at both periods, against layout 1.3 as signed off in run S11 at 7.5 ns. Worst
+sign-off slack by endpoint class in ns (``make grade-slack`` on S14's build; 1.3 from S11's correlation report in
+the run record *Slack correlation*):
+
+==============  ===============  ===============  ===============  ==============  ==============
+Class           1.3 setup, slow  1.4 setup, slow  1.4 setup, slow  1.3 hold, fast  1.4 hold, fast
+                (7.5 ns)         (7.5 ns)         (6.666 ns)
+==============  ===============  ===============  ===============  ==============  ==============
+flop to flop    +0.281           +0.963           +0.129           +0.101          +0.108
+SRAM inputs     +0.941           +1.084           +0.250           +0.145          +0.125
+SRAM outputs    +1.091           +1.229           +0.395           +1.663          +1.622
+ports           +1.225           +1.521           +0.687           +0.155          +0.067
+crossing        +1.905           +2.687           +2.687           +0.123          +0.101
+==============  ===============  ===============  ===============  ==============  ==============
+
+Hold is the same at both periods, since it does not depend on the period. Power at the virus load window by group
+(sign-off), in mW:
+
+=================  ==========  ==========  ==========
+Group              1.3 (S11)   1.4, 7.5    1.4, 6.666
+=================  ==========  ==========  ==========
+Sequential         34.61       33.99       37.75
+Combinational      20.09       21.47       23.41
+Clock trees        9.97        9.72        10.87
+Macros             -           1.31        1.47
+Total              65.98       66.49       73.50
+=================  ==========  ==========  ==========
+
+Area, hold cells and clocks (own checks on S14's final database; cell classes from ``make cell-classes``, physical
+design notes, section Results):
+
+=====================================  =====================  =====================
+Figure                                 1.3 (S11)              1.4 (S14)
+=====================================  =====================  =====================
+Cell area                              1,021,179 um2          1,042,233 um2
+Cells                                  60,954                 62,720
+Logic, inverters, repair buffers       -                      +20,521 um2
+Hold cells, all (SRAM inputs)          765 (515)              832 (599)
+``clk_pix`` skew, slow / typ / fast    380 / 232 / 171 ps     317 / 214 / 167 ps
+``clk_pix`` insertion, slow            2.167 ns               2.080 ns
+``clk_fab`` skew, slow / typ / fast    66 / 42 / 26 ps        48 / 55 / 59 ps
+Clock pin load, slow models            107.2 fF (clk_pix)     10.1 (clk_pix), 11.3 (clk_fab) fF
+=====================================  =====================  =====================
+
+The area rows give 1.4's change against 1.3 by class where no 1.3 count by the same script exists: of the 21,054 um2
+more, 20,521 um2 are the repair for the faster period, 1,101 um2 hold cells and 325 um2 flops and ties, against
+860 um2 less in the clock trees and 33 um2 less of antenna diodes. The 1.3 macro power was not taken from S11's
+report when it was written, so its cell is a dash.

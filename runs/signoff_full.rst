@@ -398,3 +398,49 @@ correlation: the flow against sign-off). The ``rtl`` check proved the next state
 
 Release 1.2 still rebuilds: ``make final FLOW_THREADS=4`` in a clean checkout of commit ``b078896`` gave the DEF and
 GDS of S10 (SHA-256 ``efe4ff2e...`` and ``de0e4741...``), in 4 minutes 35 seconds.
+
+Release 1.4: runs S12 to S14
+----------------------------
+
+From release 1.4 on, ``make signoff`` runs the sign-off command twice on the same files, with ``signoff/ccm.toml``
+(133 MHz, ``build/signoff-full``) and ``signoff/ccm_150.toml`` (150 MHz, ``build/signoff-150``), then the project's
+own checks and the hand-off.
+
+- S12, clean checkout of ``0fd0945`` (layout F4), ``--release``: SIGNOFF PASS for both configurations, own checks
+  passed up to the equivalence of the final netlist with the RTL, which stayed undecided after 3,600 s (116 points
+  of ``u_apply`` in ``s3_reference`` and ``s4_primary``; the layout repair had rebuilt 1,266 and 341 cones). No
+  hand-off was written.
+- S13, clean checkout of ``73eec89`` (layout F5), ``--release``: SIGNOFF PASS for both, 30 checks each, own checks
+  passed; stopped in the same direct equivalence job, whose outcome S12 had shown. The job was then split: the
+  final netlist is proved against the placed netlist, which ``make equiv`` proves against the RTL (commits
+  ``c46531c`` and ``f674f76``).
+- S14, clean checkout of ``99597e7``, ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--release``, about 42 minutes:
+  SIGNOFF PASS for ``ccm`` (30 passed) and ``ccm_150`` (30 passed); own checks passed, the final netlist proved
+  EQUIVALENT to the placed one; hand-off ``ccm-1.4`` written, manifest committed as ``runs/ccm-1.4-manifest.txt``.
+  Final DEF and GDS SHA-256 ``04c47054...`` and ``3b6d4ecb...``, those of F5 and S13.
+
+S14's figures (``report.json`` of each run; the own figures from the same ``make signoff``):
+
+======================================  =====================  =====================  =====================
+Figure                                  S14, ``ccm`` 133 MHz   S14, ``ccm_150``       S11 (release 1.3)
+======================================  =====================  =====================  =====================
+Setup, func slow / typ / fast           +0.963 / 2.399 /       +0.129 / 1.565 /       +0.281 ns
+                                        2.905 ns               2.071 ns
+Setup, shift slow / fast                +16.21 / 18.49 ns      +16.21 / 18.49 ns      +15.56 ns (slow)
+Hold, worst (fast)                      +0.067 ns              +0.067 ns              +0.101 ns
+Power, virus load window                66.49 mW               73.50 mW               65.98 mW
+Sequential / combinational / macro      33.99 / 21.47 /        37.75 / 23.41 /        34.61 / 20.09 mW
+                                        1.31 mW                1.47 mW
+Clock trees                             9.72 mW                10.87 mW               9.97 mW
+IR drop, worst                          5.81 mV, 0.48%         6.47 mV, 0.54%         5.88 mV, 0.49%
+Clock skew / latency / slew             199 ps, 2.000 ns,      same                   202 ps
+                                        93 ps
+Cell area, placed cells, utilisation    1,042,233 um2,         same                   1,021,179 um2,
+                                        62,720, 51.55%                                60,954
+Wire length, vias                       4.49 m, 482,181        same                   4.51 m
+Synthesized cells                       49,119                 same                   48,362
+Coverage, mutants                       96.6%, 93.2%; 30, 17   same                   same
+======================================  =====================  =====================  =====================
+
+The ``rtl`` check left 275 points to its random cycles (277 in S11). The kit's whole DRC deck ran on the same GDS
+as run D5 (The kit's whole DRC deck and its density rules).

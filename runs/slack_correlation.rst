@@ -98,5 +98,31 @@ over the four worst endpoints whose path starts alike), so 1.3's larger gap is n
 figures mislead: S10's worst nominal endpoint (0.528 ns) was not its worst at sign-off, and at the same endpoints
 sign-off read 0.07 to 0.12 ns below nominal on S10 against 0.11 to 0.16 ns on S11.
 
-Not checked: the tables were made on one layout per release. The typical corner has no row, since sign-off times it in
+On release 1.4's layout (S14's files, ``make slack-correlation`` as run by ``make signoff``, against the 150 MHz
+sign-off run; the flow's routed repair ran at 6.666 ns with the margin kept at 0.40 ns nominal):
+
+.. code-block:: text
+
+                                                 worst slack                   sign-off - nominal        sign-off - scaled
+   mode     corner check class         count  nominal   scaled  signoff   near     mean      p1     max     mean      p1     max
+   func_150 slow   setup crossing        953    2.861    2.677    2.687    361   -0.059  -0.337   0.048    0.027   0.001   0.064
+   func_150 slow   setup SRAM inputs     939    0.560    0.258    0.250     44   -0.321  -0.444  -0.203   -0.001  -0.037   0.045
+   func_150 slow   setup SRAM outputs    780    0.425    0.399    0.395    780   -0.013  -0.026   0.010    0.002  -0.005   0.021
+   func_150 slow   setup ports           219    0.658    0.605    0.687    141    0.001  -0.047   0.030    0.053   0.034   0.082
+   func_150 slow   setup flop to flop  16776    0.305    0.142    0.129   1146   -0.120  -0.338  -0.021    0.054  -0.030   0.105
+   func_150 fast   hold  crossing        953    0.100    0.100    0.101    908   -0.013  -0.091   0.021    0.002  -0.006   0.030
+   func_150 fast   hold  SRAM inputs     939    0.143    0.128    0.125    939   -0.041  -0.100  -0.004   -0.000  -0.009   0.015
+   func_150 fast   hold  SRAM outputs    780    1.622    1.621    1.622    780   -0.002  -0.010   0.009    0.000  -0.003   0.002
+   func_150 fast   hold  ports           138    0.053    0.056    0.067    138    0.014  -0.010   0.037    0.022   0.007   0.067
+   func_150 fast   hold  flop to flop  16851    0.104    0.108    0.108  16682   -0.009  -0.043   0.022   -0.001  -0.010   0.031
+
+At slow setup sign-off again read the worst flop-to-flop endpoint 0.18 ns below the nominal figure (0.305 against
+0.129 ns), near the scaled one (0.142 ns), the same kind of gap as on S11: cells and clock arrivals, not wires
+(section Where the 1.3 gap lies, and the parts on layout F3 in the run record *The 150 MHz grade: closure*). The
+0.40 ns nominal margin left +0.129 ns at sign-off, above the grade's +0.05 ns. At fast hold the worst class is the
+ports (+0.067 ns at a ``scan_in`` port), where the flow read +0.053 ns nominal. At 133 MHz the gap trace finds no
+endpoint within the routed margin plus 0.2 ns and fails by design (``make slack-correlation`` with the ``func``
+runs); ``make grade-slack`` gives the worst slack by class at both periods instead.
+
+Not checked: the tables were made on one layout per release (S10, S11, S14). The typical corner has no row, since sign-off times it in
 ``func`` only and no margin is set there.
