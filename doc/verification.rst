@@ -505,8 +505,13 @@ fail the job. Its claim is bounded by these settings:
   show. For the 274 registers only the random runs compare with the sign-off command's own reading.
 
 ``make equiv`` reads the placed database, so the clock trees, the routed repair and the ECO stage lie outside it.
-``make equiv-final`` runs the same job on the final database that sign-off judges, and ``make signoff`` runs it
-after the sign-off command. We first ran the job on both databases of S3 on 2026-12-21, from an export of tag
+``make equiv-final`` proves the final database that sign-off judges against that placed netlist, and ``make
+signoff`` runs it after the sign-off command. Up to release 1.3 it proved the final netlist against the RTL
+directly; on the 1.4 layout that proof stayed undecided after 3,600 s (run S12, 116 points in ``u_apply``), as the
+routed repair for 150 MHz rebuilt 1,266 and 341 logic cones. Since run S14 the final job takes the placed netlist,
+which ``make equiv`` proves against the RTL, as its golden side, and it runs only when the placed job's report gives
+EQUIVALENT (seen failing on a missing report). In S14 both proofs gave EQUIVALENT, so the final netlist is
+equivalent to the RTL by the two steps, under the same assumptions. We first ran the job on both databases of S3 on 2026-12-21, from an export of tag
 ``v1.0``, with ``FLOW_BUILD`` pointing to copies of S3's database and synthesis stages, ``FLOW_THREADS=2`` and the job
 file's thread count and time budget lowered to 2 and 1,800 s, with a copy of the netlist script that read
 ``final/ccm.odb`` for the final one. Apart from 175,656 fill cells, which the job drops, that netlist held the same
