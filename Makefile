@@ -759,37 +759,53 @@ chain-ends-selftest:
 # SLACK CORRELATION
 # Every endpoint's worst setup and hold slack on the final database, with the flow's nominal
 # extraction and with its scaled corner copy, beside the slack of a whole sign-off run, by
-# endpoint class. The typical copy of the extraction is the nominal one (scale 1.0), and unlike
-# the routing stage's own file it follows the final database through an ECO.
+# endpoint class, at both periods: the functional mode at 133 MHz against the specification's
+# run and at 150 MHz against the grade's, shift against each. The typical copy of the extraction
+# is the nominal one (scale 1.0), and unlike the routing stage's own file it follows the final
+# database through an ECO. At the slow corner of each functional mode the worst sign-off setup
+# endpoints of every class are traced to the parts of their paths in both extractions.
 SIGNOFF_OUT ?= build/signoff-150
+SIGNOFF_SPEC_OUT ?= build/signoff-full
 CORRELATION_DB ?= $(BUILD)/final/$(TOP).odb
 CORRELATION_DIR ?= $(CHECKS)/correlation
 CORRELATION_RUNS := func_150:slow func_150:fast shift:slow shift:fast
+CORRELATION_SPEC_RUNS := func:slow func:fast shift:slow shift:fast
 CORRELATION_ARGS = --tables $(CORRELATION_DIR) --settings flow/settings.tcl --runs $(CORRELATION_RUNS)
+CORRELATION_SPEC_ARGS = --tables $(CORRELATION_DIR) --settings flow/settings.tcl --runs $(CORRELATION_SPEC_RUNS)
 .PHONY: slack-correlation slack-correlation-selftest
 
 slack-correlation: $(SRAM_LIBS)
 	@test -f "$(CORRELATION_DB)" || { echo "no final database in $(BUILD)"; exit 1; }
 	@mkdir -p $(CORRELATION_DIR)
-	@for run in $(CORRELATION_RUNS); do set -- $$(echo $$run | tr : ' '); \
+	@for run in func_150:slow:$(SIGNOFF_OUT) func_150:fast: func:slow:$(SIGNOFF_SPEC_OUT) func:fast: shift:slow: shift:fast:; do \
+	  set -- $$(echo $$run | tr : ' '); \
+	  trace=; \
+	  if [ -n "$$3" ]; then \
+	    trace=$(CORRELATION_DIR)/$${1}_$${2}_trace.txt; \
+	    $(PYTHON) scripts/slack_correlation.py --signoff $$3 --tables $(CORRELATION_DIR) --settings flow/settings.tcl \
+	      --runs $$1:$$2 --trace $$trace || exit 1; \
+	  fi; \
 	  for parasitics in nominal scaled; do \
 	    spef=$(dir $(CORRELATION_DB))$(TOP)_$$2.spef; \
 	    if [ $$parasitics = nominal ]; then spef=$(dir $(CORRELATION_DB))$(TOP)_typ.spef; fi; \
 	    table=$(CORRELATION_DIR)/$${1}_$${2}_$$parasitics; \
-	    rm -f $$table.tsv; start=$$(date +%s); \
-	    if CHECK_MODE=$$1 CHECK_CORNER=$$2 CHECK_DB=$(CORRELATION_DB) CHECK_SPEF=$$spef CHECK_TABLE=$$table.tsv \
-	      $(PNR_RUN) scripts/slack_correlation.tcl > $$table.log 2>&1 && grep -q '^slack table: PASS' $$table.log; then \
+	    rm -f $$table.tsv $${table}_paths.tsv; start=$$(date +%s); \
+	    if env $${trace:+CHECK_TRACE=$$trace} CHECK_MODE=$$1 CHECK_CORNER=$$2 CHECK_DB=$(CORRELATION_DB) CHECK_SPEF=$$spef \
+	      CHECK_TABLE=$$table.tsv $(PNR_RUN) scripts/slack_correlation.tcl > $$table.log 2>&1 && grep -q '^slack table: PASS' $$table.log; then \
 	      echo "$$(grep '^slack table:' $$table.log) in $$(($$(date +%s) - $$start)) s"; \
 	    else \
 	      grep '^slack table:' $$table.log || tail -n 20 $$table.log; echo "slack table: FAIL, see $$table.log"; exit 1; \
 	    fi; \
 	  done; \
 	done
+	$(PYTHON) scripts/slack_correlation.py --signoff $(SIGNOFF_SPEC_OUT) $(CORRELATION_SPEC_ARGS) \
+	  --report $(CORRELATION_DIR)/correlation_133.rpt --csv $(CORRELATION_DIR)/correlation_133.csv
 	$(PYTHON) scripts/slack_correlation.py --signoff $(SIGNOFF_OUT) $(CORRELATION_ARGS) \
-	  --report $(CORRELATION_DIR)/correlation.rpt --csv $(CORRELATION_DIR)/correlation.csv
+	  --report $(CORRELATION_DIR)/correlation_150.rpt --csv $(CORRELATION_DIR)/correlation_150.csv
 
 # One slack row of sign-off's table cut short, then a corner without slack rows, each against
-# the flow tables of the last slack-correlation run.
+# the flow tables of the last slack-correlation run, and last a traced endpoint whose path row
+# is taken out of the nominal table.
 slack-correlation-selftest:
 	@for run in $(CORRELATION_RUNS); do for parasitics in nominal scaled; do \
 	  table=$(CORRELATION_DIR)/$$(echo $$run | tr : _)_$$parasitics.tsv; \
@@ -817,6 +833,18 @@ slack-correlation-selftest:
 	  tail -n 1 $$out; echo "slack-correlation passed a corner without slack rows"; exit 1; \
 	elif [ -n "$$table" ] && grep -qF "slack correlation: FAIL, $$table: no slack rows" $$out; then \
 	  cat $$out; echo "slack-correlation failed the corner without slack rows, as it must"; \
+	else \
+	  cat $$out; echo "slack-correlation failed for another reason"; exit 1; \
+	fi
+	@rm -rf $(CHECKS)/selftest/untraced; mkdir -p $(CHECKS)/selftest/untraced; \
+	cp $(CORRELATION_DIR)/*.tsv $(CHECKS)/selftest/untraced/; \
+	sed -i 2d $(CHECKS)/selftest/untraced/func_150_slow_nominal_paths.tsv; \
+	out=$(CHECKS)/selftest/untraced.out; \
+	if $(PYTHON) scripts/slack_correlation.py --signoff $(SIGNOFF_OUT) --tables $(CHECKS)/selftest/untraced --settings flow/settings.tcl \
+	  --runs $(CORRELATION_RUNS) --report $(CHECKS)/selftest/untraced.rpt --csv $(CHECKS)/selftest/untraced.csv > $$out; then \
+	  tail -n 1 $$out; echo "slack-correlation passed a traced endpoint without its path"; exit 1; \
+	elif grep -q "slack correlation: FAIL, func_150 slow: .* has no traced path in the nominal table" $$out; then \
+	  cat $$out; echo "slack-correlation failed the traced endpoint without its path, as it must"; \
 	else \
 	  cat $$out; echo "slack-correlation failed for another reason"; exit 1; \
 	fi

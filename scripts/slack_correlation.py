@@ -14,7 +14,7 @@ CHECKS = {"max": "setup", "min": "hold"}
 NEAR_NS = 1.0                             # sign-off slack above the class's worst that still counts as near
 UNMATCHED_LIMIT = 0.01
 TAIL_SHARE = 0.01
-GAP_ROWS = 12                             # worst sign-off setup endpoints traced to their parts
+GAP_ROWS = 5                              # worst sign-off setup endpoints of each class traced to their parts
 FLOW_COLUMNS = ["endpoint", "check", "slack_ns", "startpoint"]
 RECORD = re.compile(r"^[a-z_]+$")
 CROSSING_PORT = re.compile(r"^cross_(in|out)(\[\d+\])?$")
@@ -35,9 +35,18 @@ def plain_name(name):
 
 
 # GAP BY PART OF THE PATH
-# Launch is the clock's arrival at the startpoint, capture the required time's change, which is
-# the capture clock's arrival less the setup time, so that the slack's change is
-# capture - launch - cells - wires.
+# The worst sign-off setup endpoints of each class, whatever their slack, are listed for the
+# flow's sessions, which trace their worst paths. Launch is the clock's arrival at the
+# startpoint, capture the required time's change, which is the capture clock's arrival less the
+# setup time, so that the slack's change is capture - launch - cells - wires.
+def traced_endpoints(mode, signoff):
+    by_class = {}
+    for key, (slack, startpoint) in signoff.items():
+        if key[1] == "setup":
+            by_class.setdefault(endpoint_class(mode, key[0], startpoint), []).append((slack, key[0]))
+    return {name: [endpoint for _, endpoint in sorted(rows)[:GAP_ROWS]] for name, rows in by_class.items()}
+
+
 def gap_rows(tables, mode, corner, signoff, nominal, scaled):
     paths = {}
     for flow in ("nominal", "scaled"):
@@ -47,21 +56,20 @@ def gap_rows(tables, mode, corner, signoff, nominal, scaled):
         except endpoint_record.InputError as error:
             raise InputError(str(error))
         paths[flow] = {plain_name(row["endpoint"]): row for row in rows}
-    worst = sorted((value[0], key) for key, value in signoff.items() if key[1] == "setup")
     rows = []
-    for slack, key in worst:
-        name = key[0]
-        if name not in paths["nominal"] or name not in paths["scaled"]:
-            continue
-        low, high = paths["nominal"][name], paths["scaled"][name]
-        rows.append((name, slack, nominal[key][0], scaled[key][0],
-                     high["launch_ns"] - low["launch_ns"], high["cell_ns"] - low["cell_ns"],
-                     high["wire_ns"] - low["wire_ns"], high["required_ns"] - low["required_ns"],
-                     plain_name(low["startpoint"]) == plain_name(high["startpoint"])))
-        if len(rows) == GAP_ROWS:
-            break
+    for name in CLASSES:
+        for endpoint in traced_endpoints(mode, signoff).get(name, []):
+            for flow in ("nominal", "scaled"):
+                if endpoint not in paths[flow]:
+                    raise InputError(f"{mode} {corner}: {name} endpoint {endpoint} has no traced path in the {flow} table")
+            key = (endpoint, "setup")
+            low, high = paths["nominal"][endpoint], paths["scaled"][endpoint]
+            rows.append((name, endpoint, signoff[key][0], nominal[key][0], scaled[key][0],
+                         high["launch_ns"] - low["launch_ns"], high["cell_ns"] - low["cell_ns"],
+                         high["wire_ns"] - low["wire_ns"], high["required_ns"] - low["required_ns"],
+                         plain_name(low["startpoint"]) == plain_name(high["startpoint"])))
     if not rows:
-        raise InputError(f"{mode} {corner}: none of the worst sign-off setup endpoints is in the path tables")
+        raise InputError(f"{mode} {corner}: no setup endpoint to trace")
     return rows
 
 
@@ -195,15 +203,40 @@ def class_figures(rows):
     return figures
 
 
+def write_trace(args):
+    try:
+        if len(args.runs) != 1 or args.runs[0].startswith("shift") or not args.runs[0].endswith(":slow"):
+            raise InputError(f"--trace takes one slow functional run, not {' '.join(args.runs)}")
+        mode, _, corner = args.runs[0].partition(":")
+        view = tcl_dict(args.settings, "corner_views")[corner][0]
+        signoff = read_signoff_table(os.path.join(args.signoff, "timing", mode.split("_")[0], view, "sta.tsv"))
+        traced = traced_endpoints(mode, signoff)
+        with open(args.trace, "w") as handle:
+            for name in CLASSES:
+                for endpoint in traced.get(name, []):
+                    handle.write(endpoint + "\n")
+    except (InputError, OSError) as error:
+        print(f"slack correlation: FAIL, {error}")
+        return 1
+    counts = ", ".join(f"{len(traced[name])} {name}" for name in CLASSES if name in traced)
+    print(f"slack correlation: {mode} {corner} endpoints to trace: {counts}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, help="out folder of a whole sign-off run")
     parser.add_argument("--tables", required=True, help="folder of the flow's MODE_CORNER_{nominal,scaled}.tsv")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--runs", nargs="+", required=True, help="MODE:CORNER")
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--csv", required=True)
+    parser.add_argument("--report")
+    parser.add_argument("--csv")
+    parser.add_argument("--trace", help="write the endpoints to trace for the one slow functional run, then stop")
     args = parser.parse_args()
+    if args.trace:
+        return write_trace(args)
+    if not args.report or not args.csv:
+        parser.error("--report and --csv are needed unless --trace is given")
 
     # JOIN
     results = []
@@ -299,18 +332,20 @@ def main():
                      f"{numbers(row[16:19])}  {numbers(row[19:22])}")
 
     for mode, corner, rows in gaps:
-        lines += ["", f"Worst {len(rows)} sign-off setup endpoints of {mode} {corner}: the scaled extraction less the "
-                  f"nominal one, by part of the path, ns",
-                  f"{'signoff':>8} {'nominal':>8} {'scaled':>8}  {'launch':>7} {'cells':>7} {'wires':>7} "
+        lines += ["", f"Worst {GAP_ROWS} sign-off setup endpoints of each class, {mode} {corner}: the scaled extraction "
+                  f"less the nominal one, by part of the path, ns",
+                  f"{'class':<12} {'signoff':>8} {'nominal':>8} {'scaled':>8}  {'launch':>7} {'cells':>7} {'wires':>7} "
                   f"{'capture':>7}  endpoint"]
-        for row in rows:
-            lines.append(" ".join(f"{value:8.3f}" for value in row[1:4]) + "  " +
-                         " ".join(f"{value:+7.3f}" for value in row[4:8]) + f"  {row[0]}{'' if row[8] else ' *'}")
-        same = [row for row in rows if row[8]]
-        if same:
-            totals = [sum(row[index] for row in same) / len(same) for index in range(4, 8)]
-            lines.append(f"{'mean':>26}  " + " ".join(f"{value:+7.3f}" for value in totals) +
-                         f"  over the {len(same)} endpoints whose worst path starts alike in both")
+        for name in CLASSES:
+            group = [row for row in rows if row[0] == name]
+            for row in group:
+                lines.append(f"{name:<12} " + " ".join(f"{value:8.3f}" for value in row[2:5]) + "  " +
+                             " ".join(f"{value:+7.3f}" for value in row[5:9]) + f"  {row[1]}{'' if row[9] else ' *'}")
+            same = [row for row in group if row[9]]
+            if same:
+                totals = [sum(row[index] for row in same) / len(same) for index in range(5, 9)]
+                lines.append(f"{name:<12} {'mean':>26}  " + " ".join(f"{value:+7.3f}" for value in totals) +
+                             f"  over {len(same)} of {len(group)} whose worst path starts alike in both")
         lines.append("* the worst path starts at another register in the scaled extraction, so its parts differ")
 
     columns = ["mode", "corner", "signoff_corner", "check", "class", "endpoints", "worst_nominal_ns",

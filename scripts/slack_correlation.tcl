@@ -63,12 +63,65 @@ foreach {delay check} {max setup min hold} {
 }
 close $table
 
-# WORST SETUP PATHS
-# At the slow corner of a functional mode, every setup endpoint below the routed margin plus 0.2 ns,
-# with its path split into clock, cell and wire delay, so that a gap to sign-off can be traced to
-# its part.
-if {$mode ne "shift" && $corner eq "slow"} {
-  write_endpoint_table [file rootname $::env(CHECK_TABLE)]_paths.tsv [expr {$routed_setup_margin + 0.2}]
+# TRACED ENDPOINTS
+# The worst path to each endpoint that the sign-off table names as the worst of its class, with
+# its data path split into cell and wire delay. A point's arrival less the one before it is a
+# cell delay where the point is a cell output, and a wire delay elsewhere.
+if {[info exists ::env(CHECK_TRACE)]} {
+  set wanted [dict create]
+  set names [open $::env(CHECK_TRACE)]
+  foreach name [split [string trim [read $names]] \n] {
+    dict set wanted $name 1
+  }
+  close $names
+  set pins {}
+  foreach pin [sta::endpoints] {
+    set name [regsub -all {\\(.)} [get_full_name $pin] {\1}]
+    if {[dict exists $wanted $name]} {
+      lappend pins $pin
+      dict unset wanted $name
+    }
+  }
+  if {[dict size $wanted] > 0} {
+    fail "[dict size $wanted] endpoints to trace are not in the design, first [lindex [dict keys $wanted] 0]"
+  }
+
+  set trace [open [file rootname $::env(CHECK_TABLE)]_paths.tsv w]
+  puts $trace [join {endpoint startpoint start_cell end_cell slack_ns depth launch_ns cell_ns wire_ns arrival_ns required_ns} \t]
+  foreach path [find_timing_paths -path_delay max -to $pins -group_path_count 10000000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint] {
+    set points [get_property $path points]
+    set first [get_property [lindex $points 0] pin]
+    set launch [get_property [lindex $points 0] arrival]
+    set arrival [get_property [lindex $points end] arrival]
+    set previous $launch
+    set cell_delay 0.0
+    set levels 0
+    foreach point [lrange $points 1 end] {
+      set pin [get_property $point pin]
+      set time [get_property $point arrival]
+      if {[get_ports -quiet [get_full_name $pin]] eq {} && [get_property $pin direction] eq "output"} {
+        set cell_delay [expr {$cell_delay + $time - $previous}]
+        incr levels
+      }
+      set previous $time
+    }
+    # A path from a register's clock pin counts the clock-to-output arc as a cell, not a level.
+    if {[get_ports -quiet [get_full_name $first]] eq {} && [get_property $first direction] eq "input"} {
+      incr levels -1
+    }
+    set ends {}
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      set port [expr {[get_ports -quiet [get_full_name $pin]] ne {}}]
+      lappend ends [get_full_name $pin] [expr {$port ? "port" : [get_property [get_cells -of_objects $pin] ref_name]}]
+    }
+    lassign $ends start start_cell end end_cell
+    puts $trace [join [list $end $start $start_cell $end_cell [format %.4f [get_property $path slack]] $levels \
+      [format %.4f $launch] [format %.4f $cell_delay] [format %.4f [expr {$arrival - $launch - $cell_delay}]] \
+      [format %.4f $arrival] [format %.4f [get_property [lindex $points end] required]]] \t]
+  }
+  close $trace
+  puts "traced paths: [llength $pins] endpoints in [file tail [file rootname $::env(CHECK_TABLE)]_paths.tsv]"
 }
 
 # COVERAGE
