@@ -849,6 +849,46 @@ slack-correlation-selftest:
 	  cat $$out; echo "slack-correlation failed for another reason"; exit 1; \
 	fi
 
+# WIRE LOAD
+# The worst setup paths of each endpoint class, their stages' load split into pin and wire
+# capacitance, and each path timed again through the same pins with pin loads alone. By default
+# the final database with its slow extraction at 150 MHz; WIRE_LOAD_WIRES=global_route on a tree
+# stage database gives the global route stage's estimate before repair. The self-test takes one
+# path out of the pin-load table, which must fail.
+WIRE_LOAD_DB ?= $(BUILD)/final/$(TOP).odb
+WIRE_LOAD_SDC ?= $(GRADE_SDC)
+WIRE_LOAD_WIRES ?= $(BUILD)/final/$(TOP)_slow.spef
+WIRE_LOAD_DIR ?= $(CHECKS)/wire_load
+WIRE_LOAD_TITLE ?= Wire load on the worst setup paths, $(WIRE_LOAD_DB) with $(notdir $(WIRE_LOAD_WIRES)), $(notdir $(WIRE_LOAD_SDC))
+.PHONY: wire-load wire-load-selftest
+
+wire-load: $(SRAM_LIBS)
+	@mkdir -p $(WIRE_LOAD_DIR)
+	@rm -f $(WIRE_LOAD_DIR)/paths.tsv $(WIRE_LOAD_DIR)/stages.tsv $(WIRE_LOAD_DIR)/pins.tsv
+	@export LOAD_DB=$(WIRE_LOAD_DB) LOAD_SDC=$(WIRE_LOAD_SDC) LOAD_PATHS=$(WIRE_LOAD_DIR)/paths.tsv; \
+	LOAD_WIRES=$(WIRE_LOAD_WIRES) LOAD_STAGES=$(WIRE_LOAD_DIR)/stages.tsv $(PNR_RUN) scripts/wire_load.tcl \
+	  > $(WIRE_LOAD_DIR)/wires.log 2>&1 && grep -q '^wire load: PASS' $(WIRE_LOAD_DIR)/wires.log || \
+	  { grep '^wire load:' $(WIRE_LOAD_DIR)/wires.log || tail -n 20 $(WIRE_LOAD_DIR)/wires.log; exit 1; }; \
+	LOAD_WIRES=none LOAD_TABLE=$(WIRE_LOAD_DIR)/pins.tsv $(PNR_RUN) scripts/wire_load.tcl \
+	  > $(WIRE_LOAD_DIR)/pins.log 2>&1 && grep -q '^wire load: PASS' $(WIRE_LOAD_DIR)/pins.log || \
+	  { grep '^wire load:' $(WIRE_LOAD_DIR)/pins.log || tail -n 20 $(WIRE_LOAD_DIR)/pins.log; exit 1; }
+	$(PYTHON) scripts/wire_load.py --paths $(WIRE_LOAD_DIR)/paths.tsv --stages $(WIRE_LOAD_DIR)/stages.tsv \
+	  --pins $(WIRE_LOAD_DIR)/pins.tsv --title "$(WIRE_LOAD_TITLE)" --report $(WIRE_LOAD_DIR)/wire_load.rpt
+
+wire-load-selftest:
+	@test -f $(WIRE_LOAD_DIR)/pins.tsv || { echo "no $(WIRE_LOAD_DIR)/pins.tsv, run make wire-load first"; exit 1; }
+	@mkdir -p $(CHECKS)/selftest
+	sed 2d $(WIRE_LOAD_DIR)/pins.tsv > $(CHECKS)/selftest/wire_pins.tsv
+	@out=$(CHECKS)/selftest/wire_load.out; \
+	if $(PYTHON) scripts/wire_load.py --paths $(WIRE_LOAD_DIR)/paths.tsv --stages $(WIRE_LOAD_DIR)/stages.tsv \
+	  --pins $(CHECKS)/selftest/wire_pins.tsv --title selftest --report $(CHECKS)/selftest/wire_load.rpt > $$out; then \
+	  tail -n 1 $$out; echo "wire load passed a path without its pin-load timing"; exit 1; \
+	elif grep -q '^wire load: FAIL, .*: not timed with pin loads alone' $$out; then \
+	  cat $$out; echo "wire load failed the path without its pin-load timing, as it must"; \
+	else \
+	  cat $$out; echo "wire load failed for another reason"; exit 1; \
+	fi
+
 # GRADES SIDE BY SIDE
 # The worst sign-off slack by endpoint class of the specification's run and the grade's run on the
 # same layout. The selftest cuts the grade's slow functional table short, which must fail.
