@@ -79,15 +79,47 @@ def summary(rows, key):
     return lines
 
 
+# TWO LAYOUTS
+# The second table's worst endpoints beside the first table's row for the same endpoint: the
+# slack of both and the second less the first for each part of the path.
+def compare(base_label, base_rows, other_label, other_rows, worst):
+    base = {row["endpoint"]: row for row in base_rows}
+    lines = [f"{other_label} against {base_label}: the {worst} worst endpoints of {other_label}, "
+             f"{len(set(base) & set(row['endpoint'] for row in other_rows))} endpoints in both tables",
+             f"{other_label} less {base_label} for launch (clock arrival and clock-to-output), cells, wires and "
+             "required time (capture clock less setup), ns", "",
+             f"  {other_label:>7}  {base_label:>7}  {'launch':>7}  {'cells':>7}  {'wires':>7}  {'required':>8}  "
+             f"{'depth':>7}  path"]
+    for row in sorted(other_rows, key=lambda r: r["slack_ns"])[:worst]:
+        old = base.get(row["endpoint"])
+        if old is None:
+            lines.append(f"  {row['slack_ns']:+7.3f}  {'-':>7}  {'':>7}  {'':>7}  {'':>7}  {'':>8}  "
+                         f"{row['depth']:>7}  {row['startpoint']} -> {row['endpoint']}")
+            continue
+        changes = [row[key] - old[key] for key in ("launch_ns", "cell_ns", "wire_ns", "required_ns")]
+        lines.append(f"  {row['slack_ns']:+7.3f}  {old['slack_ns']:+7.3f}  {changes[0]:+7.3f}  {changes[1]:+7.3f}  "
+                     f"{changes[2]:+7.3f}  {changes[3]:+8.3f}  {old['depth']:>3}/{row['depth']:<3}  "
+                     f"{row['startpoint']} -> {row['endpoint']}{'' if old['startpoint'] == row['startpoint'] else ' *'}")
+    lines.append(f"  * the worst path to the endpoint starts elsewhere in {base_label}, so its parts differ")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("tables", nargs="+", help="LABEL=FILE")
     parser.add_argument("--threshold", type=float, default=0.0)
     parser.add_argument("--worst", type=int, default=15, help="endpoints listed one by one in each table")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--compare", action="store_true", help="the second table's worst endpoints against the first")
     args = parser.parse_args()
     out = []
     try:
+        if args.compare:
+            if len(args.tables) != 2 or not all("=" in item for item in args.tables):
+                raise InputError("--compare takes two tables, BASE=FILE OTHER=FILE")
+            (base_label, base_path), (other_label, other_path) = (item.split("=", 1) for item in args.tables)
+            out = compare(base_label, read_table(base_path), other_label, read_table(other_path), args.worst)
+            args.tables = []
         for item in args.tables:
             if "=" not in item:
                 raise InputError(f"{item}: not LABEL=FILE")
