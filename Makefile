@@ -264,7 +264,7 @@ cell-classes-selftest:
 
 # ENDPOINTS AT GLOBAL ROUTE
 # Every setup endpoint below the routed margin at each step of the global route stage, by class
-# and unit. The self-test garbles the slack of one row, which must fail.
+# and unit. The self-test garbles the slack of one row, which must fail, alone and in a comparison.
 GROUTE_TABLES := before_repair after_repair after_recovery
 endpoint-record:
 	$(PYTHON) scripts/endpoint_record.py $(foreach table,$(GROUTE_TABLES),$(table)=$(BUILD)/groute/endpoints_$(table).tsv) \
@@ -280,6 +280,14 @@ endpoint-record-selftest:
 	  cat $(BUILD)/selftest/endpoints.out; echo "endpoint record failed the row without a slack, as it must"; \
 	else \
 	  cat $(BUILD)/selftest/endpoints.out; echo "endpoint record failed for another reason"; exit 1; \
+	fi
+	@if $(PYTHON) scripts/endpoint_record.py --compare good=$(BUILD)/groute/endpoints_before_repair.tsv broken=$(BUILD)/selftest/endpoints.tsv \
+	  --report $(BUILD)/selftest/endpoints_compare.rpt > $(BUILD)/selftest/endpoints_compare.out; then \
+	  cat $(BUILD)/selftest/endpoints_compare.out; echo "endpoint record compared a row without a slack"; exit 1; \
+	elif grep -q '^endpoint record: FAIL, .*endpoints.tsv:2: unparsed line' $(BUILD)/selftest/endpoints_compare.out; then \
+	  cat $(BUILD)/selftest/endpoints_compare.out; echo "endpoint record --compare failed the row without a slack, as it must"; \
+	else \
+	  cat $(BUILD)/selftest/endpoints_compare.out; echo "endpoint record --compare failed for another reason"; exit 1; \
 	fi
 
 # SPEED GRADES
