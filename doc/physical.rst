@@ -25,14 +25,15 @@ From release 1.4 the flow builds for ``clk_pix`` at 6.666 ns: ``constraints/ccm_
 functional modes differ in the pixel period alone (and the pixel reset's bound, which is one period). Every other
 period, budget and uncertainty is the specification's. The same DEF and GDS are then judged twice.
 
-Trial F1 took 1.3's RTL and flow to the new period before any other change (Speed grade 150 MHz: trial at 6.666 ns).
+Trial F1 took 1.3's RTL and flow to the new period before any other change (run record *The 150 MHz grade: trial*).
 No endpoint fell below zero at global route, before or after repair, and a partial sign-off of the grade read
 +0.086 ns of setup. The 204 endpoints below the routed margin of 0.40 ns before repair are register paths of the
-datapaths with 18 to 40 levels, whose delay is 99% in cells and 1 to 2% in wires, so neither pipelining nor the
-floorplan was needed. The solver's one-cycle divider step keeps +0.36 ns. The RTL stays as frozen, and the pixel
+datapaths with 18 to 40 levels. They met the period without pipelining or a floorplan change. Their wires' own RC
+is 1 to 2% of the delay, but wire is 39 to 82% of the load on the five worst of them, and with pin loads alone
+they would be 1.2 to 2.7 ns shorter, so placement does weigh on them (same record, section Wire load). The solver's one-cycle divider step keeps +0.36 ns. The RTL stays as frozen, and the pixel
 latency stays 14 cycles.
 
-The changes of 1.4 in the flow (Speed grade 150 MHz: clock pins and hold padding, runs F2 to F5):
+The changes of 1.4 in the flow (run record *The 150 MHz grade: closure*, runs F2 to F5):
 
 - Each clock port drives an ``sg13g2_buf_8`` placed at its pin, found from the port's pin shape, and that buffer
   drives a second one at the mean position of the clock's sinks, from whose output the tree is built. The chip sees

@@ -1,4 +1,4 @@
-The kit's whole DRC deck and its density rules (D1 to D3)
+The kit's whole DRC deck and its density rules (D1 to D5)
 =========================================================
 
 The sign-off command runs the kit's main DRC rules on every run, and leaves the extra rules and the density rules

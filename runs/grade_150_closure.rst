@@ -1,5 +1,5 @@
-Speed grade 150 MHz: clock pins and hold padding (F2 to F4)
-============================================================
+The 150 MHz grade: closure
+==========================
 
 Trial F1 (``grade_150_trial.rst``) met 6.666 ns with 1.3's flow, so the changes of release 1.4 are the ones that
 the grade does not force: the load at the clock pins, and the hold cells that the faster grade brought. Each run
@@ -38,13 +38,9 @@ Hold cells
 
 F3 held 1,118 hold cells against 1,000 allowed (1.3: 765); F1 had 1,052, so the period brought them, not the
 clock pins. By stage, F3 inserted 475 at the tree stage (1.3: 533), 128 on the global routes (50) and 315 in the
-routed repair (18). The routed repair's log named the cause:
-
-.. code-block:: text
-
-   [INFO RSZ-0033] No hold violations found.
-   [INFO RSZ-9495] 419 endpoints meet hold too narrowly for coupling and variation. They are padded for up to 0.6 % of the area (3 % under skew on purpose); a -hold_margin just under 0 (HOLD_SLACK_MARGIN) leaves that out, and lets hold fail by that much.
-   [INFO RSZ-0032] Inserted 315 hold buffers.
+routed repair (18). The routed repair's log named the cause: no endpoint missed hold, but 419 met it by less than
+the tool's own allowance for coupling and variation, and it padded them with 315 cells (the lines are kept in
+``tools/logs/routed_hold_padding_f3.txt``).
 
 Every endpoint already met the flow's hold margins by class (0.06 ns, and 0.10 ns at the SRAM clock pins and the
 first crossing stage), which the correlation table sets from the worst percent of each class at sign-off. The
@@ -89,6 +85,45 @@ Hold cells                                      803         832
 Cell area without fill, um2                     1,043,875   1,042,233
 clk_fab skew, slow / typical / fast, ps         48/53/56    48/55/59
 ==============================================  ==========  ==========
+
+Where the swing comes from. Run B4 rebuilt F4 from a clean checkout of ``0fd0945`` (``make final
+FLOW_THREADS=4``, routed setup +0.176 ns and hold +0.099 ns as in the table), and run B2 rebuilt F5 (S14's files).
+Their tree stages are compared in the tree stage's log and in the global route stage's endpoint tables:
+
+- The clock arrivals did not move. After the tree both ``clk_pix`` trees span 1.515 to 1.829 ns at the slow corner
+  (skew 315 and 314 ps), and at the twelve worst endpoints before repair F5's launch is 0.02 to 0.05 ns earlier and
+  its required time within 0.008 ns of F4's.
+- The tree stage's setup repair took another course. It starts from the same 571 endpoints, and its first two
+  steps give the same figures on both (-1.697 ns, then -0.771 ns with 184 endpoints left). Its first buffering pass
+  then removed 2,092 buffers and inserted 1,582 on F4, against 2,089 and 1,579 on F5, and a second buffering pass
+  that F4 kept (+0.289 ns) was rejected on F5 (+0.202 ns). The repair ended at +0.297 and +0.207 ns, and after the
+  design repair and hold repair behind it the stage reported -0.11 and -0.28 ns. The log lines are kept in
+  ``tools/logs/tree_repair_f4_f5.txt``.
+- The loss is in the cells of one cone. Before repair on the global routes, 44 of F5's 228 endpoints below 0.40 ns
+  start at ``u_apply.s3_rgb[14]`` (2 on F4), and its twelve worst are matrix-product bits (``s4_primary``) whose
+  paths hold 0.17 to 0.34 ns more cell delay than F4's worst path to the same bit, which starts at ``s3_rgb[15]`` (nine
+  of twelve) or ``s3_rgb[2]``.
+  The wires differ by at most 10 ps. After the repair on the global routes F5 stood at +0.24 ns against +0.33 ns.
+
+``python3 scripts/endpoint_record.py --compare F4=... F5=...`` on the two builds' ``endpoints_before_repair.tsv``
+gives these rows:
+
+.. code-block:: text
+
+       F5       F4   launch    cells    wires  required    depth  path
+   -0.315   -0.081   -0.024   +0.261   -0.002    +0.002   33/34   u_apply.s3_rgb[14] -> u_apply.s4_primary[36] *
+   -0.311   -0.077   -0.024   +0.261   -0.002    +0.002   33/34   u_apply.s3_rgb[14] -> u_apply.s4_primary[37] *
+   -0.273   -0.109   -0.024   +0.194   -0.005    +0.002   34/33   u_apply.s3_rgb[14] -> u_apply.s4_primary[31] *
+   -0.215   +0.115   -0.024   +0.340   +0.010    -0.003   29/33   u_apply.s3_rgb[14] -> u_apply.s4_primary[52] *
+   -0.159   +0.125   -0.046   +0.322   +0.006    -0.003   33/31   u_apply.s3_rgb[14] -> u_apply.s4_primary[54] *
+   * the worst path to the endpoint starts elsewhere in F4, so its parts differ
+
+So the fabric leaves did not slow the pixel paths themselves. Their change of the crossing paths' timing was
+enough to set the tree stage's setup repair, which works over every violating endpoint at once, on another course
+from its first buffering pass, and that course left the ``s3_rgb[14]`` cone slower. Which of the crossing paths
+turned the repair is not traced, since its log gives counts only. Both layouts met the grade with the routed
+repair. The spread of 0.17 ns after the tree between two nearly equal inputs is a measure of how far the flow's
+slack at that stage can be trusted.
 
 A partial sign-off of the grade on F5 (``--only slack,power``, stopped after slack) read setup +0.129 ns and hold
 +0.067 ns, the hold at ``scan_in[2]`` to its first flop, a port path in the functional mode whose input has no
@@ -139,12 +174,12 @@ Group              1.3 (S11)   1.4, 7.5    1.4, 6.666
 Sequential         34.61       33.99       37.75
 Combinational      20.09       21.47       23.41
 Clock trees        9.97        9.72        10.87
-Macros             -           1.31        1.47
+Macros             1.31        1.31        1.47
 Total              65.98       66.49       73.50
 =================  ==========  ==========  ==========
 
 Area, hold cells and clocks (own checks on S14's final database; cell classes from ``make cell-classes``, physical
-design notes, section Results):
+design notes, section Routing):
 
 =====================================  =====================  =====================
 Figure                                 1.3 (S11)              1.4 (S14)
@@ -161,5 +196,5 @@ Clock pin load, slow models            107.2 fF (clk_pix)     10.1 (clk_pix), 11
 
 The area rows give 1.4's change against 1.3 by class where no 1.3 count by the same script exists: of the 21,054 um2
 more, 20,521 um2 are the repair for the faster period, 1,101 um2 hold cells and 325 um2 flops and ties, against
-860 um2 less in the clock trees and 33 um2 less of antenna diodes. The 1.3 macro power was not taken from S11's
-report when it was written, so its cell is a dash.
+860 um2 less in the clock trees and 33 um2 less of antenna diodes. The 1.3 macro power is S11's figure in the run
+record *Full sign-off of the routed block* (1.31 mW, the same as at 1.4's 7.5 ns).

@@ -12,16 +12,33 @@ router's estimates. After routing they come from the flow's extraction, with the
 and DRC the router's own marker count (for ``S*``, sign-off's DRC deck). Area is standard-cell area and cells the
 instance count, both without fill. A dash is a figure that the run did not reach or did not record.
 
-Runs R7 to R18, X1 to X6, H1, H2 and Y1 to Y7 were made in build folders of their own, each from a copy of the flow with the change in
-its row, and S5 to S14 from clean checkouts; for ``S*`` rows from release 1.1 on, setup and hold are sign-off's. Records of the runs: ``cts_tree.rst`` (C1, C2), ``channels.rst`` (G1 to G8),
-``route_timing.rst`` (R1 to R4), ``outline_closure.rst`` (R5, R6, E1), ``clock_causes.rst`` (A1, the 1.0 layout read
-again), ``clock_recovery.rst`` (R7 to R18 and the partial sign-offs P1 to P7), ``signoff_full.rst`` (S1 to S14),
-``ir_hotspots.rst``, ``vss_spine_straps.rst`` and ``scan_flop_power.rst`` (IR and power of the sign-off runs),
-``crossing_stages.rst`` (X1 to X6 and H1, H2, release 1.2), ``full_drc_deck.rst`` (D1 to D5; the markers of D2,
-D3 and D5 are the minimum-density rules of the unfilled block), ``slack_correlation.rst`` (the flow against sign-off on the
-layouts of S10, S11, S12 and S14), ``power_recovery.rst`` (Y1 to Y7 and the tree probes T1 to T13, release 1.3),
-``grade_150_trial.rst`` (F1, release 1.4) and ``grade_150_closure.rst`` (F2 to F5, the partial sign-offs P8 to
-P11 and the table of 1.4 against 1.3).
+Runs R7 to R18, X1 to X6, H1, H2 and Y1 to Y7 were made in build folders of their own, each from a copy of the flow
+with the change in its row, and S5 to S14 and B1 to B4 from clean checkouts. For ``S*`` rows from release 1.1 on,
+setup and hold are sign-off's. B2 rebuilt release 1.4 and ran both sign-offs without the release bars, and the slack
+correlation at both periods was made on its build. The records of the runs:
+
+================================================================  ===============================================
+Record                                                            Runs
+================================================================  ===============================================
+*Clock tree: buffer distance and the test-pin delays*             C1, C2
+*Global route: the SRAM channels*                                 G1 to G8
+*Routed timing: the read enable of the capture flops*             R1 to R4
+*Closure on the locked outline*                                   R5, R6, E1
+*Clock skew and scan hold on release 1.0*                         A1, the 1.0 layout read again
+*Clock tree and scan hold recovery*                               R7 to R18, partial sign-offs P1 to P7
+*Full sign-off of the routed block*                               S1 to S14
+*IR hot spots at virus load*                                      IR of the sign-off runs
+*VSS straps over the spine at mid-height*                         the VSS step of the sign-off runs
+*Scan-flop internal power in sign-off's power engine*             power of the sign-off runs
+*Crossing stages at the edges*                                    X1 to X6, H1, H2 (release 1.2)
+*The kit's whole DRC deck and its density rules*                  D1 to D5 (the markers of D2, D3 and D5 are the
+                                                                  minimum-density rules of the unfilled block)
+*Slack correlation: the flow against sign-off*                    the layouts of S10, S11, S12, S14 and B2
+*Power and area recovery on the 1.2 floorplan*                    Y1 to Y7, tree probes T1 to T13 (release 1.3)
+*The 150 MHz grade: trial*                                        F1, and B3 for the wire load on F1's database
+*The 150 MHz grade: closure*                                      F2 to F5, partial sign-offs P8 to P11, 1.4
+                                                                  against 1.3, B4 beside B2 for the F4 to F5 swing
+================================================================  ===============================================
 
 From release 1.4 on, every layout is built for the 150 MHz grade (6.666 ns) and judged at both periods. Its F and S
 rows give the grade's figures: the flow's rows at 6.666 ns, the sign-off rows from ``signoff/ccm_150.toml``.
@@ -99,4 +116,7 @@ F5   F4, fabric tree leaves found by query              final          +0.14  0.
 S13  as S12 on 73eec89 (F5), stopped at equiv-final     sign-off       +0.13  0.00    +0.07  0         0    1,042,233   62,720
 D5   whole DRC deck on F5's GDS (S13's)                 DRC deck       -      -       -      -         103  -           -
 S14  make signoff --release, clean checkout 99597e7     sign-off       +0.13  0.00    +0.07  0         0    1,042,233   62,720
+B2   make signoff, clean checkout 6c9d24e, S14's files  sign-off       +0.13  0.00    +0.07  0         0    1,042,233   62,720
+B3   make groute, clean checkout 761d131, F1's tables   global route   +0.09  0.00    -      0         -    -           -
+B4   make final, clean checkout 0fd0945, F4's figures   final          +0.18  0.00    +0.10  0         -    -           -
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======

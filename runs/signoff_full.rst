@@ -1,4 +1,4 @@
-Full sign-off of the routed block (S1 to S11)
+Full sign-off of the routed block (S1 to S14)
 =============================================
 
 S1 and S2 are ``signoff run signoff/ccm.toml -j 8`` on ``build/flow/final`` (DEF and GDS), with the kit's extra DRC

@@ -78,7 +78,8 @@ Where the 1.3 gap lies
 From release 1.4 on, the report also traces the worst sign-off setup endpoints of the slow corner to the parts of
 their paths: at each endpoint the scaled extraction less the nominal one, for the launching clock's arrival, the
 cells, the wires and the required time (the capturing clock less the setup time). On S11's files (the 1.4 scripts
-run on S11's build, ``make slack-correlation SIGNOFF_OUT=...``), the twelve worst endpoints read:
+run on S11's build, ``make slack-correlation SIGNOFF_OUT=...``, whose trace then took the twelve worst endpoints
+over all classes below the routed margin plus 0.2 ns), the twelve worst endpoints read:
 
 .. code-block:: text
 
@@ -120,9 +121,77 @@ At slow setup sign-off again read the worst flop-to-flop endpoint 0.18 ns below 
 0.129 ns), near the scaled one (0.142 ns), the same kind of gap as on S11: cells and clock arrivals, not wires
 (section Where the 1.3 gap lies, and the parts on layout F3 in the run record *The 150 MHz grade: closure*). The
 0.40 ns nominal margin left +0.129 ns at sign-off, above the grade's +0.05 ns. At fast hold the worst class is the
-ports (+0.067 ns at a ``scan_in`` port), where the flow read +0.053 ns nominal. At 133 MHz the gap trace finds no
-endpoint within the routed margin plus 0.2 ns and fails by design (``make slack-correlation`` with the ``func``
-runs); ``make grade-slack`` gives the worst slack by class at both periods instead.
+ports (+0.067 ns at a ``scan_in`` port), where the flow read +0.053 ns nominal.
 
-Not checked: the tables were made on one layout per release (S10, S11, S14). The typical corner has no row, since sign-off times it in
+Both periods on release 1.4
+---------------------------
+
+Until this revision the trace took the setup endpoints within the routed margin plus 0.2 ns of zero. On the 133 MHz
+configuration the worst endpoint stands at +0.963 ns, so the trace found none and ``make slack-correlation`` failed
+by construction. It now takes from the sign-off table the five worst setup endpoints of each class at the slow
+corner, whatever their slack, and the flow's two sessions trace exactly those paths. ``make slack-correlation``
+joins ``func`` with the 133 MHz sign-off run (``correlation_133.rpt``) and ``func_150`` with the 150 MHz one
+(``correlation_150.rpt``), ``shift`` with each. A traced endpoint that has no path row in either flow table fails
+the report, and ``make slack-correlation-selftest`` takes one such row out and sees that failure.
+
+Run B2 rebuilt S14's layout from a clean checkout of ``6c9d24e`` (``make signoff FLOW_THREADS=8``, about 40
+minutes): SIGNOFF PASS for ``ccm`` and ``ccm_150`` with 30 checks each, final DEF and GDS with S14's SHA-256
+(``04c47054...``, ``3b6d4ecb...``) and a hand-off manifest that differs from ``runs/ccm-1.4-manifest.txt`` only in
+the commit. The tables below are ``make slack-correlation`` on B2's build. The 133 MHz rows of ``func`` at the slow
+corner:
+
+.. code-block:: text
+
+                                              worst slack                   sign-off - nominal        sign-off - scaled
+   mode  corner check class         count  nominal   scaled  signoff   near     mean      p1     max     mean      p1     max
+   func  slow   setup crossing        953    2.861    2.677    2.687    361   -0.059  -0.337   0.048    0.027   0.001   0.064
+   func  slow   setup SRAM inputs     939    1.394    1.092    1.084     44   -0.321  -0.444  -0.203   -0.001  -0.037   0.045
+   func  slow   setup SRAM outputs    780    1.259    1.233    1.229    780   -0.013  -0.026   0.010    0.002  -0.005   0.021
+   func  slow   setup ports           219    1.492    1.439    1.521    141    0.001  -0.047   0.030    0.053   0.034   0.082
+   func  slow   setup flop to flop  16776    1.139    0.976    0.963   1146   -0.120  -0.338  -0.021    0.054  -0.030   0.105
+
+The fast hold rows at 133 MHz equal the 150 MHz ones above, since hold does not depend on the period, and every
+setup difference equals its 150 MHz one, because both runs time the same paths of the same layout. The trace of the
+five worst sign-off endpoints of each class, the scaled extraction less the nominal one, in ns (setup slack at
+133 MHz, then at 150 MHz; the parts are the same at both periods):
+
+.. code-block:: text
+
+   class         signoff 133  signoff 150  nominal 133  scaled 133   launch   cells   wires capture  endpoint
+   crossing            2.687        2.687        3.038       2.677   +0.084  +0.313  +0.010  +0.047  u_crossing.stage2[85]
+   crossing            2.847        2.847        2.861       2.841   +0.062  +0.011  +0.000  +0.053  u_crossing.stage1[7]
+   SRAM inputs         1.084        0.250        1.394       1.092   +0.107  +0.270  +0.012  +0.088  u_grid_ram[0] A_MEN
+   SRAM inputs         1.127        0.293        1.404       1.112   +0.107  +0.251  +0.010  +0.076  u_state_ram[1] A_WEN
+   SRAM inputs         1.237        0.403        1.632       1.244   +0.107  +0.350  +0.012  +0.080  u_grid_ram[1] A_ADDR[7]
+   SRAM outputs        1.229        0.395        1.259       1.233   +0.099  +0.015  +0.000  +0.088  u_stat_ram[2] read_data[23]
+   SRAM outputs        1.254        0.420        1.273       1.246   +0.120  +0.000  +0.000  +0.093  u_state_ram[5] read_data[25]
+   ports               1.521        0.687        1.492       1.439   +0.098  +0.044  +0.000  +0.089  u_skid.out_data[15]
+   ports               1.559        0.725        1.531       1.485   +0.098  +0.038  +0.000  +0.090  u_skid.out_data[13]
+   flop to flop        0.963        0.129        1.372       0.976   +0.095  +0.365  +0.008  +0.073  u_multiplier.x_hold[7]
+   flop to flop        0.995        0.161        1.344       1.035   +0.107  +0.292  +0.008  +0.097  g_field[0].write_field[27]
+   flop to flop        1.007        0.173        1.293       1.007   +0.523  -0.160  +0.006  +0.083  u_lane_a.difference[14] *
+
+   class means over the endpoints whose worst path starts alike in both extractions
+   crossing        5 of 5                                            +0.067  +0.071  +0.002  +0.052
+   SRAM inputs     5 of 5                                            +0.107  +0.278  +0.011  +0.084
+   SRAM outputs    5 of 5                                            +0.111  +0.006  +0.000  +0.091
+   ports           5 of 5                                            +0.098  +0.040  +0.000  +0.089
+   flop to flop    2 of 5                                            +0.101  +0.329  +0.008  +0.085
+
+   * the worst path starts at another register in the scaled extraction, so its parts differ
+
+Twelve of the 25 rows are shown, with names shortened; the reports in ``build/checks/correlation/`` hold all of
+them with full names. What the trace shows on 1.4:
+
+- The worst endpoint at both periods is the solver multiplier's ``x_hold[7]``, not the apply unit's matrix
+  product of 1.3. Its path loses 0.365 ns in the cells between the extractions, and the SRAM inputs 0.25 to 0.35
+  ns. These are the paths whose load is mostly wire (run record *The 150 MHz grade: trial*, section Wire load): the
+  wire's capacitance is scaled by 1.12 and acts through the driving cells, so the gap shows under cells.
+- The clock parts move alike in every class: launch 0.06 to 0.12 ns later and capture 0.05 to 0.10 ns later,
+  about 0.01 to 0.03 ns net against the path.
+- The wires' own RC delay changes by 0 to 12 ps.
+- The ports and the SRAM outputs carry no gap in the cells, and sign-off reads the ports 0.03 ns above the
+  nominal figure.
+
+Not checked: the tables were made on one layout per release (S10, S11, S14, and S14's files again as B2). The typical corner has no row, since sign-off times it in
 ``func`` only and no margin is set there.
