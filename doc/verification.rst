@@ -190,6 +190,8 @@ latency, P3 and F4 reset release, two-stage crossing) and expected outputs equal
 output bit, ``s_axis_tready`` late to fall, a corrupted crossing word, reset released one edge early, and
 ``m_axis_tdata`` changing while stalled.
 
+The testbench and its cases belong to the locked set, which ``signoff run --only lock`` compares with the lock.
+
 Mutants
 -------
 
@@ -236,7 +238,8 @@ job                 property                                                    
                     least 8 lines as ``frontend_tile`` shows.
 =================== ============================================================================== ==========
 
-A job runs from the project root as ``sby -f --prefix build/formal/NAME tests/formal/NAME.sby``. The step from the
+A job runs from the project root as ``sby -f --prefix build/formal/NAME tests/formal/NAME.sby``, and ``make formal``
+runs them all in about six minutes, outside CI. The step from the
 proofs to each mutant rests on where the mutated signal is read:
 
 =============================================== ==================================================================
@@ -445,9 +448,18 @@ target                          fails when                                  self
                                 does not parse                              whose slack is a word fails at line 2
 ``make cell-classes``           a cell of the final DEF has no LEF size,    ``make cell-classes-selftest``: the cells
                                 or the DEF has no components                read with the SRAM LEFs alone fail
+``make slack-correlation``      a sign-off row does not parse, a corner     ``make slack-correlation-selftest``, on
+                                has no slack rows, or an endpoint listed    run B2's build: a garbled row, a corner
+                                for the trace has no path in a flow table   without rows and a traced row taken out
+                                                                            each fail
+``make wire-load``              a path lacks its stages or its timing       ``make wire-load-selftest``, on run B3's
+                                with pin loads alone                        tables: a path taken out of the pin-load
+                                                                            table fails
 ==============================  ==========================================  ===========================================
 
-``make cell-classes`` and ``make endpoint-record`` only report: they make no verdict on the figures.
+``make cell-classes``, ``make endpoint-record``, ``make slack-correlation`` and ``make wire-load`` only report: they
+make no verdict on the figures. The block is one flat level, so flat timing across a hierarchy does not apply, and
+the sign-off command times the whole block at once.
 
 Netlist against the RTL
 -----------------------
