@@ -34,6 +34,9 @@ module ccm_solver
   localparam int REGISTERS = (TERMS == 4) ? 14 : 5;
 
   // REFIT CONTROL
+  // A refit ends once the smoother has taken its last result, which it takes only after writing it, so the back
+  // half is complete from then on until a start of frame swaps it; grid_pending then drops requests (interface,
+  // Refits and the grid). The end waits for nothing that a start of frame can clear.
   logic       running;
   logic       accept;
   logic       finish;
@@ -269,7 +272,7 @@ module ccm_solver
         go = 1'b1;
         jump = 1'b1;
       end
-      OP_END: go = result_free && grid_pending;
+      OP_END: go = result_free;
       default: go = 1'b1;
     endcase
     go = go && running;
