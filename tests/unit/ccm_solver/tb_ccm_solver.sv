@@ -21,7 +21,7 @@ module tb_ccm_solver;
   logic [191:0] res_coef;
   logic [3:0]   res_k;
   logic         res_ready;
-  logic         grid_pending;
+  logic         grid_pending = 1'b0;
 
   ccm_solver #(.TERMS(TERMS)) dut (
     .clk(clk),
@@ -93,10 +93,13 @@ module tb_ccm_solver;
   end
 
   // SMOOTHER MODEL
+  localparam int END_CYCLES = 2;        // from the cycle that takes the last result to the first idle cycle
+
   logic [191:0] expected [97];
   logic [3:0]   expected_k;
   bit           expected_bank;
   int           next_tile;
+  bit           refit_open = 1'b0;
   longint       first_cycle;
   longint       last_cycle;
   longint       tile_start;
@@ -105,16 +108,38 @@ module tb_ccm_solver;
   // The smoother takes most results at once and now and then stalls for a while.
   int stall = 0;
 
+  // The write of tile 96 completes the back half before that result is taken, so grid_pending is already high in
+  // the cycle that takes it. A start of frame then clears it after swap_delay cycles, one at the least.
+  int swap_delay = 1;
+  int swap_countdown = 0;
+
   always @(negedge clk) begin
+    bit ready;
     if (stall > 0) begin
       stall <= stall - 1;
     end else if (!budget && $urandom_range(999) == 0) begin
       stall <= $urandom_range(300, 50);
     end
-    res_ready <= budget || (stall == 0 && $urandom_range(99) < 70);
+    ready = budget || (stall == 0 && $urandom_range(99) < 70);
+    res_ready <= ready;
+
+    if (rst_n && ready && res_valid && res_tile == 7'd96) begin
+      grid_pending <= 1'b1;
+      swap_countdown <= swap_delay - 1;
+    end else if (swap_countdown > 0) begin
+      swap_countdown <= swap_countdown - 1;
+    end else begin
+      grid_pending <= 1'b0;
+    end
   end
 
   always @(posedge clk) begin
+    if (rst_n && refit_open && next_tile < 97 && !refit_busy) begin
+      fail($sformatf("refit ended before its last result was taken, at tile %0d", next_tile));
+    end
+    if (rst_n && res_valid && grid_pending && !(res_ready && res_tile == 7'd96)) begin
+      fail($sformatf("result for tile %0d offered while a completed grid waits", res_tile));
+    end
     if (rst_n && res_valid && res_ready) begin
       if (res_tile != 7'(next_tile)) begin
         fail($sformatf("result for tile %0d, expected tile %0d", res_tile, next_tile));
@@ -150,8 +175,9 @@ module tb_ccm_solver;
   end
 
   // REQUESTS
+  // A request is raised at once, so a caller on a falling edge gets it sampled at the next rising edge. Every caller
+  // stands on a falling edge or on the fall of grid_pending, which the smoother model moves on a falling edge.
   task automatic request(input bit bank);
-    @(negedge clk);
     refit_req = 1'b1;
     refit_bank = bank;
     @(negedge clk);
@@ -183,6 +209,19 @@ module tb_ccm_solver;
   logic [191:0] coefs;
   int     refits;
   longint total_cycles;
+  int     one_cycle_waits;
+  int     starts_after_one_cycle_wait;
+  int     grid_drops;
+  int     end_drops;
+  int     ends_on_time;
+  bit     last_wait_one_cycle;
+
+  // The simulator runs the calling process on to its next wait after $finish, so the task waits there.
+  task automatic abort(input string message);
+    $display("BENCH FAIL: %s", message);
+    $finish;
+    forever @(negedge clk);
+  endtask
 
   initial begin
     string path;
@@ -193,14 +232,12 @@ module tb_ccm_solver;
     end
     file = $fopen(path, "r");
     if (file == 0) begin
-      $display("BENCH FAIL: cannot open %s", path);
-      $finish;
+      abort($sformatf("cannot open %s", path));
     end
 
     rst_n = 1'b0;
     refit_req = 1'b0;
     refit_bank = 1'b0;
-    grid_pending = 1'b0;
     cfg = cfg_reset();
     reads = 0;
     repeat (4) @(negedge clk);
@@ -209,18 +246,32 @@ module tb_ccm_solver;
 
     refits = 0;
     total_cycles = 0;
-    while ($fscanf(file, "%s", keyword) == 1 && keyword != "end") begin
-      if (keyword != "refit") begin
-        $display("BENCH FAIL: unexpected '%s' in the vectors", keyword);
-        $finish;
+    one_cycle_waits = 0;
+    starts_after_one_cycle_wait = 0;
+    grid_drops = 0;
+    end_drops = 0;
+    ends_on_time = 0;
+    last_wait_one_cycle = 1'b0;
+    forever begin
+      if ($fscanf(file, "%s", keyword) != 1) begin
+        abort($sformatf("vectors end after %0d refits without 'end'", refits));
       end
-      void'($fscanf(file, "%d %d %h", bank, smooth_k, packed_cfg));
+      if (keyword == "end") begin
+        break;
+      end
+      if (keyword != "refit" || $fscanf(file, "%d %d %h", bank, smooth_k, packed_cfg) != 3 || bank > 1) begin
+        abort($sformatf("unreadable refit %0d in the vectors at '%s'", refits, keyword));
+      end
       for (int index = 0; index < 96; index++) begin
-        void'($fscanf(file, "%s %d %h", keyword, tile, word));
+        if ($fscanf(file, "%s %d %h", keyword, tile, word) != 3 || keyword != "word" || tile != index) begin
+          abort($sformatf("unreadable word %0d of refit %0d in the vectors", index, refits));
+        end
         bank_words[128 * bank + tile] = word;
       end
       for (int index = 0; index < 97; index++) begin
-        void'($fscanf(file, "%s %d %h", keyword, tile, coefs));
+        if ($fscanf(file, "%s %d %h", keyword, tile, coefs) != 3 || keyword != "expect" || tile != index) begin
+          abort($sformatf("unreadable result %0d of refit %0d in the vectors", index, refits));
+        end
         expected[tile] = coefs;
       end
       run_refit(bank, smooth_k, packed_cfg);
@@ -230,11 +281,25 @@ module tb_ccm_solver;
     if (refits == 0) begin
       fail("no refits in the vectors");
     end
+    if (!budget && starts_after_one_cycle_wait == 0) begin
+      fail("no refit started right after a one-cycle grid wait");
+    end
+    if (!budget && grid_drops == 0) begin
+      fail("no request made while a grid waits");
+    end
+    if (!budget && end_drops == 0) begin
+      fail("no request made in the last cycle of a refit");
+    end
     if (budget) begin
       $display("TERMS %0d: %0d cycles a tile on average, %0d at most, STAT port always granted", TERMS,
                total_cycles / (97 * refits), longest_tile);
     end
     $display("TERMS %0d: %0d refits, %0d tile results checked, %0d STAT reads", TERMS, refits, 97 * refits, reads);
+    $display("TERMS %0d: %0d refits ended %0d cycles after their last result", TERMS, ends_on_time, END_CYCLES);
+    $display("TERMS %0d: %0d one-cycle grid waits, %0d refits started right after one", TERMS, one_cycle_waits,
+             starts_after_one_cycle_wait);
+    $display("TERMS %0d: requests dropped: %0d while a grid waited, %0d in a refit's last cycle", TERMS, grid_drops,
+             end_drops);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -251,16 +316,18 @@ module tb_ccm_solver;
     next_tile = 0;
     longest_tile = 0;
 
-    // A completed grid is still waiting: the request is dropped
-    if (!budget && refits % 2 == 1) begin
-      @(negedge clk);
-      grid_pending = 1'b1;
-      dropped_request("while a grid waits");
-      if (refit_busy) begin
-        fail("refit accepted while a grid waits");
-      end
-      @(negedge clk);
-      grid_pending = 1'b0;
+    // Start of frame after the last result
+    if (budget || refits % 4 == 1) begin
+      swap_delay = 1;
+    end else if (refits % 4 == 3) begin
+      swap_delay = $urandom_range(3000, 20);
+    end else begin
+      case ($urandom_range(3))
+        0: swap_delay = 1;
+        1: swap_delay = $urandom_range(4, 2);
+        2: swap_delay = $urandom_range(40, 5);
+        default: swap_delay = $urandom_range(3000, 100);
+      endcase
     end
 
     cfg = ccm_cfg_t'(packed_cfg);
@@ -270,6 +337,10 @@ module tb_ccm_solver;
     if (!refit_busy || refit_read_bank !== bank[0]) begin
       fail("request not accepted");
     end
+    if (last_wait_one_cycle) begin
+      starts_after_one_cycle_wait++;
+    end
+    refit_open = 1'b1;
 
     // The latched set must be used, whatever the set in force does later
     if (!budget) begin
@@ -289,35 +360,55 @@ module tb_ccm_solver;
       fail($sformatf("refit stopped at tile %0d", next_tile));
       $display("BENCH FAIL");
       $finish;
+      return;
     end
     total_cycles += last_cycle - start;
 
-    // The refit ends only when the smoother reports the grid complete
-    repeat (budget ? 1 : $urandom_range(6, 1)) begin
-      @(negedge clk);
-      if (!refit_busy) begin
-        fail("refit ended before the grid was complete");
+    // Request in the refit's last cycle
+    // The refit ends with that cycle, so only the bank shows whether the request, made for the other bank, was taken.
+    if (!budget && cycle - last_cycle == 1 && (refits % 4 == 1 || $urandom_range(1) == 1)) begin
+      request(!refit_read_bank);
+      if (refit_read_bank !== expected_bank) begin
+        fail("request in the last cycle of a refit was not dropped");
       end
+      end_drops++;
     end
-    if (!budget) begin
-      dropped_request("before the grid is complete");
-    end
-    // A start of frame right after the last grid write makes grid_pending a one-cycle pulse.
-    grid_pending = 1'b1;
-    @(negedge clk);
-    if (!budget && $urandom_range(1) == 1) begin
-      grid_pending = 1'b0;
+
+    // Refit end, whatever grid_pending does
+    while (refit_busy && cycle - last_cycle < 100) begin
+      @(negedge clk);
     end
     if (refit_busy) begin
-      fail("refit still running after the grid was complete");
+      fail($sformatf("refit still running %0d cycles after its last result was taken, grid_pending %b",
+                     cycle - last_cycle, grid_pending));
+      $display("BENCH FAIL");
+      $finish;
+      return;
+    end else if (cycle - last_cycle != END_CYCLES) begin
+      fail($sformatf("refit ended %0d cycles after its last result was taken, expected %0d", cycle - last_cycle,
+                     END_CYCLES));
+    end else begin
+      ends_on_time++;
     end
-    if (!budget && grid_pending) begin
-      repeat ($urandom_range(3, 0)) begin
-        dropped_request("while a grid waits");
+    refit_open = 1'b0;
+
+    // Requests while a grid waits
+    // A request is made only if grid_pending stays high through the rising edge that samples it.
+    if (!budget) begin
+      repeat ($urandom_range(3, 1)) begin
+        if (grid_pending && swap_countdown > 0) begin
+          dropped_request("while a grid waits");
+          grid_drops++;
+        end
       end
     end
-    @(negedge clk);
-    grid_pending = 1'b0;
+
+    // Next request on the first free cycle
+    if (swap_delay == 1) begin
+      one_cycle_waits++;
+    end
+    last_wait_one_cycle = swap_delay == 1;
+    wait (!grid_pending);
   endtask
 
 endmodule
