@@ -249,7 +249,8 @@ fast      10.9 fF               11.8 fF               87.4 fF               22.3
 
 In 1.3 the tree builder's root buffer for ``clk_pix`` stood near the core centre, so the pin drove 879 um of net and
 the chip's clock driver saw about nine times 1.2's load. The two clocks are asynchronous to each other and no data
-passes between them. Both trees are built and balanced inside the block, so the chip's tree ends at one pin per clock
+passes between them. Either clock may stop while the other runs, and the pixel path resumes when ``clk_pix`` starts
+again. Both trees are built and balanced inside the block, so the chip's tree ends at one pin per clock
 and takes the block's insertion delay as the latency of that pin.
 
 The latencies below run from the edge at the pin to every flop and SRAM clock pin of the clock, the late arrival

@@ -49,22 +49,27 @@ counts pixels itself and does not read ``s_axis_tlast`` on pixel beats.
 - Every pixel of a frame produces one output pixel, in the same order. ``m_axis_tuser[0]`` is high on the output of
   the start-of-frame pixel, and ``m_axis_tlast`` on the last pixel of each line.
 - A start-of-frame pixel that arrives before the previous frame is complete ends that frame: the pixels already taken
-  are output, and the unfinished frame's statistics are dropped (no bank flip, no refit request).
+  are output, and the unfinished frame's statistics are dropped (no bank flip and no end-of-frame request; a refit
+  already requested at ``REFIT_LINE`` goes on).
 - Pixels after the last pixel of a frame, and pixels before the first start of frame after reset, are taken and
   dropped. They produce no output.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``m_axis_tready`` held high, a pixel taken on a rising edge *e* of ``clk_pix`` is offered on ``m_axis`` so that
-its handshake falls on edge *e* + 14. The latency is exactly 14 cycles for every pixel, with one exception: a
-start-of-frame pixel that arrives while the tile-geometry divider is still running (see "Frame size" below) waits
-inside the block until the divider finishes, and its output, and every later one, is delayed by that wait.
+While ``m_axis_tready`` has been high since the block last held no pixel, a pixel taken on a rising edge *e* of
+``clk_pix`` is offered on ``m_axis`` so that its handshake falls on edge *e* + 14. The one exception is a
+start-of-frame pixel that arrives while the tile-geometry divider is still running (see "Frame size" below). It waits
+inside the block until the divider finishes, and its output, and every later one, is delayed by that wait. After a
+stall the block can keep up to 16 pixels while one goes in and one comes out, so the latency stays above 14 cycles
+until it runs empty. For every other pixel the output handshake falls at most 16 cycles after the pixel was taken,
+plus the cycles in between with ``m_axis_tready`` low and any divider wait.
 
 Within a frame, and from the last pixel of one frame to the first of the next, ``s_axis_tready`` stays high while
 ``m_axis_tready`` is high, so the block takes and returns one pixel every cycle. While ``m_axis_tready`` is low the
 pixel path keeps moving until a pixel waits behind the held output in the skid buffer, and then stops as one
-pipeline. ``s_axis_tready`` falls within two cycles of the stop. The block never holds more than 16 pixels that it
+pipeline. ``s_axis_tready`` falls within two cycles of the stop, and outside reset and divider holds it is high
+again once ``m_axis_tready`` has been high for two cycles. The block never holds more than 16 pixels that it
 has taken and not yet output (14 pipeline positions, the skid buffer and a second input register). No beat is lost
 or repeated, and the values of the output pixels do not depend on the stall pattern.
 
@@ -73,8 +78,9 @@ Configuration packets
 
 A configuration packet is a run of configuration beats, the last with ``s_axis_tlast`` high. Each beat writes one
 24-bit register of the shadow set: address in ``tdata[31:24]``, data in ``tdata[23:0]`` (``tdata[35:32]`` is
-ignored). A beat to an address that is not in the table is taken and ignored. Signed fields are two's complement in
-the low bits of the data; higher data bits are ignored.
+ignored). A beat to an address that is not in the table is taken and ignored. Each field takes the low bits of the
+data and ignores the rest, except ``WIDTH`` and ``HEIGHT``, whose whole data must lie in range (below). Signed fields
+are two's complement.
 
 The shadow set is copied into the set in force when a start-of-frame pixel is taken, so a frame always runs with one
 register set from its first pixel to its last. A packet may arrive at any time, including during a frame or a refit.
@@ -83,8 +89,10 @@ It changes only the shadow set.
 Frame size
 ~~~~~~~~~~
 
-A write of ``WIDTH`` outside 192 to 2047, or ``HEIGHT`` outside 64 to 2047, is ignored and the previous value kept.
-An accepted size write starts the tile-geometry divider, which takes at most 128 cycles. If a start-of-frame pixel is
+A write of ``WIDTH`` whose 24-bit data lies outside 192 to 2047, or of ``HEIGHT`` outside 64 to 2047, is ignored and
+the previous value kept, so ``WIDTH`` data 0x8E1 is ignored and not taken as 225. An accepted size write starts the
+tile-geometry divider when the write leaves the input register (an output stall delays it), and the divider takes at
+most 128 cycles. If a start-of-frame pixel is
 taken while it runs, the block holds that pixel and keeps ``s_axis_tready`` low until the divider has finished, and
 the frame then runs with the new geometry. A second size write restarts the divider.
 
@@ -134,11 +142,13 @@ A refit request is raised by a frame whose statistics are not dropped:
 
 A request is dropped when no bank has been completed since reset, when a refit is running, or when a completed grid is
 waiting for its start of frame. A frame whose ``REFIT_LINE`` is ``HEIGHT`` or more raises no request. An accepted
-refit latches the register set in force at that moment, which is always the set of the frame that raised the
-request, fits the 96
-tiles of the completed bank in order, then derives the luma reference, and writes the results through the smoother
-into the back half of the grid. It takes at most 200 cycles a tile with ``TERMS`` = 3 while no frame is running,
-so a refit in vertical blanking ends within 20,000 cycles of its request.
+refit latches the register set in force at that moment, which is always the set of the frame that raised the request,
+fits the 96 tiles of the completed bank in order, then derives the luma reference, and writes the results through the
+smoother into the back half of the grid. It takes at most 120 cycles a tile with ``TERMS`` = 2, 200 with ``TERMS`` = 3
+and 300 with ``TERMS`` = 4, so a refit ends within 12,000, 20,000 and 30,000 cycles of its request. The bounds hold in
+vertical blanking and while frames of at least 192 pixels a line stream at one pixel a clock, because the solver reads
+each tile's word while it fits the tile before. The first frame whose start-of-frame pixel is taken after the bound
+therefore runs on the new grid.
 
 The grid halves swap when a start-of-frame pixel is taken after the back half has been completed. The frame then runs
 on the new grid, and every later frame too until the next swap. A refit still running at a start of frame leaves the

@@ -341,8 +341,8 @@ Cycle budgets
 - Throughput: one pixel per cycle, 133.3 Mpixel/s, which carries 1920 x 1200 at 45 frames/s with 22% blanking. The
   150 MHz speed grade runs the same design with ``clk_pix`` at 6.666 ns, 150 Mpixel/s, which carries 50 frames/s
   with the same blanking. Every budget below is in cycles and holds in both.
-- Refit: at most 200 cycles a tile at ``TERMS`` = 3 in blanking, so 97 x 200 = 19,400 cycles against the
-  requirement's 86,400 (900 a tile). Per tile the solver needs about 25 products from the pipelined multiplier and
+- Refit: at most 120, 200 and 300 cycles a tile at ``TERMS`` = 2, 3 and 4, in blanking or beside frames of at least
+  192 pixels a line, so 11,640, 19,400 and 29,100 cycles for 97 tiles against the requirement's 86,400 (900 a tile). Per tile the solver needs about 25 products from the pipelined multiplier and
   three divisions of 16 cycles.
 - STAT ports: one read-modify-write per segment of at least 16 pixels, each holding the ports for about 5 cycles,
   leaves the solver at least two thirds of the cycles during a frame.

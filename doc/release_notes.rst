@@ -169,8 +169,8 @@ the grade within the 1.6% limit
 IR drop at 1.25 times the power, at most 2%    7.35 mV                     8.09 mV, 0.67% (VSS)           7.26 mV
 (own)
 Cells and macros, at most 53% of the die       51.1%                       51.55%                         same layout
-Latency, throughput, crossing, refit under     14, 1000/kcycle, 2, 15,041  14, 1000/kcycle, 2, 15,041     14, 1000/kcycle, 2, 15,041
-86,400 cycles
+Latency, throughput, crossing, bench refit     14, 1000/kcycle, 2, 15,041  14, 1000/kcycle, 2, 15,041     14, 1000/kcycle, 2, 15,041
+(case stream) under 86,400 cycles
 Coverage, at least 96.0% lines, 92.5%          96.6%, 93.2%                96.6%, 93.2%                   96.6%, 93.2%
 branches
 Mutants 30 of 30, at least 17 of 20 in         30, 17                      30, 17                         30, 17

@@ -146,6 +146,25 @@ start of frame after a refit request, whether the refit has ended. It relies on 
 A schedule that falls between the two bounds is refused. Where a frame starts within 64 cycles of an end-of-frame
 request, the refit-relevant registers are left unchanged between the two frames.
 
+The exact cycles are taken by the refit unit test of the whole block (``tests/unit/ccm_refit``, part of ``make ci``)
+on 192 x 64 frames whose 96 tiles are all fitted. It finds the first edge at which a start-of-frame pixel taken at
+the port swaps in the grid of an end-of-frame refit, then replays from reset with a start of frame on each edge from
+three before to three after it. Every trial must swap exactly as the interface's rule says, and the frames after it
+must have every request accepted, every refit swapped in and every output pixel equal to the model's. Its run at
+commit ``ff8e848`` gave these figures, counted from the edge that takes the frame's last pixel (R) or, with
+``REFIT_LINE`` = 1 on a frame streaming at one pixel a clock, from the edge that takes the first pixel of line 1 (Q):
+
+===========  ===============================  ======================  ==================================
+``TERMS``    first swapping start of frame    last grid write         last grid write, ``REFIT_LINE`` 1
+===========  ===============================  ======================  ==================================
+2            R + 9,571                        R + 9,572               Q + 9,667
+3            R + 15,139                       R + 15,140              Q + 15,355
+4            R + 26,179                       R + 26,180              Q + 26,180
+===========  ===============================  ======================  ==================================
+
+A start-of-frame pixel reaches the decode stage, where the swap is decided, two edges after the port takes it, so
+the first swapping pixel is taken one edge before the last grid write.
+
 Figures
 ~~~~~~~
 
@@ -275,7 +294,8 @@ Not covered
   values they would corrupt, and no assertion in the bench watches the memories.
 - ``TERMS`` other than the built value (R8). The bench overrides no parameter, so four terms need a build at that
   value and regenerated cases (``--terms 4``).
-- The exact cycle at which a refit ends. Schedules stay clear of it, and ``refit_cycles`` is known to 64 cycles.
+- The exact cycle at which a refit ends, in the bench. Schedules stay clear of it, and ``refit_cycles`` is known to
+  64 cycles. The refit unit test takes it exactly, on reduced frames only (section Refit timing).
 - The length of the divider wait, which is bounded (140 and 154 cycles) rather than measured. The bench checks only
   that ``s_axis_tready`` is low for the wait that the start of frame's output shows.
 - Frames larger than 256 x 72 run to completion. The 2047 x 2047 and 1920 x 1200 sizes are seen on partial frames

@@ -36,7 +36,7 @@ class, power by group) are in the release notes in `doc/`.
 | outline | 3:2, 52% | 4.567 mm2, 51.55% with cells and macros | same | met |
 | throughput, latency | 1 pixel a clock, 16 cycles | 1000 per kcycle, 14 cycles | same RTL | met |
 | crossing bus latency | exactly 2 fabric cycles | 2 | same | met |
-| full-grid refit | under 86,400 cycles | at most 15,041 | same | met |
+| full-grid refit | under 86,400 cycles | 15,041 in the bench's `stream` case, to 64 cycles; 15,139 with every tile fitted (refit unit test) | same RTL | met |
 | coverage | 90% lines and branches | 96.6%, 93.2% | same | met |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | same | met |
 | synthesized cells | at most 62,000 | 49,119 | same | met |
