@@ -184,6 +184,56 @@ proc pin_class {iterm} {
   return "functional data"
 }
 
+proc sta_name {inst} {
+  return [clean [$inst getName]]
+}
+
+proc sequential {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+# A chain that ends on logic takes the class of the timing endpoints behind that logic: functional
+# data where it reaches a flop or clock gate, else SRAM inputs or output ports.
+proc logic_ends {iterm} {
+  set ends {}
+  set inst [$iterm getInst]
+  foreach end [get_fanout -from [get_pins [clean [$inst getName]]/[[$iterm getMTerm] getName]] -endpoints_only -flat] {
+    if {[llength [get_ports -quiet [get_full_name $end]]] == 1} {
+      lappend ends [list port [get_full_name $end]]
+      continue
+    }
+    set pin [get_property $end lib_pin_name]
+    set cell [get_property [get_cells -of_objects $end] ref_name]
+    if {[string match RM_IHPSG13_* $cell]} {
+      lappend ends [list sram [regsub {\[[0-9]+\]$} $pin {}]]
+    } elseif {$pin in {D GATE}} {
+      lappend ends [list capture $pin]
+    } else {
+      lappend ends [list other [get_full_name $end]]
+    }
+  }
+  return $ends
+}
+
+proc logic_class {name iterm} {
+  set kinds [lsort -unique [lmap end [logic_ends $iterm] {lindex $end 0}]]
+  if {"capture" in $kinds} {
+    return "functional data"
+  }
+  if {$kinds eq "sram"} {
+    return "SRAM inputs"
+  }
+  if {$kinds eq "port"} {
+    return "output ports"
+  }
+  set where [clean [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  fail "$name reaches $where, and through it no flop, SRAM or output port alone ([join $kinds {, }])"
+}
+
+proc logic_sram_pins {iterm} {
+  return [lmap end [logic_ends $iterm] {lindex $end 1}]
+}
+
 foreach inst $hold_cells {
   set name [$inst getName]
   set loads [endpoints $inst]
@@ -207,12 +257,17 @@ foreach inst $hold_cells {
       if {$class eq ""} {
         fail "$name reaches the clock pin [clean [[$object getInst] getName]]/[[$object getMTerm] getName]"
       }
+      if {$class eq "functional data" && ![sequential [$object getInst]]} {
+        set class [logic_class $name $object]
+      }
       if {$class eq "scan path"} {
         lappend captures [$object getInst]
       } elseif {$class eq "functional data"} {
         lappend functional $object
-      } elseif {$class eq "SRAM inputs"} {
+      } elseif {$class eq "SRAM inputs" && [string match RM_IHPSG13_* [[[$object getInst] getMaster] getName]]} {
         lappend sram [regsub {\[[0-9]+\]$} [[$object getMTerm] getName] {}]
+      } elseif {$class eq "SRAM inputs"} {
+        lappend sram {*}[logic_sram_pins $object]
       }
     }
     lappend found $class
@@ -266,14 +321,6 @@ foreach entry $scan_cells {
 # A hold chain that ends on logic is followed through it to the flop D pins (or clock gate
 # enables) that it reaches. Where logic drives the chain, the launch is the start of the worst
 # hold path through the chain to that capture, because the driver's input cone holds several flops.
-proc sta_name {inst} {
-  return [clean [$inst getName]]
-}
-
-proc sequential {inst} {
-  return [expr {[$inst findITerm CLK] ne "NULL"}]
-}
-
 proc captures_of {name iterm} {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
