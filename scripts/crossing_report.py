@@ -20,6 +20,7 @@ OUTPUT_PORT = re.compile(r"^cross_out\[(\d+)\]$")
 REPEATERS = ("sg13g2_buf_*", "sg13g2_dlygate*", "sg13g2_dlyb*")
 SCAN_FLOPS = ("sg13g2_sdf*",)
 SCAN_DATA_PIN = "SCD"
+SCAN_OUT_PINS = "scan_out[[]*[]]"
 ANTENNA_CELLS = ("sg13g2_antennanp",)
 MOST_REPEATERS = 64
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -518,12 +519,13 @@ class Paths:
             return None
         return inputs[0], outputs[0]
 
-    # A diode of the antenna repair is no load of the path. A scan input, straight or through
-    # repeaters that feed only scan inputs, is taken where scan branches are allowed.
+    # A diode of the antenna repair is no load of the path. A scan input or a scan_out pin, straight
+    # or through repeaters that feed only those, is taken where scan branches are allowed, since a
+    # chain may end on an output bank flop.
     def side_load(self, connection, scan_branches, depth=0):
         component, pin = connection
         if component == "PIN":
-            return None
+            return "scan" if scan_branches and fnmatch.fnmatch(pin, SCAN_OUT_PINS) else None
         master = self.master(component)
         if any(fnmatch.fnmatch(master, pattern) for pattern in ANTENNA_CELLS):
             return "antenna"
