@@ -451,7 +451,7 @@ Not covered
 Speed grade and hand-off checks
 -------------------------------
 
-Release 1.4 signs the same layout off twice, at 133 MHz with ``signoff/ccm.toml`` and at 150 MHz with
+Since release 1.4 each layout is signed off twice, at 133 MHz with ``signoff/ccm.toml`` and at 150 MHz with
 ``signoff/ccm_150.toml``. The bench runs unchanged under both, and the grade's configuration passes the bench its
 period with ``design_150.json``. Four checks of our own came with it, each seen to fail once on a broken input:
 
@@ -542,7 +542,7 @@ signoff`` runs it after the sign-off command. Up to release 1.3 it proved the fi
 directly; on the 1.4 layout that proof stayed undecided after 3,600 s (run S12, 116 points in ``u_apply``), as the
 routed repair for 150 MHz rebuilt 1,266 and 341 logic cones. Since run S14 the final job takes the placed netlist,
 which ``make equiv`` proves against the RTL, as its golden side, and it runs only when the placed job's report gives
-EQUIVALENT (seen failing on a missing report). In S14 both proofs gave EQUIVALENT, so the final netlist is
+EQUIVALENT (seen failing on a missing report). In S14 and S15 both proofs gave EQUIVALENT, so the final netlist is
 equivalent to the RTL by the two steps, under the same assumptions. We first ran the job on both databases of S3 on 2026-12-21, from an export of tag
 ``v1.0``, with ``FLOW_BUILD`` pointing to copies of S3's database and synthesis stages, ``FLOW_THREADS=2`` and the job
 file's thread count and time budget lowered to 2 and 1,800 s, with a copy of the netlist script that read
