@@ -4,18 +4,19 @@ Gypsophila-CCM physical design notes
 The block is laid out flat in IHP SG13G2 as one level, ``ccm``, with its 15 SRAMs in three groups: the STAT stack on
 the west, the STATE stack on the east and the GRID macros in the south. The logic fills the spine between the stacks,
 the crossing bus runs straight across a macro-free band at 0.35 H, and the supply enters at five TopMetal1 taps per
-rail. The layout in force is run F5 (release 1.4), built with ``make final`` in ``build/flow`` from the settings in
-``flow/settings.tcl`` for the 150 MHz speed grade (``clk_pix`` at 6.666 ns) and signed off at both periods. Sign-off
-run S14 built it again identically from a clean checkout and signed it off under the release bars with
+rail. The layout in force is that of run S15 (release 1.5), built with ``make final`` in ``build/flow`` from the
+settings in ``flow/settings.tcl`` for the 150 MHz speed grade (``clk_pix`` at 6.666 ns) as the first part of
+``make signoff SIGNOFF_ARGS=--release`` in a clean checkout, and signed off there under the release bars with
 ``signoff/ccm.toml`` (133 MHz) and ``signoff/ccm_150.toml`` (150 MHz). Release 1.1 changed the clock tree stage.
 Release 1.2 placed the two crossing banks at their edges and changed the leaf drivers of the fabric tree (Crossing
 stages at the edges). Release 1.3 changed the clock tree's leaf slew and cluster span, the hold and routed setup
 margins and the long-net length, and added power recovery on the global routes (Power and area recovery on the 1.2
 floorplan). Release 1.4 builds for the faster grade, drives each clock tree from a buffer at its pin and a root
 buffer at the centre of its sinks, and pads hold only where the flow's margins are missed (section Speed grade).
-Macros, pins, grid and taps are still those of run R6 (release 1.0), and their figures name R6. The figures of the
-other sections name the run that printed them, S9 and S11 for 1.2 and 1.3, S14 for 1.4, and the runs are listed in
-Layout runs.
+Release 1.5 changes only the RTL, so that the solver's refit ends once its last result is taken. The flow and its
+settings are 1.4's, and they placed, clocked and routed the new netlist anew. Macros, pins, grid and taps are still
+those of run R6 (release 1.0), and their figures name R6. The figures of the other sections name the run that
+printed them, S9 and S11 for 1.2 and 1.3, S14 for 1.4 and S15 for 1.5, and the runs are listed in Layout runs.
 
 Speed grade
 -----------
@@ -30,15 +31,15 @@ No endpoint fell below zero at global route, before or after repair, and a parti
 +0.086 ns of setup. The 204 endpoints below the routed margin of 0.40 ns before repair are register paths of the
 datapaths with 18 to 40 levels. They met the period without pipelining or a floorplan change. Their wires' own RC
 is 1 to 2% of the delay, but wire is 39 to 82% of the load on the five worst of them, and with pin loads alone
-they would be 1.2 to 2.7 ns shorter, so placement does weigh on them (same record, section Wire load). The solver's one-cycle divider step keeps +0.36 ns. The RTL stays as frozen, and the pixel
-latency stays 14 cycles.
+they would be 1.2 to 2.7 ns shorter, so placement does weigh on them (same record, section Wire load). The solver's
+one-cycle divider step keeps +0.36 ns. The grade needed no change of the RTL, and the pixel latency stays 14 cycles.
 
 The changes of 1.4 in the flow (run record *The 150 MHz grade: closure*, runs F2 to F5):
 
 - Each clock port drives an ``sg13g2_buf_8`` placed at its pin, found from the port's pin shape, and that buffer
   drives a second one at the mean position of the clock's sinks, from whose output the tree is built. The chip sees
-  10.1 to 10.9 fF at ``clk_pix`` and 11.3 to 11.8 fF at ``clk_fab`` in the Liberty models (1.3: 107.2 and 24.7 fF).
-  With the pin buffer alone the tree builder branched at the north edge and lost 0.2 ns of setup (run F2).
+  10.7 to 11.3 fF at ``clk_pix`` and 11.1 to 11.7 fF at ``clk_fab`` in the Liberty models of 1.5 (1.3: 107.2 and
+  24.7 fF). With the pin buffer alone the tree builder branched at the north edge and lost 0.2 ns of setup (run F2).
 - Global routing, its repairs, power recovery and antenna repair form a stage of their own (``flow/groute.tcl``),
   whose database is kept, and each of its steps writes every setup endpoint below the routed margin with its depth
   and its cell and wire delay (``make endpoint-record``).
@@ -76,8 +77,9 @@ origin) and pins share one grid. The core size is set once, in ``flow/settings.t
 
 On this outline the routed design of run R6 (release 1.0) had 67,802 cells without fill on 1,081,210 um2, which with
 the macros is 52.4% of the core, and that of run R17 (release 1.1) has 63,900 cells on 1,045,232 um2, 51.6%. Run S9
-has 64,521 cells on 1,054,970 um2, 51.8%, and run S11 (release 1.3) 60,954 cells on 1,021,179 um2, 51.1%. The routed
-floorplan check (``make checkfp-routed``) holds this figure within one point of 52%, and R6, R17, S10 and S11 pass it.
+has 64,521 cells on 1,054,970 um2, 51.8%, run S11 (release 1.3) 60,954 cells on 1,021,179 um2, 51.1%, and run S15
+(release 1.5) 62,302 cells on 1,037,957 um2, 51.5%. The routed floorplan check (``make checkfp-routed``) holds this
+figure within one point of 52%, and R6, R17, S10, S11 and S15 pass it.
 
 Macros
 ------
@@ -443,15 +445,16 @@ on its own (Clock tree: buffer distance and the test-pin delays). ``clk_pix`` ha
 gate and the 15 SRAM clock pins, with the branches behind the 42 clock gates balanced against the rest. In run S11
 its root ran from the north pin through one buffer to (1,267.4, 973.4) um, 136 um from the core centre, and branched
 there. Since 1.4 the flow places the pin buffer at (1,369.0, 1,731.2) um and the root buffer at the mean of the
-8,141 sinks, which detailed placement puts at (1,408.3, 962.4) um, 193 um from the core centre, and the tree branches
-at its output.
+8,141 sinks, (1,452.3, 1,008.4) um in S15 ((1,408.3, 962.4) um in S14), and the tree branches at its output, 289 um
+from the core centre.
 
 The fabric tree ran from the west pin through two buffers to (1,257.8, 708.8) um in S11, 213 um from the core
 centre, and branched there towards the two banks, about 1.2 mm west and 1.3 mm east (section Crossing bus). In 1.1
-both banks stood near the east pins and the tree branched first at (1,801.7, 693.6) um. In 1.4 its pin buffer stands at (17.6, 672.8) um and its root buffer at
-(1,305.1, 616.0) um, the mean of the 274 flops between the two banks, and the tree branches after one more buffer at
-(1,299.6, 667.2) um. Once the tree is built, the stage changes the fabric tree's leaf drivers from ``sg13g2_buf_4``
-to ``sg13g2_buf_2`` (23 of 35 in S14, 22 in S11, 37 in S9), found as the drivers of the fabric flops' clock pins. The banks are
+both banks stood near the east pins and the tree branched first at (1,801.7, 693.6) um. In S15 its pin buffer stands
+at (17.6, 672.8) um and its root buffer at (1,304.0, 615.0) um, the mean of the 274 flops between the two banks, and
+the tree branches after one more buffer at (1,278.5, 652.0) um ((1,299.6, 667.2) um in S14). Once the tree is built,
+the stage changes the fabric tree's leaf drivers from ``sg13g2_buf_4`` to ``sg13g2_buf_2`` (26 of 35 in S15, 23 in
+S14), found as the drivers of the fabric flops' clock pins. The banks are
 packed in their regions, so each cluster spans a few microns, and ``sg13g2_buf_4`` draws about a fifth more at
 125 MHz with every crossing bit toggling. All leaves change alike, so the tree stays balanced. The builder keeps its
 full buffer list, because a fabric tree built from ``sg13g2_buf_2`` and ``_4`` alone (runs R12 and R15) left its
@@ -463,6 +466,8 @@ Figures of the tree builder, on estimated wires at the slow corner, before the f
 Run       Clock       Sinks        Leaf         Depth        Skew       Latency
                                    buffers
 ========  ==========  ===========  ===========  ===========  =========  ==========================
+S15       clk_pix     8,141        1,212        7 .. 11      332 ps     1.666 .. 1.997 ns
+S15       clk_fab     274          35           5            47 ps      1.193 .. 1.240 ns
 S11       clk_pix     8,141        1,269        7 .. 9       322 ps     1.788 .. 2.109 ns
 S11       clk_fab     274          43           5            47 ps      1.214 .. 1.261 ns
 S9        clk_pix     8,141        1,351        8 .. 10      312 ps     1.873 .. 2.186 ns
@@ -505,38 +510,40 @@ padded to 0.10 ns.
 The stage then legalizes and writes a timing report for each mode and corner, one session each
 (``flow/report.tcl``).
 
-On the routed database (run S14, extracted wires), over every flop and SRAM clock pin of ``clk_pix`` (8,141 pins, 15
-of them SRAMs) and the 274 flops of ``clk_fab``, late arrival without derates (``make clock-report``), with run S11's
+On the routed database (run S15, extracted wires), over every flop and SRAM clock pin of ``clk_pix`` (8,141 pins, 15
+of them SRAMs) and the 274 flops of ``clk_fab``, late arrival without derates (``make clock-report``), with run S14's
 figures beside them:
 
 ========  ==========================  ===============  ==========================  ===============
-Corner    clk_pix latency, S14        Skew, S14 (S11)  clk_fab latency, S14        Skew, S14 (S11)
+Corner    clk_pix latency, S15        Skew, S15 (S14)  clk_fab latency, S15        Skew, S15 (S14)
 ========  ==========================  ===============  ==========================  ===============
-slow      1.763 .. 2.080 ns           317 (380) ps     1.183 .. 1.231 ns           48 (66) ps
-typical   1.080 .. 1.294 ns           214 (232) ps     0.721 .. 0.776 ns           55 (42) ps
-fast      0.690 .. 0.856 ns           167 (171) ps     0.464 .. 0.523 ns           59 (26) ps
+slow      1.660 .. 2.020 ns           360 (317) ps     1.231 .. 1.301 ns           69 (48) ps
+typical   1.027 .. 1.271 ns           244 (214) ps     0.756 .. 0.829 ns           74 (55) ps
+fast      0.668 .. 0.844 ns           176 (167) ps     0.488 .. 0.562 ns           74 (59) ps
 ========  ==========================  ===============  ==========================  ===============
 
-The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner, and so does
-the 0.15 ns of skew that the report allows ``clk_fab``, whose banks stand 2.3 mm apart. The pin and root buffers add
-about 0.16 ns before the tree's first branch, and the last sink still arrives 0.09 ns earlier than in 1.3 (2.167 ns,
-S11), within the 2.3 ns that release 1.4 allows. ``make clock-causes`` lists every sink and tree level behind these
-figures, and each SRAM clock pin against its registers.
+The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner, and so does the
+0.15 ns of skew that the report allows ``clk_fab``, whose banks stand 2.3 mm apart. At the slow corner the edge leaves
+the root buffer, where the tree branches, 0.46 ns after the pin. The last sink arrives 0.06 ns earlier than in 1.4
+(2.080 ns, S14), within the 2.3 ns that release 1.4 allows, but the first, an SRAM clock pin, arrives 0.10 ns earlier
+(1.660 against 1.763 ns). The ``clk_pix`` skew is therefore 43 ps wider at the slow corner, and the skews of both clocks
+are wider than in 1.4 at every corner. ``make clock-causes`` lists every sink and tree level behind these figures, and
+each SRAM clock pin against its registers.
 
 Hold cells of the final database by the pins that they feed (``make hold-report``, fast corner):
 
-=====================  ================  ================  ================  ===============  ===============
-Class                  1.0 (R6)          1.1 (R17)         1.2 (S9)          1.3 (S11)        1.4 (S14)
-=====================  ================  ================  ================  ===============  ===============
-Scan path              1,268             65                48                19               9
-Functional data        654               1,195             1,436             204              156
-SRAM inputs            618               448               798               515              599
-Reset and test pins    0                 4                 0                 0                1
-Output ports           0                 35                38                11               55
-Mixed                  276               22                7                 16               12
-Total                  2,816, 24,008     1,769, 14,452     2,327, 21,230     765, 9,268 um2   832, 10,369 um2
+=====================  ================  ================  ================  ===============  ===============  ===============
+Class                  1.0 (R6)          1.1 (R17)         1.2 (S9)          1.3 (S11)        1.4 (S14)        1.5 (S15)
+=====================  ================  ================  ================  ===============  ===============  ===============
+Scan path              1,268             65                48                19               9                8
+Functional data        654               1,195             1,436             204              156              148
+SRAM inputs            618               448               798               515              599              498
+Reset and test pins    0                 4                 0                 0                1                0
+Output ports           0                 35                38                11               55               0
+Mixed                  276               22                7                 16               12               21
+Total                  2,816, 24,008     1,769, 14,452     2,327, 21,230     765, 9,268 um2   832, 10,369 um2  675, 8,823 um2
                        um2               um2               um2
-=====================  ================  ================  ================  ===============  ===============
+=====================  ================  ================  ================  ===============  ===============  ===============
 
 The scan class fell to 5% of 1.0's in 1.1, because consecutive flops of a chain share a leaf, and stays small. In
 1.3 the functional class fell from 1,436 to 204 cells. The largest groups of 1.2 stood between register banks behind
@@ -547,8 +554,9 @@ left is the crossing inputs, 155 cells on the 136 paths from ``cross_in`` to sta
 0.10 ns of their class; no pair of gated banks carries more than 10. The SRAM inputs keep about one cell on each data
 input (section Clock trees), 515 in all, of which 518 cells reach ``A_DIN`` and 13 ``A_ADDR``, mixed cells included.
 Where the clock gates of a pair stand in the tree is left to the tree builder, and these counts move with it from
-layout to layout. In 1.4 the SRAM inputs and the output ports take more cells than in 1.3 and the functional data
-fewer. Before the routed repair stopped padding endpoints that meet the margins, the 1.4 layout held 1,118 (run F3).
+layout to layout. In 1.5 the SRAM inputs take 101 fewer cells than in 1.4 and the output ports none (55 in 1.4).
+The crossing inputs take 137 cells on their 136 paths, and of all hold cells 508 reach ``A_DIN`` and 11 ``A_ADDR``,
+mixed cells included.
 
 Routing
 -------
@@ -576,14 +584,16 @@ cells' grid.
   router cures the rest with jumpers.
 - After detailed routing, timing is repaired on extracted wires in rounds that route and extract again, keeping 15%
   of the slew and load limits in hand. The repair reads the nominal extraction, and sign-off read the worst setup
-  endpoint 0.08 to 0.16 ns below the repair's last figure on the layouts of S10, Y1 and S11, and 0.26 to 0.28 ns
-  below it on the 1.4 layouts at 6.666 ns (Slack correlation: the flow against sign-off). The gap lies in the cells,
-  which slow down under the 12% of extra load at which sign-off times the slow corner, and in the launching clock;
-  the wires' own delay changes by a few picoseconds. The repair aims at 0.40 ns of setup slack, which left 0.28 to
-  0.31 ns at sign-off at 7.5 ns and leaves 0.13 to 0.18 ns at 6.666 ns, above the grade's 0.05 ns. Until 1.2 it aimed
-  at 0.45 ns. Since 1.4 its hold step pads only endpoints that miss the flow's margins: the layout tool's own padding
-  of endpoints that meet them narrowly took 315 hold cells on the first 1.4 layout (run F3), and 18 on 1.3's. This repair may spend 20% of cell area for 1% of the period (``routed_area_per_period``), since the core
-  has room.
+  endpoint 0.08 to 0.16 ns below the repair's last figure on the layouts of S10, Y1 and S11, 0.26 to 0.28 ns below
+  it on the 1.4 layouts at 6.666 ns (Slack correlation: the flow against sign-off), and 0.28 ns below it on 1.5's.
+  The gap lies in the cells, which slow down under the 12% of extra load at which sign-off times the slow corner, and
+  in the launching clock; the wires' own delay changes by a few picoseconds. The repair aims at 0.40 ns of setup
+  slack, which left 0.28 to 0.31 ns at sign-off at 7.5 ns and 0.13 to 0.18 ns on the 1.4 layouts at 6.666 ns. On
+  1.5's layout its rounds stopped at +0.371 ns, when a third round gained too little, and left +0.088 ns at sign-off
+  at 6.666 ns, above the grade's 0.05 ns. Until 1.2 it aimed at 0.45 ns. Since 1.4 its hold
+  step pads only endpoints that miss the flow's margins: the layout tool's own padding of endpoints that meet them
+  narrowly took 315 hold cells on the first 1.4 layout (run F3), and 18 on 1.3's. This repair may spend 20% of cell
+  area for 1% of the period (``routed_area_per_period``), since the core has room.
 - Fill is plain ``sg13g2_fill_*`` cells, placed once the repairs are done. Decap cells break rule M1.b.
 - The stage fails on any router marker, antenna violation or open that is left, and writes the database and the DEF
   before extraction, which drops the router's patches.
@@ -595,30 +605,28 @@ left them alone. The repair on extracted wires then gained only 0.07 ns, and R5 
 corner. A higher price of period in area alone gave exactly the same round. With the rules loaded, the repair on the
 global routes mends these nets while cells can still move.
 
-Results of run S14 (the routing stages of ``make signoff``, flow extraction, the grade's constraints unless a row
+Results of run S15 (the routing stages of ``make signoff``, flow extraction, the grade's constraints unless a row
 says otherwise), with the counts of ``make cell-classes``:
 
 ==============================  ==================================================================
 Figure                          Value
 ==============================  ==================================================================
 Global route overflow           0 before and after repair and after power recovery
-Global route, worst setup       -0.31 ns before repair, +0.24 ns after, +0.20 ns after recovery
-Global route, worst hold        +0.04 ns before repair, +0.06 ns after
+Global route, worst setup       -0.24 ns before repair, +0.23 ns after, +0.23 ns after recovery
+Global route, worst hold        -0.00 ns before repair, +0.07 ns after
 Detailed route                  0 markers, 0 antenna violations, 0 wiring faults
-Cells (without fill)            62,720, of them 1,653 clock tree buffers, 6,238 repair buffers,
-                                832 hold cells (528 of them delay cells) and 3,851 ties
-Cell area                       1,042,233 um2, 51.5% of the core with macros
-Fill cells                      177,534
-Setup, slow, 150 MHz / 133 MHz  worst +0.14 ns / +0.98 ns
-Hold, worst, fast               +0.07 ns
+Cells (without fill)            62,302, of them 1,560 clock tree buffers, 6,204 repair buffers,
+                                675 hold cells (478 of them delay cells) and 3,876 ties
+Cell area                       1,037,957 um2, 51.5% of the core with macros
+Fill cells                      177,769
+Setup, slow, 150 MHz / 133 MHz  worst +0.10 ns / +0.93 ns
+Hold, worst, fast               +0.08 ns
 ==============================  ==================================================================
 
-Release 1.3's layout (run S11) had 60,954 cells on 1,021,179 um2, 51.1% with the macros, and +0.24 ns and +0.10 ns
-in the same report at 7.5 ns, with -0.00 ns before repair on the global routes. Release 1.2's layout (run S9) had
-64,521 cells on 1,054,970 um2, 51.8%, with +0.36 ns and +0.12 ns. The 1.4 layout carries 21,054 um2 more cells than
-1.3's: the repair of the faster grade (logic, inverters and repair buffers, 20,521 um2 more), 1,101 um2 of hold cells
-and 325 um2 more in the flops and ties, against 860 um2 less in the clock trees and 33 um2 less of antenna diodes.
-The full sign-off of this layout is run S14 (run S13 built the same files and was stopped at the equivalence check).
+Release 1.4's layout (run S14) had 62,720 cells on 1,042,233 um2, 51.5% with the macros, and +0.14 ns / +0.98 ns of
+setup and +0.07 ns of hold in the same report, with -0.31 ns before repair on the global routes. The 1.5 layout has
+418 cells and 4,276 um2 fewer than 1.4's: 157 fewer hold cells (1,546 um2 less), 93 fewer clock tree buffers and
+34 fewer repair buffers, against 25 more ties. The full sign-off of this layout is run S15.
 
 ECO
 ---
@@ -641,8 +649,8 @@ the IR record (IR hot spots at virus load).
 
 The stage writes what it found and did to ``build/flow/eco/eco.rpt``. When nothing is below zero and no strap is
 listed, the routed database and its parasitics go on unchanged. Otherwise it extracts again and records the timing
-after. Run E1 read R6, and the same stage read the layouts of runs R17, S9 and S11, and none of them found anything to
-fix:
+after. Run E1 read R6, and the same stage read the layouts of runs R17, S9, S11 and S15, and none of them found
+anything to fix:
 
 .. code-block:: text
 
@@ -652,6 +660,8 @@ fix:
    S9    before   worst setup +0.357 ns (0 endpoints below 0), worst hold +0.121 ns (0 below 0)
          nothing to fix: the routed database goes on unchanged
    S11   before   worst setup +0.237 ns (0 endpoints below 0), worst hold +0.100 ns (0 below 0)
+         nothing to fix: the routed database goes on unchanged
+   S15   before   worst setup +0.098 ns (0 endpoints below 0), worst hold +0.076 ns (0 below 0)
          nothing to fix: the routed database goes on unchanged
 
 On R5 the same stage had mended 158 of 163 failing endpoints. A class of that size is more than an ECO round should
