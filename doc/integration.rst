@@ -4,11 +4,11 @@ Gypsophila-CCM integration notes
 The block ``ccm`` goes into the chip as one hard macro. It carries its own clock trees, reset synchronizers, scan
 chains and power grid up to TopMetal1. The chip joins it at 377 signal pins on the die edge and at ten supply taps on
 its TopMetal1 straps, and routes over it on TopMetal2. These notes describe release 1.5. It is one layout, built by
-the flow for the 150 MHz speed grade (``clk_pix`` at 6.666 ns) and judged twice by the release sign-off run S15
-(``make signoff SIGNOFF_ARGS=--release`` in a clean checkout). The first judgement uses ``signoff/ccm.toml`` at the
-specification's 133 MHz, the second ``signoff/ccm_150.toml`` at 150 MHz, whose limits differ only in the ``clk_pix``
-period. The layout figures below are S15's, read with the project's own checks on the final DEF and GDS that S15
-builds.
+the flow for the 150 MHz speed grade (``clk_pix`` at 6.666 ns) and judged twice by the release sign-off run S16
+(``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of ``7a3a36c``), which rebuilt run S15's files exactly.
+The first judgement uses ``signoff/ccm.toml`` at the specification's 133 MHz, the second ``signoff/ccm_150.toml`` at
+150 MHz, whose limits differ only in the ``clk_pix`` period. The layout figures below are S15's, read with the
+project's own checks on the final DEF and GDS that S15 builds.
 
 Release 1.5 changes only the RTL. The solver's refit now ends once its last result is taken (commit ``e9f70f3``), so
 that a start of frame on the first cycle after the last grid write no longer leaves the refit running. The

@@ -626,7 +626,7 @@ Hold, worst, fast               +0.08 ns
 Release 1.4's layout (run S14) had 62,720 cells on 1,042,233 um2, 51.5% with the macros, and +0.14 ns / +0.98 ns of
 setup and +0.07 ns of hold in the same report, with -0.31 ns before repair on the global routes. The 1.5 layout has
 418 cells and 4,276 um2 fewer than 1.4's: 157 fewer hold cells (1,546 um2 less), 93 fewer clock tree buffers and
-34 fewer repair buffers, against 25 more ties. The full sign-off of this layout is run S15.
+34 fewer repair buffers, against 25 more ties. The full sign-off of this layout is run S15, and run S16 built and signed off the same files from a clean checkout.
 
 ECO
 ---

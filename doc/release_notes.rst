@@ -1,6 +1,89 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 changes the RTL for the first time since release 1.0. A refit ended only when the solver saw the grid
+complete after its last result, and a start-of-frame pixel that reached the decode stage on the first cycle after the
+last grid write swapped the halves before it looked. The refit then never ended and no later request was accepted
+until ``rst_pix_n``. The solver now ends the refit once its last result is taken (commit ``e9f70f3``). The block is
+laid out again from the new netlist with release 1.4's constraints, floorplan and flow, signed off at both periods
+under the release bars, and tagged ``v1.5``. Its layout and sign-off inputs are those of commit ``7a3a36c``, and the
+commits after it change documents and records only. The fix, its tests and its runs are in run record *Refit end at
+a start of frame*.
+
+Runs and files
+~~~~~~~~~~~~~~
+
+====  =========  ======================================================================================
+Run   Commit     Outcome
+====  =========  ======================================================================================
+S15   73326b7    ``make signoff --release``: SIGNOFF PASS for both configurations, 30 checks each. The hold
+                 and crossing reports stopped on chain shapes their scripts had not met. After ``87044c1``
+                 and ``7a3a36c`` the own checks passed on S15's build and the hand-off ``ccm-1.5`` was written.
+S16   7a3a36c    ``make signoff --release`` in a clean checkout, about 85 minutes: SIGNOFF PASS for both,
+                 30 checks each, the own checks passed, the final netlist proved equivalent to the placed
+                 netlist, and the hand-off ``ccm-1.5`` was written. The same DEF, GDS, netlist and figures
+                 as S15.
+====  =========  ======================================================================================
+
+Files of release 1.5, from ``runs/ccm-1.5-manifest.txt``:
+
+===================  ================================================================  ==============
+File                 SHA-256                                                           Built by
+===================  ================================================================  ==============
+Final DEF            8ad0f8465bbe6c953f0d116d35e23d3ca32ad5d2f689745a46fac989cdc13d82  S15, S16
+Final GDS            8ca729d29179b54eb463c0f8a08f67faada8e12f94f6752eea0dafa2820aac2b  S15, S16
+Synthesized netlist  28eddd3f366f772ee4c1577efe160d74ae748cfa050f8983fcd50e8b7ca8163a  S15, S16
+===================  ================================================================  ==============
+
+Changes
+~~~~~~~
+
+- RTL: the solver's last program step waits for the last result alone (``rtl/ccm_solver.sv``). Requests are still
+  dropped while a completed grid waits.
+- Tests: the refit unit test of the whole block (``tests/unit/ccm_refit``) takes a start of frame on each edge from
+  three before to three after the first swapping edge at ``TERMS`` = 2, 3 and 4, and the solver unit test's smoother
+  model raises ``grid_pending`` with the last result. Both fail on 1.4's RTL.
+- Own checks: the hold report classes a hold chain that ends on logic by the endpoints behind it, and the crossing
+  report takes a ``scan_out`` branch beside an output path as a scan branch.
+- Documents: the interface states the refit bounds at every ``TERMS`` and while frames stream, the range check of
+  ``WIDTH`` and ``HEIGHT`` on their whole data, the start of the divider, the latency after a stall and the rise of
+  ``s_axis_tready``, and the integration notes allow either clock to stop.
+
+Against release 1.4
+~~~~~~~~~~~~~~~~~~~
+
+=============================================  ==========================  ==========================
+Figure                                         1.4 (S14), 133 / 150 MHz    1.5 (S15), 133 / 150 MHz
+=============================================  ==========================  ==========================
+SIGNOFF PASS under ``--release``               PASS, PASS                  PASS, PASS
+Setup, func slow, TNS 0                        +0.963 / +0.129 ns          +0.922 / +0.088 ns
+Hold, worst (fast)                             +0.067 ns                   +0.071 ns
+Power, virus load window                       66.49 / 73.50 mW            65.95 / 72.89 mW
+Static IR drop, worst                          5.81 / 6.47 mV              5.95 / 6.63 mV
+Cell area, placed cells                        1,042,233 um2, 62,720       1,037,957 um2, 62,302
+Hold cells, on SRAM inputs                     832, 599                    675, 498
+``clk_pix`` skew, slow / typ / fast            317 / 214 / 167 ps          360 / 244 / 176 ps
+``clk_pix`` insertion, slow                    2.080 ns                    2.020 ns
+``clk_fab`` skew, slow / typ / fast            48 / 55 / 59 ps             69 / 74 / 74 ps
+Clock pin loads, slow models                   10.1 / 11.3 fF              10.7 / 11.1 fF
+Synthesized cells                              49,119                      49,185
+Latency, throughput, crossing, bench refit     14, 1000/kcycle, 2, 15,041  14, 1000/kcycle, 2, 15,041
+(case stream)
+Coverage, mutants                              96.6%, 93.2%; 30, 17        96.6%, 93.2%; 30, 17
+Stream power at 133 MHz, typical corner        47.3 mW flowing, 39.1 mW    46.8 mW flowing, 38.7 mW
+(own, for information)                         whole run                   whole run
+=============================================  ==========================  ==========================
+
+Worse than 1.4: setup at 150 MHz (0.041 ns thinner), ``clk_pix`` skew (43 ps wider at the slow corner), ``clk_fab``
+skew (21 ps at the slow corner) and the IR drop (0.14 and 0.16 mV). Every figure stays within its limit, and so
+do release 1.4's own bars: at least +0.05 ns of setup and hold, at most 68.0 mW at virus load and 10.5 mW in the
+clock trees at 133 MHz (9.40 mW), 1,060,000 um2 of cells, 1,000 hold cells, 400 ps of ``clk_pix`` skew and 2.3 ns
+of insertion at the slow corner, 15 fF at a clock pin and 150 ps of ``clk_fab`` skew. The cause was not traced beyond the new netlist: the flow and its settings
+are those of 1.4, and no variant was run with another placement seed.
+
 Release 1.4
 -----------
 

@@ -50,6 +50,8 @@ built a new layout from it.
   take the second as a scan branch. The own checks were then run again on S15's build from those commits and all
   passed, ``make equiv-final`` EQUIVALENT, and the hand-off ``ccm-1.5`` was written. DEF and GDS SHA-256
   ``8ad0f846...`` and ``8ca729d2...``.
+- S16, the same command in a clean checkout of ``7a3a36c``: SIGNOFF PASS for both, every own check passed, and the
+  same DEF, GDS, netlist and sign-off figures as S15. Its manifest is ``runs/ccm-1.5-manifest.txt``.
 
 ====================================  =====================  =====================  =====================
 Figure (sign-off ``report.json``)     S14 (1.4), 133 / 150   S15, ``ccm`` 133 MHz   S15, ``ccm_150``

@@ -1,4 +1,4 @@
-Full sign-off of the routed block (S1 to S14)
+Full sign-off of the routed block (S1 to S16)
 =============================================
 
 S1 and S2 are ``signoff run signoff/ccm.toml -j 8`` on ``build/flow/final`` (DEF and GDS), with the kit's extra DRC
@@ -444,3 +444,27 @@ Coverage, mutants                       96.6%, 93.2%; 30, 17   same             
 
 The ``rtl`` check left 275 points to its random cycles (277 in S11). The kit's whole DRC deck ran on the same GDS
 as run D5 (The kit's whole DRC deck and its density rules).
+
+Release 1.5: runs S15 and S16
+-----------------------------
+
+Release 1.5 changes the solver's refit end and keeps 1.4's flow (run record *Refit end at a start of frame*, which
+gives S15's figures against S14's).
+
+- S15, clean checkout of ``73326b7``, ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--release``: SIGNOFF PASS for
+  ``ccm`` (30 passed) and ``ccm_150`` (30 passed) in about 80 minutes. The own checks stopped at the hold report and
+  then at the crossing report, on chain shapes their scripts had not met, and passed on the same build from
+  ``87044c1`` and ``7a3a36c``, the final netlist proved EQUIVALENT to the placed one, hand-off ``ccm-1.5``
+  written. DEF and GDS SHA-256 ``8ad0f846...`` and ``8ca729d2...``.
+- S16, clean checkout of ``7a3a36c``, the same command, about 85 minutes: SIGNOFF PASS for both (30 passed each),
+  every own check passed, EQUIVALENT, hand-off ``ccm-1.5`` written, manifest committed as
+  ``runs/ccm-1.5-manifest.txt``. The same DEF, GDS and synthesized netlist as S15, and every figure of both
+  ``report.json`` files equal to S15's.
+
+The report lines of S15, which S16 repeated:
+
+.. code-block:: text
+
+   SIGNOFF PASS ccm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS ccm_150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   not a full proof: 274 of 29222 compare points rest on 20000 random cycles (u_apply.s2_clip[2], u_apply.s2_clip[3], u_apply.s2_clip[4] and 271 more)

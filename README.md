@@ -9,38 +9,41 @@ a 136-bit raw-capture bus across the block on its own clock. The block is one fl
 
 ![Routed layout](doc/images/ccm_routed.png)
 
-*Routed layout of run S14 (release 1.4): STAT stack west, STATE stack east, GRID macros south, TopMetal1 straps north
+*Routed layout of run S15 (release 1.5): STAT stack west, STATE stack east, GRID macros south, TopMetal1 straps north
 to south, the crossing bus across the macro-free band between the west and east edges.*
 
 ## Status
 
-Release 1.4 (commit `99597e7`, tag `v1.4`, layout F5) is current and signed off. Run S14, `make signoff
-SIGNOFF_ARGS=--release FLOW_THREADS=8` in a clean checkout of `99597e7`, gave **SIGNOFF PASS for `ccm` (133 MHz,
-30 checks) and for `ccm_150` (150 MHz, 30 checks)** on one DEF and GDS (SHA-256 `04c47054...`, `3b6d4ecb...`), and
-the project's own checks and the hand-off passed. Run B2 rebuilt the same files and passed both again from commit
-`6c9d24e`. The figures below are S14's; the commits since `99597e7` add documents and reports and change no RTL,
-constraint or flow file. Every release, its runs and its figures beside the release before (slack by endpoint
-class, power by group) are in the release notes in `doc/`.
+Release 1.5 (tag `v1.5`) is current and signed off. It fixes a refit that never ended when a start-of-frame pixel
+reached the decode stage on the first cycle after the refit's last grid write, which stopped every later refit until
+`rst_pix_n`, and it is laid out again on release 1.4's constraints and flow. Run S16, `make signoff
+SIGNOFF_ARGS=--release FLOW_THREADS=8` in a clean checkout of `7a3a36c`, gave **SIGNOFF PASS for `ccm` (133 MHz,
+30 checks) and for `ccm_150` (150 MHz, 30 checks)** on one DEF and GDS (SHA-256 `8ad0f846...`, `8ca729d2...`), and
+the project's own checks and the hand-off passed. Run S15 built the same files from `73326b7`. The figures below are
+S16's; the commits after `7a3a36c` change documents and records only. No ECO script or metal patch belonged to
+1.4's layout alone: the flow's ECO stage runs on every layout, and on 1.5's it found nothing to fix. Every release, its runs and its figures
+beside the release before are in the release notes in `doc/`, and the fix with its runs in the run record *Refit end
+at a start of frame*.
 
 | target (specification) | limit | `ccm`, 133 MHz | `ccm_150`, 150 MHz | state |
 |---|---|---|---|---|
-| pixel clock setup, slow corner | 7.5 ns (6.666 ns for the grade) | +0.963 ns, TNS 0 | +0.129 ns, TNS 0 | met |
+| pixel clock setup, slow corner | 7.5 ns (6.666 ns for the grade) | +0.922 ns, TNS 0 | +0.088 ns, TNS 0 | met |
 | fabric clock setup | 8.0 ns | within the worst slack above | same | met |
-| scan shift, both clocks | 40 ns | +16.21 ns | same | met |
-| hold, every corner | 50 ps uncertainty | +0.067 ns (fast, a `scan_in` port path) | same | met |
-| `clk_pix` skew, every flop and SRAM pin | 0.6 ns | 317 / 214 / 167 ps (slow / typ / fast) | same tree | met |
-| `clk_pix` insertion | 3.0 ns | 2.080 ns (slow) | same tree | met |
-| static IR drop at virus power | 1.6% | 5.81 mV, 0.48% at 66.5 mW | 6.47 mV, 0.54% at 73.5 mW | met |
-| static IR drop at 1.25 times (own) | 2% (24 mV) | 7.26 mV | 8.09 mV, 0.67% | met |
+| scan shift, both clocks | 40 ns | +16.44 ns | same | met |
+| hold, every corner | 50 ps uncertainty | +0.071 ns (fast, a statistics write into a STAT SRAM) | same | met |
+| `clk_pix` skew, every flop and SRAM pin | 0.6 ns | 360 / 244 / 176 ps (slow / typ / fast) | same tree | met |
+| `clk_pix` insertion | 3.0 ns | 2.020 ns (slow) | same tree | met |
+| static IR drop at virus power | 1.6% | 5.95 mV, 0.50% at 65.9 mW | 6.63 mV, 0.55% at 72.9 mW | met |
+| static IR drop at 1.25 times (own) | 2% (24 mV) | 7.43 mV | 8.28 mV, 0.69% | met |
 | DRC, LVS, antennas | no marker | 0, clean, 0 | same GDS | met |
-| outline | 3:2, 52% | 4.567 mm2, 51.55% with cells and macros | same | met |
+| outline | 3:2, 52% | 4.567 mm2, 51.45% with cells and macros | same | met |
 | throughput, latency | 1 pixel a clock, 16 cycles | 1000 per kcycle, 14 cycles | same RTL | met |
 | crossing bus latency | exactly 2 fabric cycles | 2 | same | met |
 | full-grid refit | under 86,400 cycles | 15,041 in the bench's `stream` case, to 64 cycles; 15,139 with every tile fitted (refit unit test) | same RTL | met |
 | coverage | 90% lines and branches | 96.6%, 93.2% | same | met |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 | same | met |
-| synthesized cells | at most 62,000 | 49,119 | same | met |
-| placed cells | about 31,000 (estimate) | 62,720 routed | same | corrected at trial synthesis (specification, section Sizing parameter) |
+| synthesized cells | at most 62,000 | 49,185 | same | met |
+| placed cells | about 31,000 (estimate) | 62,302 routed | same | corrected at trial synthesis (specification, section Sizing parameter) |
 
 ## Building and testing
 
@@ -59,7 +62,7 @@ placement, the placed netlist's equivalence proof, the early sign-off and the fl
 |---|---|
 | `make final` | the layout from RTL to the final DEF and GDS, ECO stage included |
 | `make signoff` | `make final`, the hand-off views, the sign-off command with `signoff/ccm.toml` and `signoff/ccm_150.toml`, then the own checks and `make handoff` |
-| `make handoff` | the hand-off folder `build/flow/handoff/ccm-1.4` with its manifest |
+| `make handoff` | the hand-off folder `build/flow/handoff/ccm-1.5` with its manifest |
 | `make slack-correlation` | the flow's slack against sign-off's by endpoint class at 133 and 150 MHz |
 | `make grade-slack`, `make wire-load` | worst slack by class at both periods; the wire's share of the worst paths' load |
 | `make stream-power`, `make formal` | power with pixels streaming; the proofs behind the surviving mutants |
@@ -70,30 +73,34 @@ Both grades share the GDS, the abstract LEF, the netlist and the SPEF of each co
 takes `ccm_slow.lib`, `ccm_typ.lib`, `ccm_fast.lib` and `ccm_func.sdc`; the 150 MHz grade takes
 `ccm_func_150_slow.lib`, `_typ.lib`, `_fast.lib` and `ccm_func_150.sdc`; scan shift takes `ccm_shift_slow.lib`,
 `ccm_shift_fast.lib` and `ccm_shift.sdc` in both. `manifest.txt` ties every file to the frozen database and names
-both sign-off runs (`runs/ccm-1.4-manifest.txt`). The clock pins load 10.1 fF (`clk_pix`) and 11.3 fF (`clk_fab`)
-in the slow models, 10.9 and 11.8 fF in the fast ones. The block is handed over without metal fill. Pins, taps, clock
+both sign-off runs (`runs/ccm-1.5-manifest.txt`). The clock pins load 10.7 fF (`clk_pix`) and 11.1 fF (`clk_fab`)
+in the slow models, 11.3 and 11.7 fF in the fast ones. The block is handed over without metal fill. Pins, taps, clock
 insertion, resets and the limits of the views are in the integration notes.
 
 ## Open items
 
-Closed: every target above at both periods, the hand-off of both grades, and the slack correlation at both periods.
-Nothing is pending in `signoff/pending`, and no check needed a `tool:` row. Known and not covered:
+Closed: every target above at both periods, the hand-off of both grades, the slack correlation at both periods, and
+the refit that never ended after a start of frame on the cycle after its last grid write. Nothing is pending in
+`signoff/pending`, and no check needed a `tool:` row. Known and not covered:
 
-- Hold +0.067 ns against 1.3's +0.101 ns, at `scan_in` port paths (release notes, Release 1.4).
-- Cell area 21,054 um2 and 0.51 mW at 133 MHz above 1.3, from the repair for 150 MHz (release notes, Release 1.4).
-- `clk_fab` skew 55 and 59 ps at typical and fast corners against 42 and 26 ps in 1.3 (release notes, Release 1.4).
-- 599 of the 832 hold cells sit on SRAM data inputs (release notes, Release 1.4).
+- Setup at 150 MHz is +0.088 ns against 1.4's +0.129 ns, and `clk_pix` skew 360 ps at the slow corner against 317 ps; which paths and sinks moved with the new netlist was not traced (run record *Refit end at a start of frame*).
+- Hold +0.071 ns, a statistics write into a STAT SRAM at the fast corner, against 1.3's +0.101 ns (release notes, Release 1.5).
+- Cell area 16,778 um2 above 1.3, from the repair for 150 MHz (release notes, Release 1.4).
+- `clk_fab` skew 69, 74 and 74 ps at the slow, typical and fast corners against 48, 55 and 59 ps in 1.4 (release notes, Release 1.5).
+- 498 of the 675 hold cells sit on SRAM inputs (physical design notes, Routing).
+- The interface's rule for a start of frame near the last grid write counts from the decode stage. At the port the first swapping pixel is taken one edge before the write, which the rule does not say (verification notes, section Refit timing).
+- The refit unit test runs 192 x 64 frames only, and the bench keeps its schedules clear of a refit's end (verification notes).
 - The direct proof of the final netlist against the RTL is undecided, so it runs in two steps (verification notes).
-- Sign-off's `rtl` check leaves 275 of 8,400 registers to random runs, and three mutants survive in its count, with own proofs that rest on the SRAM models (verification notes).
+- Sign-off's `rtl` check leaves 274 of 8,400 registers to random runs, and three mutants survive in its count, with own proofs that rest on the SRAM models (verification notes).
 - Sign-off's power reads about 20% above the own measurement (run record *Scan-flop internal power in sign-off's power engine*).
 - The VSS IR map keeps a step at mid-height (run record *VSS straps over the spine at mid-height*).
-- Unfilled hand-off; the whole DRC deck gives minimum-density markers only (integration notes, Fill and density).
+- Unfilled hand-off; the whole DRC deck gives minimum-density markers only (integration notes, Fill and density). The whole deck was not run on 1.5's GDS.
 - The Liberty models are checked at one slew and load point (integration notes, Limits).
 - Stream power was measured at 133 MHz only (integration notes, Power).
-- Single-load clock buffers and 3,851 tie cells remain (physical design notes, Routing).
-- Wire is 39 to 82% of the worst paths' load; what placement could save is not measured (run record *The 150 MHz grade: trial*).
+- Single-load clock buffers and 3,876 tie cells remain (physical design notes, Routing).
+- Wire is 39 to 82% of the worst paths' load on the trial layout; what placement could save is not measured (run record *The 150 MHz grade: trial*).
 - The tree stage's setup repair swung 0.17 ns between F4 and F5; the crossing path that turned it is not traced (run record *The 150 MHz grade: closure*).
-- No variant was run with another placement seed (release notes, Release 1.4).
+- No variant was run with another placement seed (release notes, Release 1.5).
 
 ## Repository
 
