@@ -565,19 +565,19 @@ Fill and density
 ----------------
 
 The block is handed over without metal or active fill. Its rows hold plain filler cells (``sg13g2_fill_*``), which
-carry only the supply rails. The kit's density rules were not run on 1.5's GDS. On 1.4's GDS (run D5) they gave
-these densities over the block's outline:
+carry only the supply rails. The kit's density rules on 1.5's GDS (run D6) gave these densities over the block's
+outline:
 
 ==========  ==========  ===============  =================================================================
 Layer       Density     Kit's bounds     Markers on the block alone
 ==========  ==========  ===============  =================================================================
-Activ       32.62%      35% to 55%       global minimum (AFil.g); every 800 um window at 25% or more
-GatPoly     24.70%      at least 15%     none
-Metal1      25.53%      35% to 60%       global minimum (M1.j), 9 windows under 25% (M1Fil.h)
-Metal2      14.63%      35% to 60%       global minimum (M2.j), 22 windows under 25% (M2Fil.h)
-Metal3      18.57%      35% to 60%       global minimum (M3.j), 20 windows under 25% (M3Fil.h)
+Activ       32.61%      35% to 55%       global minimum (AFil.g); every 800 um window at 25% or more
+GatPoly     24.72%      at least 15%     none
+Metal1      25.50%      35% to 60%       global minimum (M1.j), 9 windows under 25% (M1Fil.h)
+Metal2      14.64%      35% to 60%       global minimum (M2.j), 22 windows under 25% (M2Fil.h)
+Metal3      18.56%      35% to 60%       global minimum (M3.j), 20 windows under 25% (M3Fil.h)
 Metal4      17.96%      35% to 60%       global minimum (M4.j), 20 windows under 25% (M4Fil.h)
-Metal5      15.13%      35% to 60%       global minimum (M5.j), 24 windows under 25% (M5Fil.h)
+Metal5      15.23%      35% to 60%       global minimum (M5.j), 24 windows under 25% (M5Fil.h)
 TopMetal1   17.56%      25% to 70%       global minimum (TM1.c)
 TopMetal2   0.00%       25% to 70%       global minimum (TM2.c); the layer is the chip's
 ==========  ==========  ===============  =================================================================
@@ -602,10 +602,10 @@ counts.
 DRC deck
 --------
 
-The release sign-off (run S15) ran the kit's main DRC rules with no marker, once for each grade. The kit's whole
-deck, main rules, extra rules and density, was not run on 1.5's GDS. On 1.4's GDS (run D5, 73 minutes, in the run
-record The kit's whole DRC deck and its density rules) the main and extra decks gave no marker, and the density
-rules gave only the minimum-density markers above.
+The release sign-off (runs S15 and S16) ran the kit's main DRC rules with no marker, once for each grade. The kit's
+whole deck, main rules, extra rules and density, ran on 1.5's GDS as run D6 (97 minutes, in the run record The
+kit's whole DRC deck and its density rules). The main and extra decks gave no marker, and the density rules gave
+only the minimum-density markers above.
 
 The deck takes the SRAM macros as black boxes.
 

@@ -26,6 +26,8 @@ S16   7a3a36c    ``make signoff --release`` in a clean checkout, about 85 minute
                  30 checks each, the own checks passed, the final netlist proved equivalent to the placed
                  netlist, and the hand-off ``ccm-1.5`` was written. The same DEF, GDS, netlist and figures
                  as S15.
+D6    7a3a36c    The kit's whole DRC deck on S15's GDS, 97 minutes: 103 minimum-density markers, the same
+                 rules and counts as 1.4's D5, and no other marker.
 ====  =========  ======================================================================================
 
 Files of release 1.5, from ``runs/ccm-1.5-manifest.txt``:

@@ -1,4 +1,4 @@
-The kit's whole DRC deck and its density rules (D1 to D5)
+The kit's whole DRC deck and its density rules (D1 to D6)
 =========================================================
 
 The sign-off command runs the kit's main DRC rules on every run, and leaves the extra rules and the density rules
@@ -122,3 +122,18 @@ TopMetal2       0.00%       25% to 70%        TM2.c (global minimum), 1; the lay
 
 Against D3 one Metal1 window fewer falls below 25%, and no maximum-density rule has a marker. The release sign-off
 (S13) runs the main rules, with no marker.
+
+D6 is the same command on release 1.5's GDS (run S15's build, SHA-256 ``8ca729d2...``, the GDS of S16 too), three
+threads beside the sign-off run S16, 97 minutes. The main and extra decks gave no marker in any part (front end,
+wells, back end and the six extra parts, 0 items in each report). The density rules gave 103 markers, the same
+minimum-density rules with the same counts as D5, and no maximum-density marker:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 16 items passed, 5813 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1304.88, 875.07) in ccm
+           fail rule/M5Fil.h: 24 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio for any 800.0 x 800.0 ...
+           ...
+
+The densities moved by at most 0.10 points against D5 (Metal5 15.23% against 15.13%, Metal1 25.50% against 25.53%);
+the integration notes, section Fill and density, give D6's.

@@ -31,7 +31,7 @@ Record                                                            Runs
 *VSS straps over the spine at mid-height*                         the VSS step of the sign-off runs
 *Scan-flop internal power in sign-off's power engine*             power of the sign-off runs
 *Crossing stages at the edges*                                    X1 to X6, H1, H2 (release 1.2)
-*The kit's whole DRC deck and its density rules*                  D1 to D5 (the markers of D2, D3 and D5 are the
+*The kit's whole DRC deck and its density rules*                  D1 to D6 (the markers of D2, D3, D5 and D6 are the
                                                                   minimum-density rules of the unfilled block)
 *Slack correlation: the flow against sign-off*                    the layouts of S10, S11, S12, S14 and B2
 *Power and area recovery on the 1.2 floorplan*                    Y1 to Y7, tree probes T1 to T13 (release 1.3)
@@ -122,4 +122,5 @@ B3   make groute, clean checkout 761d131, F1's tables   global route   +0.09  0.
 B4   make final, clean checkout 0fd0945, F4's figures   final          +0.18  0.00    +0.10  0         -    -           -
 S15  1.5 RTL, make signoff --release, checkout 73326b7  sign-off       +0.09  0.00    +0.07  0         0    1,037,957   62,302
 S16  make signoff --release, clean checkout 7a3a36c     sign-off       +0.09  0.00    +0.07  0         0    1,037,957   62,302
+D6   whole DRC deck on S15's GDS (S16's)                DRC deck       -      -       -      -         103  -           -
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======

@@ -94,7 +94,7 @@ the refit that never ended after a start of frame on the cycle after its last gr
 - Sign-off's `rtl` check leaves 274 of 8,400 registers to random runs, and three mutants survive in its count, with own proofs that rest on the SRAM models (verification notes).
 - Sign-off's power reads about 20% above the own measurement (run record *Scan-flop internal power in sign-off's power engine*).
 - The VSS IR map keeps a step at mid-height (run record *VSS straps over the spine at mid-height*).
-- Unfilled hand-off; the whole DRC deck gives minimum-density markers only (integration notes, Fill and density). The whole deck was not run on 1.5's GDS.
+- Unfilled hand-off; the whole DRC deck gives minimum-density markers only, 103 on 1.5's GDS (run D6; integration notes, Fill and density).
 - The Liberty models are checked at one slew and load point (integration notes, Limits).
 - Stream power was measured at 133 MHz only (integration notes, Power).
 - Single-load clock buffers and 3,876 tie cells remain (physical design notes, Routing).
