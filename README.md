@@ -17,13 +17,13 @@ to south, the crossing bus across the macro-free band between the west and east 
 Release 1.5 (tag `v1.5`) is current and signed off. It fixes a refit that never ended when a start-of-frame pixel
 reached the decode stage on the first cycle after the refit's last grid write, which stopped every later refit until
 `rst_pix_n`, and it is laid out again on release 1.4's constraints and flow. Run S16, `make signoff
-SIGNOFF_ARGS=--release FLOW_THREADS=8` in a clean checkout of `7a3a36c`, gave **SIGNOFF PASS for `ccm` (133 MHz,
-30 checks) and for `ccm_150` (150 MHz, 30 checks)** on one DEF and GDS (SHA-256 `8ad0f846...`, `8ca729d2...`), and
-the project's own checks and the hand-off passed. Run S15 built the same files from `73326b7`. The figures below are
-S16's; the commits after `7a3a36c` change documents and records only. No ECO script or metal patch belonged to
-1.4's layout alone: the flow's ECO stage runs on every layout, and on 1.5's it found nothing to fix. Every release, its runs and its figures
-beside the release before are in the release notes in `doc/`, and the fix with its runs in the run record *Refit end
-at a start of frame*.
+SIGNOFF_ARGS=--release FLOW_THREADS=8` in a clean checkout of `7a3a36c`, gave **SIGNOFF PASS for `ccm` (133 MHz, 30
+checks) and for `ccm_150` (150 MHz, 30 checks)** on one DEF and GDS (SHA-256 `8ad0f846...`, `8ca729d2...`), and the
+project's own checks and the hand-off passed. Run S15 built the same files from `73326b7`. The figures below are
+S16's; the commits after `7a3a36c` change documents and records only. No ECO script or metal patch belonged to 1.4's
+layout alone: the flow's ECO stage runs on every layout, and on 1.5's it found nothing to fix. Every release, its runs
+and its figures beside the release before are in the release notes in `doc/`, and the fix with its runs in the run
+record *Refit end at a start of frame*.
 
 | target (specification) | limit | `ccm`, 133 MHz | `ccm_150`, 150 MHz | state |
 |---|---|---|---|---|
@@ -87,7 +87,7 @@ the refit that never ended after a start of frame on the cycle after its last gr
 - Hold +0.071 ns, a statistics write into a STAT SRAM at the fast corner, against 1.3's +0.101 ns (release notes, Release 1.5).
 - Cell area 16,778 um2 above 1.3, from the repair for 150 MHz (release notes, Release 1.4).
 - `clk_fab` skew 69, 74 and 74 ps at the slow, typical and fast corners against 48, 55 and 59 ps in 1.4 (release notes, Release 1.5).
-- 498 of the 675 hold cells sit on SRAM inputs (physical design notes, Routing).
+- 498 of the 675 hold cells sit on SRAM inputs (physical design notes, Clock trees).
 - The interface's rule for a start of frame near the last grid write counts from the decode stage. At the port the first swapping pixel is taken one edge before the write, which the rule does not say (verification notes, section Refit timing).
 - The refit unit test runs 192 x 64 frames only, and the bench keeps its schedules clear of a refit's end (verification notes).
 - The direct proof of the final netlist against the RTL is undecided, so it runs in two steps (verification notes).
@@ -97,7 +97,7 @@ the refit that never ended after a start of frame on the cycle after its last gr
 - Unfilled hand-off; the whole DRC deck gives minimum-density markers only, 103 on 1.5's GDS (run D6; integration notes, Fill and density).
 - The Liberty models are checked at one slew and load point (integration notes, Limits).
 - Stream power was measured at 133 MHz only (integration notes, Power).
-- Single-load clock buffers and 3,876 tie cells remain (physical design notes, Routing).
+- The clock trees keep single-load balancing buffers, last counted on 1.3's layout, and the layout holds 3,876 tie cells (physical design notes, Clock trees and Routing).
 - Wire is 39 to 82% of the worst paths' load on the trial layout; what placement could save is not measured (run record *The 150 MHz grade: trial*).
 - The tree stage's setup repair swung 0.17 ns between F4 and F5; the crossing path that turned it is not traced (run record *The 150 MHz grade: closure*).
 - No variant was run with another placement seed (release notes, Release 1.5).
