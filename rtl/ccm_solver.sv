@@ -34,17 +34,16 @@ module ccm_solver
   localparam int REGISTERS = (TERMS == 4) ? 14 : 5;
 
   // REFIT CONTROL
-  // A refit ends once the smoother has taken its last result, which it takes only after writing it, so the back
-  // half is complete from then on until a start of frame swaps it; grid_pending then drops requests (interface,
-  // Refits and the grid). The end waits for nothing that a start of frame can clear.
+  // A refit ends with the grid write of its last result, which raises grid_pending. refit_busy falls in that
+  // cycle, so the swap, the bank check and the request drop all see the same end. Until a start of frame swaps
+  // the grid, grid_pending drops requests.
   logic       running;
   logic       accept;
-  logic       finish;
   logic [7:0] pc;
   logic [6:0] tile;
 
-  assign accept = refit_req && !running && !grid_pending;
-  assign refit_busy = running;
+  assign refit_busy = running && !grid_pending;
+  assign accept = refit_req && !refit_busy && !grid_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -53,7 +52,7 @@ module ccm_solver
     end else if (accept) begin
       running <= 1'b1;
       refit_read_bank <= refit_bank;
-    end else if (finish) begin
+    end else if (grid_pending) begin
       running <= 1'b0;
     end
   end
@@ -272,7 +271,7 @@ module ccm_solver
         go = 1'b1;
         jump = 1'b1;
       end
-      OP_END: go = result_free;
+      OP_END: go = 1'b0;
       default: go = 1'b1;
     endcase
     go = go && running;
@@ -284,7 +283,6 @@ module ccm_solver
   assign clear = go && step.op == OP_CLEAR;
   assign reference = go && step.op == OP_REFERENCE;
   assign result_open = go && step.op == OP_RESULT_WAIT;
-  assign finish = go && step.op == OP_END;
 
   always_comb begin
     if (accept) begin

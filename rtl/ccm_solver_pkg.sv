@@ -15,7 +15,7 @@ package ccm_solver_pkg;
     OP_RESULT_WAIT,                       // wait until the result register is free
     OP_NEXT,                              // next tile; jumps unless the last fitted tile is done
     OP_JUMP,
-    OP_END                                // wait until the last result is taken, then leave the refit
+    OP_END                                // halt until the next refit starts
   } op_t;
 
   // X OPERAND (36 bits)

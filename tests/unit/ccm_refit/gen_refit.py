@@ -14,9 +14,11 @@ import gen_cases as cases  # noqa: E402
 WIDTH = 192
 HEIGHT = 64
 FRAME_NAMES = ("A", "B", "C", "D")
+FRAME_PIXELS = WIDTH * HEIGHT
 PROBE = cases.SOF_PROBE
 END_MARK = 0xCC3B00E5D
 REGISTERS = dict(WIDTH=WIDTH, HEIGHT=HEIGHT, SMOOTH_K=0, DET_MIN=0, MIN_COUNT=0)
+CONFLICT_LINE = 32      # refit line of the bank conflict case at TERMS = 2
 
 
 def write_words(path, words, digits):
@@ -137,6 +139,43 @@ def expected(terms, scenes):
     return outputs
 
 
+def expected_conflict(terms, scenes):
+    """Outputs of A and B, then C and D with C kept (A's refit ended), then with C dropped (A's refit running)."""
+    block = model.CcmModel(terms=terms, refit_completes_before_next_sof=False)
+    block.configure(**REGISTERS, REFIT_LINE=CONFLICT_LINE if terms == 2 else 0)
+    outputs = {"A": run_frame(block, scenes[0]), "B": run_frame(block, scenes[1])}
+    outcomes = [request.outcome for request in block.requests]
+    if block.refit_running is None or block.refit_running.bank != 0 or block.write_bank != 0:
+        fail(f"TERMS {terms}: after B no refit of bank 0 runs, or the next frame writes bank {block.write_bank}")
+    if "accepted" not in outcomes[-2:] or outcomes.count("accepted") != 1:
+        fail(f"TERMS {terms}: requests of A and B {outcomes}")
+    block.configure(**REGISTERS, REFIT_LINE=0)
+
+    kept = block
+    dropped = copy.deepcopy(block)
+    kept.complete_refit()
+    for order, block in (("kept", kept), ("dropped", dropped)):
+        outputs[f"C {order}"] = run_frame(block, scenes[2])
+        if block.frame_dropped != (order == "dropped"):
+            fail(f"TERMS {terms}: frame C is not {order}")
+        block.complete_refit()
+        outputs[f"D {order}"] = run_frame(block, scenes[3])
+        block.complete_refit()
+    kept_outcomes = [request.outcome for request in kept.requests][len(outcomes):]
+    dropped_outcomes = [request.outcome for request in dropped.requests][len(outcomes):]
+    if kept_outcomes != ["accepted"] * 2 or dropped_outcomes != ["accepted"] or (kept.swaps, dropped.swaps) != (2, 1):
+        fail(f"TERMS {terms}: requests after B {kept_outcomes} and {dropped_outcomes}, "
+             f"{kept.swaps} and {dropped.swaps} swaps")
+
+    # The two outcomes must be told apart by the output of C and of D.
+    for name in ("C", "D"):
+        differ = sum(a != b for a, b in zip(outputs[f"{name} kept"], outputs[f"{name} dropped"]))
+        print(f"TERMS {terms}: frame {name} with C kept and with C dropped differs in {differ} output pixels")
+        if differ < FRAME_PIXELS // 2:
+            fail(f"TERMS {terms}: frame {name} hardly tells C kept from C dropped")
+    return outputs
+
+
 # FILES
 
 def main():
@@ -150,7 +189,7 @@ def main():
     pixels = [cases.pack_pixel(*pixel) for frame in scenes for line in frame for pixel in line]
     pixels += [tdata for tdata, _, _ in PROBE]
     write_words(args.out / "pixels.hex", pixels, 9)
-    beats = config_beats(0) + config_beats(1)
+    beats = config_beats(0) + config_beats(1) + config_beats(CONFLICT_LINE)
     write_words(args.out / "config.hex", [(last << 36) | data for data, last in beats], 10)
 
     for terms in args.terms:
@@ -158,6 +197,10 @@ def main():
         words = [word for name in FRAME_NAMES + ("probe", "probe swap") for word in outputs[name]]
         write_words(args.out / f"expected_t{terms}.hex", words, 10)
         print(f"TERMS {terms}: {len(words)} expected output pixels")
+        outputs = expected_conflict(terms, scenes)
+        words = [word for name in ("A", "B", "C kept", "D kept", "C dropped", "D dropped") for word in outputs[name]]
+        write_words(args.out / f"conflict_t{terms}.hex", words, 10)
+        print(f"TERMS {terms}: {len(words)} expected output pixels of the bank conflict case")
 
 
 if __name__ == "__main__":

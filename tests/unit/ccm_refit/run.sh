@@ -47,13 +47,14 @@ for terms in 2 3 4; do
 
   log="$out/run_t$terms.log"
   "$out/obj_t$terms/tb" +pixels="$out/pixels.hex" +config="$out/config.hex" +expected="$out/expected_t$terms.hex" \
-    +verilator+rand+reset+2 +verilator+seed+1 > "$log" 2>&1
+    +conflict="$out/conflict_t$terms.hex" +verilator+rand+reset+2 +verilator+seed+1 > "$log" 2>&1
   code=$?
-  grep -E "^(refit|TRIAL|ERROR|NOTE|TERMS)" "$log" | head -80
+  grep -E "^(refit|conflict|TRIAL|ERROR|NOTE|TERMS)" "$log" | head -80
   figure="^refit TERMS $terms: last grid write at R \+ [0-9]+, first swapping start of frame at R \+ [0-9]+$"
   line_figure="^refit TERMS $terms at line 1: .* last grid write at Q \+ [0-9]+$"
+  conflict_figure="^conflict TERMS $terms: last grid write at R \+ [0-9]+, first swapping start of frame at R \+ [0-9]+$"
   if [ "$code" -ne 0 ] || ! grep -q "^BENCH PASS" "$log" || grep -q -E "^BENCH FAIL|^ERROR|%Error" "$log" \
-     || ! grep -q -E "$figure" "$log" || ! grep -q -E "$line_figure" "$log"; then
+     || ! grep -q -E "$figure" "$log" || ! grep -q -E "$line_figure" "$log" || ! grep -q -E "$conflict_figure" "$log"; then
     tail -5 "$log"
     echo "TERMS $terms failed (bench exit code $code), log in $log"
     status=failed

@@ -1,4 +1,4 @@
-// Grid swaps of the whole block at start-of-frame pixels near the last grid write of a refit.
+// Grid swaps and bank checks of the whole block at start-of-frame pixels near the last grid write of a refit.
 `timescale 1ns / 1ps
 
 module tb_ccm_refit #(
@@ -12,8 +12,9 @@ module tb_ccm_refit #(
   localparam int PROBE = 4;
   localparam int CONFIG_BEATS = 6;
   localparam int PIXEL_WORDS = FRAMES * FRAME + PROBE;
-  localparam int CONFIG_WORDS = 2 * CONFIG_BEATS;
+  localparam int CONFIG_WORDS = 3 * CONFIG_BEATS;
   localparam int EXPECTED_WORDS = FRAMES * FRAME + 2 * PROBE;
+  localparam int CONFLICT_WORDS = 6 * FRAME;  // A, B, then C and D with C kept, then with C dropped
   localparam logic [35:0] END_MARK = 36'hCC3B00E5D;
   localparam int IDLE_AFTER_CONFIG = 150;
   localparam int PROBE_GAP = 300;
@@ -29,6 +30,11 @@ module tb_ccm_refit #(
   localparam int MISMATCH_LIMIT = 3;
   localparam int LUMA_TILE = 96;
   localparam int LINE_FRAMES = 8;
+
+  // At TERMS = 2 a refit is shorter than a frame, so frame B requests A's refit at a late refit line and outlasts
+  // it. The other TERMS request it at A's end.
+  localparam int CONFLICT_PACKET = (TERMS == 2) ? 2 : 0;
+  localparam int CONFLICT_GAP = 42;         // from A's last pixel to B's start of frame
 
   // CLOCKS AND DESIGN
   logic clk_pix = 1'b0;
@@ -80,6 +86,7 @@ module tb_ccm_refit #(
   logic [35:0] pixels [PIXEL_WORDS + 1];
   logic [39:0] config_words [CONFIG_WORDS + 1];
   logic [39:0] expected [EXPECTED_WORDS + 1];
+  logic [39:0] conflict_expected [CONFLICT_WORDS + 1];
 
   int errors = 0;
   int trial_errors = 0;
@@ -132,10 +139,15 @@ module tb_ccm_refit #(
   int   sof_takes [$];
 
   logic probe_swap;                       // the probe frame's outputs are those of a swap
+  logic conflict_run;                     // outputs of the bank conflict trials
+  logic conflict_keep;                    // frame C is kept, so D runs on C's grid
   int   out_index;
   logic out_check;
 
   function automatic int frame_of(int index);
+    if (conflict_run) begin
+      return (index < FRAME) ? 0 : 1 + index / FRAME;
+    end
     if (index < FRAME) begin
       return 0;
     end else if (index < FRAME + PROBE) begin
@@ -145,6 +157,9 @@ module tb_ccm_refit #(
   endfunction
 
   function automatic int expected_index(int index);
+    if (conflict_run) begin
+      return (index < 2 * FRAME || conflict_keep) ? index : index + 2 * FRAME;
+    end
     if (index < FRAME) begin
       return index;
     end else if (index < FRAME + PROBE) begin
@@ -170,6 +185,8 @@ module tb_ccm_refit #(
     out_index = 0;
     out_check = 1'b0;
     probe_swap = 1'b0;
+    conflict_run = 1'b0;
+    conflict_keep = 1'b0;
     mismatches = '{default: 0};
   endtask
 
@@ -249,15 +266,20 @@ module tb_ccm_refit #(
       if (m_axis_tvalid) begin
         if (out_check) begin
           automatic logic [37:0] got = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
-          if (out_index >= FRAMES * FRAME + PROBE) begin
+          automatic logic [37:0] want;
+          if (out_index >= (conflict_run ? FRAMES * FRAME : FRAMES * FRAME + PROBE)) begin
             error($sformatf("output pixel %0d at edge %0d beyond the expected stream", out_index, now));
-          end else if (got !== expected[expected_index(out_index)][37:0]) begin
-            errors++;
-            trial_errors++;
-            mismatches[frame_of(out_index)]++;
-            if (mismatches.sum() <= MISMATCH_LIMIT) begin
-              $display("ERROR %s: output pixel %0d at edge %0d is %010x, expected %010x", trial_name, out_index,
-                       now, got, expected[expected_index(out_index)][37:0]);
+          end else begin
+            want = conflict_run ? conflict_expected[expected_index(out_index)][37:0]
+                                : expected[expected_index(out_index)][37:0];
+            if (got !== want) begin
+              errors++;
+              trial_errors++;
+              mismatches[frame_of(out_index)]++;
+              if (mismatches.sum() <= MISMATCH_LIMIT) begin
+                $display("ERROR %s: output pixel %0d at edge %0d is %010x, expected %010x", trial_name, out_index,
+                         now, got, want);
+              end
             end
           end
         end
@@ -546,26 +568,160 @@ module tb_ccm_refit #(
     drain();
   endtask
 
+  // BANK CONFLICT
+  // Frame B completes while A's refit runs, so the next frame would write the bank that the refit reads. That
+  // frame's start of frame is moved across the refit's last grid write: one that swaps in A's grid has found the
+  // refit ended and must keep its frame, and one that does not swap must drop it.
+  int conflict_end;                       // edge R of A's last pixel, counted from reset_edge
+  int conflict_write = -1;                // A's last grid write, cycles after R
+  int conflict_boundary;
+  logic conflict_swapped [2 * SPAN + 1];
+
+  // A and B, with A's refit running on bank 0 and B's end pointing the next frame at bank 0
+  task automatic conflict_frames(output int a_end, output int b_end);
+    int b_request;
+    configure(CONFLICT_PACKET);
+    out_check = 1'b1;
+    conflict_run = 1'b1;
+    send_frame(0, a_end);
+    idle_until(a_end + CONFLICT_GAP);
+    send_frame(1, b_end);
+    b_request = request_edge;
+    repeat (REQUEST_LIMIT) tick();
+    if (accepts != 1 || !dut.refit_busy || dut.refit_read_bank !== 1'b0) begin
+      error($sformatf("after frame B (last pixel at edge %0d) %0d refits were accepted, refit running %0b on bank %0b",
+                      b_end, accepts, dut.refit_busy, dut.refit_read_bank));
+    end
+    if (TERMS == 2 && (b_request <= a_end || b_request > b_end)) begin
+      error("A's refit is not requested by B's refit line");
+    end
+    if (dut.u_stats.next_bank !== 1'b0) begin
+      error("frame B's end does not point the next frame at bank 0");
+    end
+    if (TERMS == 2) begin
+      configure(0);
+    end
+  endtask
+
+  task automatic measure_conflict();
+    int a_end;
+    int b_end;
+    trial_name = $sformatf("TERMS %0d bank conflict measure", TERMS);
+    trial_errors = 0;
+    trial_messages = 0;
+    reset_block();
+    conflict_frames(a_end, b_end);
+    while (last_write_edge < 0 && edge_count - b_end < SEARCH_LIMIT) tick();
+    drain();
+    report_mismatches();
+    if (last_write_edge < 0) begin
+      error("A's refit writes no last grid word");
+      return;
+    end
+    conflict_end = a_end - reset_edge;
+    conflict_write = last_write_edge - a_end;
+    conflict_boundary = conflict_write - 1;
+  endtask
+
+  task automatic conflict_trial(int offset);
+    int a_end;
+    int b_end;
+    int c_start;
+    int c_end;
+    int d_end;
+    int duration [2];
+    logic want_swap;
+    trial_name = $sformatf("TERMS %0d bank conflict, C's start of frame at R + %0d", TERMS, conflict_boundary + offset);
+    trial_errors = 0;
+    trial_messages = 0;
+    reset_block();
+    conflict_frames(a_end, b_end);
+    if (a_end - reset_edge != conflict_end) begin
+      error($sformatf("frame A ends at edge %0d after the reset, not at edge %0d as in the measuring run",
+                      a_end - reset_edge, conflict_end));
+    end
+
+    // Frame C from the chosen edge
+    idle_until(a_end + conflict_boundary + offset);
+    conflict_keep = offset >= 0;
+    send_frame(2, c_end);
+    c_start = start_edge - 2;
+    if (c_start != a_end + conflict_boundary + offset) begin
+      error($sformatf("C's start of frame taken at edge %0d, not %0d", c_start, a_end + conflict_boundary + offset));
+    end
+    if (last_write_edge < 0) begin
+      error("A's refit writes no last grid word before C ends");
+    end else if (last_write_edge != a_end + conflict_write) begin
+      $display("NOTE %s: A's last grid write at R + %0d, at R + %0d in the measuring run without frame C",
+               trial_name, last_write_edge - a_end, conflict_write);
+      if (offset >= 0) begin
+        error("A's last grid write moves although C starts after it");
+      end
+    end
+    want_swap = last_write_edge >= 0 && last_write_edge < start_edge;
+    conflict_swapped[offset + SPAN] = last_start_swapped;
+    if (want_swap != (offset >= 0)) begin
+      error($sformatf("the last grid write at edge %0d puts C's start of frame at edge %0d %s the boundary",
+                      last_write_edge, c_start, choose(want_swap, "past", "before")));
+    end
+
+    // C kept: bank flip and an accepted refit of C. C dropped: neither.
+    if (last_start_swapped) begin
+      check_refit("C", c_end, duration[0]);
+      if (dut.u_stats.next_bank !== 1'b1) begin
+        error("frame C is kept but its end does not flip the bank");
+      end
+    end else begin
+      repeat (REQUEST_LIMIT) tick();
+      if (request_edge > c_end || accepts != 1) begin
+        error($sformatf("frame C is dropped but raises a request at edge %0d", request_edge));
+      end
+      if (dut.u_stats.next_bank !== 1'b0) begin
+        error("frame C is dropped but its end flips the bank");
+      end
+      duration[0] = -1;
+    end
+
+    // D on C's grid, or on A's if C was dropped
+    idle_until(c_end + BLANKING + 1);
+    send_frame(3, d_end);
+    check_start("frame D", 1'b1);
+    check_refit("D", d_end, duration[1]);
+    drain();
+    if (out_index != FRAMES * FRAME) begin
+      error($sformatf("%0d output pixels, expected %0d", out_index, FRAMES * FRAME));
+    end
+    report_mismatches();
+    $display("TRIAL %s: C %s, %0d swaps, %0d of %0d requests accepted, refit of C %s, %0d errors", trial_name,
+             choose(conflict_swapped[offset + SPAN], "swaps in A's grid and is kept",
+                    "runs on the reference matrix and is dropped"),
+             swaps, accepts, requests, choose(duration[0] < 0, "none", $sformatf("%0d cycles", duration[0])),
+             trial_errors);
+  endtask
+
   // SEQUENCE
   initial begin
     string pixel_file;
     string config_file;
     string expected_file;
+    string conflict_file;
     int first_swap;
     logic in_order;
 
     if (!$value$plusargs("pixels=%s", pixel_file) || !$value$plusargs("config=%s", config_file)
-        || !$value$plusargs("expected=%s", expected_file)) begin
-      $fatal(1, "+pixels, +config and +expected are required");
+        || !$value$plusargs("expected=%s", expected_file) || !$value$plusargs("conflict=%s", conflict_file)) begin
+      $fatal(1, "+pixels, +config, +expected and +conflict are required");
     end
     pixels[PIXEL_WORDS] = '0;
     config_words[CONFIG_WORDS] = '0;
     expected[EXPECTED_WORDS] = '0;
+    conflict_expected[CONFLICT_WORDS] = '0;
     $readmemh(pixel_file, pixels);
     $readmemh(config_file, config_words);
     $readmemh(expected_file, expected);
+    $readmemh(conflict_file, conflict_expected);
     if (pixels[PIXEL_WORDS] != END_MARK || config_words[CONFIG_WORDS] != 40'(END_MARK)
-        || expected[EXPECTED_WORDS] != 40'(END_MARK)) begin
+        || expected[EXPECTED_WORDS] != 40'(END_MARK) || conflict_expected[CONFLICT_WORDS] != 40'(END_MARK)) begin
       $fatal(1, "a stimulus or expected-output file does not end where the bench expects");
     end
 
@@ -604,6 +760,36 @@ module tb_ccm_refit #(
     if (line_write >= 0) begin
       $display("refit TERMS %0d at line 1: request at edge Q (first pixel of line 1 taken), last grid write at Q + %0d",
                TERMS, line_write - line_request);
+    end
+
+    measure_conflict();
+    if (conflict_write < 0) begin
+      errors++;
+      $display("ERROR TERMS %0d: no last grid write after frame B, so no boundary to try", TERMS);
+    end else begin
+      $display("TERMS %0d bank conflict: frame A's last pixel at edge R = %0d after the reset, A's last grid write at R + %0d",
+               TERMS, conflict_end, conflict_write);
+      for (int offset = -SPAN; offset <= SPAN; offset++) begin
+        conflict_trial(offset);
+      end
+      first_swap = -1;
+      in_order = 1'b1;
+      for (int offset = -SPAN; offset <= SPAN; offset++) begin
+        if (conflict_swapped[offset + SPAN] !== (offset >= 0)) begin
+          in_order = 1'b0;
+        end
+        if (first_swap < 0 && conflict_swapped[offset + SPAN] === 1'b1) begin
+          first_swap = conflict_boundary + offset;
+        end
+      end
+      if (!in_order || first_swap < 0) begin
+        errors++;
+        $display("ERROR TERMS %0d: C's starts of frame from R + %0d to R + %0d do not swap exactly from R + %0d", TERMS,
+                 conflict_boundary - SPAN, conflict_boundary + SPAN, conflict_boundary);
+      end else begin
+        $display("conflict TERMS %0d: last grid write at R + %0d, first swapping start of frame at R + %0d", TERMS,
+                 conflict_write, first_swap);
+      end
     end
 
     $display("TERMS %0d: %0d errors", TERMS, errors);

@@ -93,8 +93,6 @@ module tb_ccm_solver;
   end
 
   // SMOOTHER MODEL
-  localparam int END_CYCLES = 2;        // from the cycle that takes the last result to the first idle cycle
-
   logic [191:0] expected [97];
   logic [3:0]   expected_k;
   bit           expected_bank;
@@ -104,12 +102,14 @@ module tb_ccm_solver;
   longint       last_cycle;
   longint       tile_start;
   longint       longest_tile;
+  bit           busy_at_end;            // refit_busy in the cycle that takes the last result
 
   // The smoother takes most results at once and now and then stalls for a while.
   int stall = 0;
 
   // The write of tile 96 completes the back half before that result is taken, so grid_pending is already high in
-  // the cycle that takes it. A start of frame then clears it after swap_delay cycles, one at the least.
+  // the cycle that takes it. The refit ends in that cycle. A start of frame then clears grid_pending after
+  // swap_delay cycles, one at the least.
   int swap_delay = 1;
   int swap_countdown = 0;
 
@@ -134,8 +134,8 @@ module tb_ccm_solver;
   end
 
   always @(posedge clk) begin
-    if (rst_n && refit_open && next_tile < 97 && !refit_busy) begin
-      fail($sformatf("refit ended before its last result was taken, at tile %0d", next_tile));
+    if (rst_n && refit_open && next_tile < 97 && !refit_busy && !grid_pending) begin
+      fail($sformatf("refit ended before the grid write of its last result, at tile %0d", next_tile));
     end
     if (rst_n && res_valid && grid_pending && !(res_ready && res_tile == 7'd96)) begin
       fail($sformatf("result for tile %0d offered while a completed grid waits", res_tile));
@@ -151,6 +151,9 @@ module tb_ccm_solver;
       end
       if (cycle - tile_start > longest_tile) begin
         longest_tile = cycle - tile_start;
+      end
+      if (next_tile == 96) begin
+        busy_at_end = refit_busy;
       end
       tile_start = cycle;
       next_tile++;
@@ -176,7 +179,7 @@ module tb_ccm_solver;
 
   // REQUESTS
   // A request is raised at once, so a caller on a falling edge gets it sampled at the next rising edge. Every caller
-  // stands on a falling edge or on the fall of grid_pending, which the smoother model moves on a falling edge.
+  // stands on a falling edge or on a change of grid_pending, which the smoother model moves on a falling edge.
   task automatic request(input bit bank);
     refit_req = 1'b1;
     refit_bank = bank;
@@ -288,17 +291,17 @@ module tb_ccm_solver;
       fail("no request made while a grid waits");
     end
     if (!budget && end_drops == 0) begin
-      fail("no request made in the last cycle of a refit");
+      fail("no request made in the end cycle of a refit");
     end
     if (budget) begin
       $display("TERMS %0d: %0d cycles a tile on average, %0d at most, STAT port always granted", TERMS,
                total_cycles / (97 * refits), longest_tile);
     end
     $display("TERMS %0d: %0d refits, %0d tile results checked, %0d STAT reads", TERMS, refits, 97 * refits, reads);
-    $display("TERMS %0d: %0d refits ended %0d cycles after their last result", TERMS, ends_on_time, END_CYCLES);
+    $display("TERMS %0d: %0d refits ended in the cycle that takes their last result", TERMS, ends_on_time);
     $display("TERMS %0d: %0d one-cycle grid waits, %0d refits started right after one", TERMS, one_cycle_waits,
              starts_after_one_cycle_wait);
-    $display("TERMS %0d: requests dropped: %0d while a grid waited, %0d in a refit's last cycle", TERMS, grid_drops,
+    $display("TERMS %0d: requests dropped: %0d while a grid waited, %0d in a refit's end cycle", TERMS, grid_drops,
              end_drops);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -351,6 +354,20 @@ module tb_ccm_solver;
       dropped_request("during a refit");
     end
 
+    // Request in the refit's end cycle
+    // grid_pending rises on a falling edge, so the request is sampled at the edge that takes the last result.
+    // refit_busy is low then and the grid waits, so the request must be dropped.
+    if (!budget && (refits % 4 == 1 || $urandom_range(1) == 1)) begin
+      wait (grid_pending || next_tile == 97);
+      if (next_tile < 97) begin
+        request(!refit_read_bank);
+        if (refit_read_bank !== expected_bank) begin
+          fail("request in the end cycle of a refit was not dropped");
+        end
+        end_drops++;
+      end
+    end
+
     wait_cycles = 0;
     while (next_tile < 97 && wait_cycles < 400000) begin
       @(negedge clk);
@@ -364,16 +381,6 @@ module tb_ccm_solver;
     end
     total_cycles += last_cycle - start;
 
-    // Request in the refit's last cycle
-    // The refit ends with that cycle, so only the bank shows whether the request, made for the other bank, was taken.
-    if (!budget && cycle - last_cycle == 1 && (refits % 4 == 1 || $urandom_range(1) == 1)) begin
-      request(!refit_read_bank);
-      if (refit_read_bank !== expected_bank) begin
-        fail("request in the last cycle of a refit was not dropped");
-      end
-      end_drops++;
-    end
-
     // Refit end, whatever grid_pending does
     while (refit_busy && cycle - last_cycle < 100) begin
       @(negedge clk);
@@ -384,9 +391,9 @@ module tb_ccm_solver;
       $display("BENCH FAIL");
       $finish;
       return;
-    end else if (cycle - last_cycle != END_CYCLES) begin
-      fail($sformatf("refit ended %0d cycles after its last result was taken, expected %0d", cycle - last_cycle,
-                     END_CYCLES));
+    end else if (busy_at_end) begin
+      fail($sformatf("refit ended %0d cycles after its last result was taken, not in the cycle that takes it",
+                     cycle - last_cycle));
     end else begin
       ends_on_time++;
     end
