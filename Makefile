@@ -343,7 +343,7 @@ ir-map-selftest:
 # The hand-off set, all from the frozen database in $(BUILD)/final, is checked and then copied into
 # one folder with its manifest. The sign-off verdict in the manifest holds only for the files that
 # that run judged.
-HANDOFF ?= $(BUILD)/handoff/$(TOP)-1.5
+HANDOFF ?= $(BUILD)/handoff/$(TOP)-1.6
 SIGNOFF_REPORT ?= build/signoff-full/report.json
 GRADE_SIGNOFF_REPORT ?= build/signoff-150/report.json
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).spef) \
