@@ -699,6 +699,16 @@ module tb_ccm_refit #(
              trial_errors);
   endtask
 
+  // Trials swap exactly from the boundary on: the first swapping edge, or -1
+  function automatic int swap_edge(logic swapped [2 * SPAN + 1], int base);
+    for (int offset = -SPAN; offset <= SPAN; offset++) begin
+      if (swapped[offset + SPAN] !== (offset >= 0)) begin
+        return -1;
+      end
+    end
+    return base;
+  endfunction
+
   // SEQUENCE
   initial begin
     string pixel_file;
@@ -706,7 +716,6 @@ module tb_ccm_refit #(
     string expected_file;
     string conflict_file;
     int first_swap;
-    logic in_order;
 
     if (!$value$plusargs("pixels=%s", pixel_file) || !$value$plusargs("config=%s", config_file)
         || !$value$plusargs("expected=%s", expected_file) || !$value$plusargs("conflict=%s", conflict_file)) begin
@@ -725,8 +734,6 @@ module tb_ccm_refit #(
       $fatal(1, "a stimulus or expected-output file does not end where the bench expects");
     end
 
-    first_swap = -1;
-    in_order = 1'b1;
     rst_fab_n = 1'b1;
     measure();
     if (write_after < 0) begin
@@ -738,15 +745,8 @@ module tb_ccm_refit #(
       for (int offset = -SPAN; offset <= SPAN; offset++) begin
         trial(offset);
       end
-      for (int offset = -SPAN; offset <= SPAN; offset++) begin
-        if (trial_swapped[offset + SPAN] !== (offset >= 0)) begin
-          in_order = 1'b0;
-        end
-        if (first_swap < 0 && trial_swapped[offset + SPAN] === 1'b1) begin
-          first_swap = boundary + offset;
-        end
-      end
-      if (!in_order || first_swap < 0) begin
+      first_swap = swap_edge(trial_swapped, boundary);
+      if (first_swap < 0) begin
         errors++;
         $display("ERROR TERMS %0d: the probe frames from R + %0d to R + %0d do not swap exactly from R + %0d", TERMS,
                  boundary - SPAN, boundary + SPAN, boundary);
@@ -767,22 +767,13 @@ module tb_ccm_refit #(
       errors++;
       $display("ERROR TERMS %0d: no last grid write after frame B, so no boundary to try", TERMS);
     end else begin
-      $display("TERMS %0d bank conflict: frame A's last pixel at edge R = %0d after the reset, A's last grid write at R + %0d",
-               TERMS, conflict_end, conflict_write);
+      $display("TERMS %0d bank conflict: frame A's last pixel at edge R = %0d after the reset, %s %0d", TERMS,
+               conflict_end, "A's last grid write at R +", conflict_write);
       for (int offset = -SPAN; offset <= SPAN; offset++) begin
         conflict_trial(offset);
       end
-      first_swap = -1;
-      in_order = 1'b1;
-      for (int offset = -SPAN; offset <= SPAN; offset++) begin
-        if (conflict_swapped[offset + SPAN] !== (offset >= 0)) begin
-          in_order = 1'b0;
-        end
-        if (first_swap < 0 && conflict_swapped[offset + SPAN] === 1'b1) begin
-          first_swap = conflict_boundary + offset;
-        end
-      end
-      if (!in_order || first_swap < 0) begin
+      first_swap = swap_edge(conflict_swapped, conflict_boundary);
+      if (first_swap < 0) begin
         errors++;
         $display("ERROR TERMS %0d: C's starts of frame from R + %0d to R + %0d do not swap exactly from R + %0d", TERMS,
                  conflict_boundary - SPAN, conflict_boundary + SPAN, conflict_boundary);
