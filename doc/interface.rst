@@ -175,8 +175,10 @@ size write near a start of       the start-of-frame pixel waits for the divider 
 frame                            start-of-frame pixel is taken affects only later frames
 refit request during a refit,    dropped
 or while a completed grid waits
-refit completion and a start of  a start-of-frame pixel taken on the cycle after the last grid write, or later,
-frame in nearby cycles           swaps; one taken earlier does not. The exact cycle of the last grid write is free.
+refit completion and a start of  a refit ends with its last grid write. A start-of-frame pixel taken on the edge
+frame in nearby cycles           before that write, or later, finds the refit ended: the grid halves swap, and a
+                                 frame that would write the refit's bank is kept. One taken earlier finds the refit
+                                 running. The exact cycle of the last grid write is free.
 output stall during an SRAM read read data is captured in the memory wrapper's clock-gated bank on the cycle after
                                  the read and held until the next read, so a stall never loses it
 ================================ =====================================================================================

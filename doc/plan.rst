@@ -312,8 +312,8 @@ frontend -> all    ``cfg_*``                 the register set in force and the g
 apply -> frontend  ``advance``               from the output skid buffer
 stats -> solver    ``refit_req``,            refit request (a pulse) and the completed bank to read
                    ``refit_bank``
-solver -> stats    ``refit_busy``,           a refit runs on that bank (drop rule)
-                   ``refit_read_bank``
+solver -> stats    ``refit_busy``,           a refit runs on that bank (drop rule); it falls as ``grid_pending``
+                   ``refit_read_bank``       rises, which is the refit's end for every unit
 solver <-> stats   ``stat_rd_req``,          solver read request and grant; the 384-bit word is valid on
                    ``stat_rd_addr[7:0]``,    ``stat_rd_valid`` exactly two cycles after the grant
                    ``stat_rd_grant``,

@@ -150,20 +150,29 @@ The exact cycles are taken by the refit unit test of the whole block (``tests/un
 on 192 x 64 frames whose 96 tiles are all fitted. It finds the first edge at which a start-of-frame pixel taken at
 the port swaps in the grid of an end-of-frame refit, then replays from reset with a start of frame on each edge from
 three before to three after it. Every trial must swap exactly as the interface's rule says, and the frames after it
-must have every request accepted, every refit swapped in and every output pixel equal to the model's. Its run at
-commit ``ff8e848`` gave these figures, counted from the edge that takes the frame's last pixel (R) or, with
-``REFIT_LINE`` = 1 on a frame streaming at one pixel a clock, from the edge that takes the first pixel of line 1 (Q):
+must have every request accepted, every refit swapped in and every output pixel equal to the model's.
 
-===========  ===============================  ======================  ==================================
-``TERMS``    first swapping start of frame    last grid write         last grid write, ``REFIT_LINE`` 1
-===========  ===============================  ======================  ==================================
-2            R + 9,571                        R + 9,572               Q + 9,667
-3            R + 15,139                       R + 15,140              Q + 15,355
-4            R + 26,179                       R + 26,180              Q + 26,180
-===========  ===============================  ======================  ==================================
+A second case makes the swapping frame meet the bank conflict. Frame B follows A 42 edges after A's last pixel and
+completes while A's refit runs, so the next frame would write the bank that the refit reads. At ``TERMS`` = 2 a refit
+is shorter than a frame, so B requests A's refit at its line 32, and a packet setting ``REFIT_LINE`` back to 0 follows
+B. Frame C's start of frame is then taken on each edge from three before to three after the first swapping edge. A C
+that swaps must be kept: its end flips the bank and its request is accepted, and frame D runs on C's grid. A C that
+does not swap must be dropped, with no flip and no request, and D runs on A's grid.
 
-A start-of-frame pixel reaches the decode stage, where the swap is decided, two edges after the port takes it, so
-the first swapping pixel is taken one edge before the last grid write.
+Its run at commit ``3a8af75`` gave these figures, counted from the edge that takes frame A's last pixel (R) or, with
+``REFIT_LINE`` = 1 on a frame streaming at one pixel a clock, from the edge that takes the first pixel of line 1 (Q).
+The last two columns are the conflict case.
+
+=========  ===========  ===============  =================  ===================  ======================
+``TERMS``  first swap   last grid write  line 1 grid write  conflict first swap  conflict last write
+=========  ===========  ===============  =================  ===================  ======================
+2          R + 9,571    R + 9,572        Q + 9,667          R + 15,820           R + 15,821
+3          R + 15,139   R + 15,140       Q + 15,355         R + 15,370           R + 15,371
+4          R + 26,179   R + 26,180       Q + 26,180         R + 26,179           R + 26,180
+=========  ===========  ===============  =================  ===================  ======================
+
+A start-of-frame pixel reaches the decode stage, where the swap and the bank check are decided, two edges after the
+port takes it, so the first swapping pixel is taken one edge before the last grid write.
 
 Figures
 ~~~~~~~
