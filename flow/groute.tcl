@@ -32,11 +32,13 @@ report_worst_slack -min
 # POWER RECOVERY
 # Setup repair only sizes up and buffers, so paths with slack to spare keep cells that they no
 # longer need. On the repaired global routes those cells are sized down and buffers that do not
-# pay are taken out, as long as setup keeps recover_setup_margin at the slow corner. Limits and
-# hold at the fast corner are repaired again behind it.
+# pay are taken out, as long as setup keeps recover_setup_margin at the slow corner. Limits,
+# setup and hold at the fast corner are repaired again behind it, because the limit repair
+# buffers high-fanout nets without regard to their slack.
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 checked_global_route "power recovery" -end_incremental
