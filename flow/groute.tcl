@@ -17,7 +17,7 @@ report_worst_slack -min
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 checked_global_route "repair on global routes" -end_incremental
@@ -38,7 +38,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 checked_global_route "power recovery" -end_incremental

@@ -88,6 +88,7 @@ set cts_cluster_diameter 200              ;# um, largest span of a sink cluster
 
 # TIMING REPAIR
 set setup_margin 0.05
+set groute_setup_margin 0.20              ;# global routes read about 0.15 ns above the routed extraction
 set max_wire_length 600                   ;# um, so that no long net hangs on a weak driver
 set limit_margin 15                       ;# percent of each slew and capacitance limit kept in hand
 set hold_margin 0.06                      ;# flop to flop, fast corner
