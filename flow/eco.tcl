@@ -26,7 +26,14 @@ proc timing_line {label} {
   set early [sta::endpoint_violation_count min]
   note [format "%-8s worst setup %+.3f ns (%d endpoints below 0), worst hold %+.3f ns (%d below 0)" \
     $label $setup $late $hold $early]
+  set ::worst($label) [list $setup $hold]
   return [expr {$late + $early}]
+}
+
+proc keep_spef {} {
+  foreach corner [dict keys $::corner_rc_scale] {
+    file copy -force $::build/route/${::top}_$corner.spef $::build/eco/${::top}_$corner.spef
+  }
 }
 
 # TIMING BEFORE
@@ -54,9 +61,7 @@ if {$violations == 0 && $added == 0} {
   note "nothing to fix: the routed database goes on unchanged"
   close $record
   write_db $build/eco/$top.odb
-  foreach corner [dict keys $corner_rc_scale] {
-    file copy -force $build/route/${top}_$corner.spef $build/eco/${top}_$corner.spef
-  }
+  keep_spef
   exit
 }
 
@@ -139,4 +144,19 @@ foreach {corner scale} $corner_rc_scale {
 read_spef -corner slow $build/eco/${top}_slow.spef
 read_spef -corner fast $build/eco/${top}_fast.spef
 timing_line after
+
+# UNDO
+# A repair that ends below zero and below where it began is undone, and the routed database goes
+# on, unless the ECO also laid straps. Re-routing the repaired nets can cost more than the repair
+# gained: on one layout 51 failing endpoints took 3,036 buffers and ended 0.09 ns worse.
+lassign $worst(before) setup_before hold_before
+lassign $worst(after) setup_after hold_after
+set lost [expr {($setup_after < 0 && $setup_after < $setup_before) || ($hold_after < 0 && $hold_after < $hold_before)}]
+if {$lost && $added == 0} {
+  note "the ECO lost slack and is undone: the routed database goes on unchanged"
+  close $record
+  file copy -force $build/route/$top.odb $build/eco/$top.odb
+  keep_spef
+  exit
+}
 close $record
