@@ -844,6 +844,18 @@ slack-correlation-selftest:
 	else \
 	  cat $$out; echo "slack-correlation failed for another reason"; exit 1; \
 	fi
+	$(PYTHON) tests/cases/break_slack_table.py --fault worst $(SIGNOFF_OUT) $(CHECKS)/selftest/slack_worst \
+	  > $(CHECKS)/selftest/break_slack_worst.log
+	@table=$$(sed -n 's/^moved worst setup record: //p' $(CHECKS)/selftest/break_slack_worst.log); \
+	out=$(CHECKS)/selftest/slack_worst.out; \
+	if $(PYTHON) scripts/slack_correlation.py --signoff $(CHECKS)/selftest/slack_worst $(CORRELATION_ARGS) \
+	  --report $(CHECKS)/selftest/slack_worst.rpt --csv $(CHECKS)/selftest/slack_worst.csv > $$out; then \
+	  tail -n 1 $$out; echo "slack-correlation passed a worst record 0.01 ns off its rows"; exit 1; \
+	elif [ -n "$$table" ] && grep -qF "slack correlation: FAIL, $$table: worst setup record" $$out; then \
+	  cat $$out; echo "slack-correlation failed the worst record off its rows, as it must"; \
+	else \
+	  cat $$out; echo "slack-correlation failed for another reason"; exit 1; \
+	fi
 	@rm -rf $(CHECKS)/selftest/untraced; mkdir -p $(CHECKS)/selftest/untraced; \
 	cp $(CORRELATION_DIR)/*.tsv $(CHECKS)/selftest/untraced/; \
 	sed -i 2d $(CHECKS)/selftest/untraced/func_150_slow_nominal_paths.tsv; \

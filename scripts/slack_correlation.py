@@ -13,6 +13,7 @@ import endpoint_record
 CHECKS = {"max": "setup", "min": "hold"}
 NEAR_NS = 1.0                             # sign-off slack above the class's worst that still counts as near
 UNMATCHED_LIMIT = 0.01
+WORST_TOLERANCE_NS = 0.001                # worst record against the worst row, the reports' resolution
 TAIL_SHARE = 0.01
 GAP_ROWS = 5                              # worst sign-off setup endpoints of each class traced to their parts
 FLOW_COLUMNS = ["endpoint", "check", "slack_ns", "startpoint"]
@@ -151,7 +152,9 @@ def read_signoff_table(path):
             raise InputError(f"{path}: no worst {check} record")
         if not slacks:
             raise InputError(f"{path}: no {check} slack rows")
-        if abs(min(slacks) - worst[check]) > 1e-6:
+        # The command's worst record and its rows can differ by some femtoseconds (14 fs on a
+        # recovery row in shift mode at the fast corner).
+        if abs(min(slacks) - worst[check]) > WORST_TOLERANCE_NS:
             raise InputError(f"{path}: worst {check} record {worst[check]:.6f}, "
                              f"but the worst slack row reads {min(slacks):.6f}")
     return rows

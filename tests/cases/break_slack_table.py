@@ -5,7 +5,7 @@ import os
 import shutil
 import sys
 
-DEFAULT_TABLES = {"garble": "func/slow_1p08V_125C", "drop": "shift/fast_1p32V_m40C"}
+DEFAULT_TABLES = {"garble": "func/slow_1p08V_125C", "drop": "shift/fast_1p32V_m40C", "worst": "func/slow_1p08V_125C"}
 
 
 def main():
@@ -31,7 +31,8 @@ def main():
         return 1
 
     # FAULT
-    # The middle slack row loses its last three fields; for drop every slack row goes.
+    # The middle slack row loses its last three fields; for drop every slack row goes; for worst the
+    # worst setup record reads 0.01 ns more than the worst setup row.
     with open(target) as handle:
         lines = handle.readlines()
     rows = [index for index, text in enumerate(lines) if text.startswith("slack\t")]
@@ -42,9 +43,17 @@ def main():
         index = rows[len(rows) // 2]
         lines[index] = "\t".join(lines[index].split("\t")[:4]) + "\n"
         print(f"garbled line: {target}:{index + 1}")
-    else:
+    elif args.fault == "drop":
         lines = [text for text in lines if not text.startswith("slack\t")]
         print(f"dropped slack rows: {target}")
+    else:
+        records = [index for index, text in enumerate(lines) if text.startswith("worst\tmax\t")]
+        if len(records) != 1:
+            print(f"no single worst setup record in {target}")
+            return 1
+        index = records[0]
+        lines[index] = f"worst\tmax\t{float(lines[index].split(chr(9))[2]) + 0.01:.6f}\n"
+        print(f"moved worst setup record: {target}")
     with open(target, "w") as handle:
         handle.writelines(lines)
     return 0
