@@ -528,6 +528,9 @@ register                                   bits not proved                share 
 total                                                                     274
 =========================================  =============================  ==========  ============================
 
+On release 1.6's layout (run S19) the check left 275 points to random cycles, the same registers with all 63 bits
+of ``u_apply.s9_pulled``.
+
 Our job matches registers freely instead of pairing them, so it proves the outputs and the macro input pins and
 says nothing of any one register. Its report gives totals only (176 outputs and 3,846 macro pins compared, no
 difference) and names none of the 274 registers. A fault in one of them that reached an output or a macro pin would
@@ -551,7 +554,7 @@ signoff`` runs it after the sign-off command. Up to release 1.3 it proved the fi
 directly; on the 1.4 layout that proof stayed undecided after 3,600 s (run S12, 116 points in ``u_apply``), as the
 routed repair for 150 MHz rebuilt 1,266 and 341 logic cones. Since run S14 the final job takes the placed netlist,
 which ``make equiv`` proves against the RTL, as its golden side, and it runs only when the placed job's report gives
-EQUIVALENT (seen failing on a missing report). In S14 and S15 both proofs gave EQUIVALENT, so the final netlist is
+EQUIVALENT (seen failing on a missing report). In S14, S15 and S19 both proofs gave EQUIVALENT, so the final netlist is
 equivalent to the RTL by the two steps, under the same assumptions. We first ran the job on both databases of S3 on 2026-12-21, from an export of tag
 ``v1.0``, with ``FLOW_BUILD`` pointing to copies of S3's database and synthesis stages, ``FLOW_THREADS=2`` and the job
 file's thread count and time budget lowered to 2 and 1,800 s, with a copy of the netlist script that read

@@ -13,7 +13,8 @@ and DRC the router's own marker count (for ``S*``, sign-off's DRC deck). Area is
 instance count, both without fill. A dash is a figure that the run did not reach or did not record.
 
 Runs R7 to R18, X1 to X6, H1, H2 and Y1 to Y7 were made in build folders of their own, each from a copy of the flow
-with the change in its row, and S5 to S16 and B1 to B4 from clean checkouts. For ``S*`` rows from release 1.1 on,
+with the change in its row, K1 to K5 likewise from run S18's build, and S5 to S21 and B1 to B4 from clean
+checkouts. For ``S*`` rows from release 1.1 on,
 setup and hold are sign-off's. B2 rebuilt release 1.4 and ran both sign-offs without the release bars, and the slack
 correlation at both periods was made on its build. The records of the runs:
 
@@ -26,7 +27,7 @@ Record                                                            Runs
 *Closure on the locked outline*                                   R5, R6, E1
 *Clock skew and scan hold on release 1.0*                         A1, the 1.0 layout read again
 *Clock tree and scan hold recovery*                               R7 to R18, partial sign-offs P1 to P7
-*Full sign-off of the routed block*                               S1 to S16
+*Full sign-off of the routed block*                               S1 to S21
 *IR hot spots at virus load*                                      IR of the sign-off runs
 *VSS straps over the spine at mid-height*                         the VSS step of the sign-off runs
 *Scan-flop internal power in sign-off's power engine*             power of the sign-off runs
@@ -39,6 +40,8 @@ Record                                                            Runs
 *The 150 MHz grade: closure*                                      F2 to F5, partial sign-offs P8 to P11, 1.4
                                                                   against 1.3, B4 beside B2 for the F4 to F5 swing
 *Refit end at a start of frame*                                   S15, S16 (release 1.5)
+*Refit end and the bank conflict*                                 S17 to S21, K1 to K5, partial sign-off P12
+                                                                  (release 1.6)
 ================================================================  ===============================================
 
 From release 1.4 on, every layout is built for the 150 MHz grade (6.666 ns) and judged at both periods. Its F and S
@@ -122,5 +125,13 @@ B3   make groute, clean checkout 761d131, F1's tables   global route   +0.09  0.
 B4   make final, clean checkout 0fd0945, F4's figures   final          +0.18  0.00    +0.10  0         -    -           -
 S15  1.5 RTL, make signoff --release, checkout 73326b7  sign-off       +0.09  0.00    +0.07  0         0    1,037,957   62,302
 S16  make signoff --release, clean checkout 7a3a36c     sign-off       +0.09  0.00    +0.07  0         0    1,037,957   62,302
+S17  1.6 RTL, make signoff --release, checkout 57945f3  global route   -0.13  -0.79   +0.06  0         -    -           -
+S18  S17, setup repaired after the recovery (40d1f7e)   ECO            -0.27  -       +0.10  0         0    1,063,445   65,317
+K1   S18, routed repair keeps rounds of small gain      ECO            -0.68  -       +0.10  0         0    -           -
+K2   K1, ECO sizing only                                final          -0.01  -       +0.10  0         0    -           -
+K3   K1, routed repair up to 6 rounds                   routed         +0.03  0.00    -      0         0    -           -
+K4   K3, global-route repairs aim at 0.20 ns            final          +0.16  0.00    +0.07  0         0    1,049,964   63,876
+K5   S18, ECO undoes a repair that loses                final          -0.17  -1.14   +0.07  0         0    -           -
+S19  make signoff --release, clean checkout 63f5281     sign-off       +0.13  0.00    +0.05  0         0    1,049,964   63,876
 D6   whole DRC deck on S15's GDS (S16's)                DRC deck       -      -       -      -         103  -           -
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======
