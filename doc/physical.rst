@@ -4,19 +4,23 @@ Gypsophila-CCM physical design notes
 The block is laid out flat in IHP SG13G2 as one level, ``ccm``, with its 15 SRAMs in three groups: the STAT stack on
 the west, the STATE stack on the east and the GRID macros in the south. The logic fills the spine between the stacks,
 the crossing bus runs straight across a macro-free band at 0.35 H, and the supply enters at five TopMetal1 taps per
-rail. The layout in force is that of run S15 (release 1.5), built with ``make final`` in ``build/flow`` from the
+rail. The layout in force is that of run S19 (release 1.6), built with ``make final`` in ``build/flow`` from the
 settings in ``flow/settings.tcl`` for the 150 MHz speed grade (``clk_pix`` at 6.666 ns) as the first part of
-``make signoff SIGNOFF_ARGS=--release`` in a clean checkout, and signed off there under the release bars with
-``signoff/ccm.toml`` (133 MHz) and ``signoff/ccm_150.toml`` (150 MHz). Release 1.1 changed the clock tree stage.
+``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of ``63f5281``, and judged there under the release bars
+with ``signoff/ccm.toml`` (133 MHz) and ``signoff/ccm_150.toml`` (150 MHz). Every check passed at both periods except
+the sign-off record, which was then renewed on this layout. The release run S21 builds the layout again with the same
+flow from a clean checkout of ``0038ced`` and judges it under the same bars. Release 1.1 changed the clock tree stage.
 Release 1.2 placed the two crossing banks at their edges and changed the leaf drivers of the fabric tree (Crossing
 stages at the edges). Release 1.3 changed the clock tree's leaf slew and cluster span, the hold and routed setup
 margins and the long-net length, and added power recovery on the global routes (Power and area recovery on the 1.2
-floorplan). Release 1.4 builds for the faster grade, drives each clock tree from a buffer at its pin and a root
-buffer at the centre of its sinks, and pads hold only where the flow's margins are missed (section Speed grade).
-Release 1.5 changes only the RTL, so that the solver's refit ends once its last result is taken. The flow and its
-settings are 1.4's, and they placed, clocked and routed the new netlist anew. Macros, pins, grid and taps are still
-those of run R6 (release 1.0), and their figures name R6. The figures of the other sections name the run that
-printed them, S9 and S11 for 1.2 and 1.3, S14 for 1.4 and S15 for 1.5, and the runs are listed in Layout runs.
+floorplan). Release 1.4 builds for the faster grade, drives each clock tree from a buffer at its pin and a root buffer
+at the centre of its sinks, and pads hold only where the flow's margins are missed (section Speed grade). Release 1.5
+changed only the RTL, so that the solver's refit ends once its last result is taken. Release 1.6 ends a refit with its
+last grid write, repairs setup again after the power recovery, aims the setup repairs on the global routes at 0.20 ns,
+keeps the routed repair's rounds of small gain and undoes an ECO repair that loses slack (Refit end and the bank
+conflict). Macros, pins, grid and taps are still those of run R6 (release 1.0), and their figures name R6. The figures
+of the other sections name the run that printed them, S9 and S11 for 1.2 and 1.3, S14 for 1.4, S15 for 1.5 and S19 for
+1.6, and the runs are listed in Layout runs.
 
 Speed grade
 -----------
@@ -38,7 +42,7 @@ The changes of 1.4 in the flow (run record *The 150 MHz grade: closure*, runs F2
 
 - Each clock port drives an ``sg13g2_buf_8`` placed at its pin, found from the port's pin shape, and that buffer
   drives a second one at the mean position of the clock's sinks, from whose output the tree is built. The chip sees
-  10.7 to 11.3 fF at ``clk_pix`` and 11.1 to 11.7 fF at ``clk_fab`` in the Liberty models of 1.5 (1.3: 107.2 and
+  10.2 to 11.0 fF at ``clk_pix`` and 11.7 to 12.1 fF at ``clk_fab`` in the Liberty models of 1.6 (1.3: 107.2 and
   24.7 fF). With the pin buffer alone the tree builder branched at the north edge and lost 0.2 ns of setup (run F2).
 - Global routing, its repairs, power recovery and antenna repair form a stage of their own (``flow/groute.tcl``),
   whose database is kept, and each of its steps writes every setup endpoint below the routed margin with its depth
@@ -77,9 +81,10 @@ origin) and pins share one grid. The core size is set once, in ``flow/settings.t
 
 On this outline the routed design of run R6 (release 1.0) had 67,802 cells without fill on 1,081,210 um2, which with
 the macros is 52.4% of the core, and that of run R17 (release 1.1) has 63,900 cells on 1,045,232 um2, 51.6%. Run S9
-has 64,521 cells on 1,054,970 um2, 51.8%, run S11 (release 1.3) 60,954 cells on 1,021,179 um2, 51.1%, and run S15
-(release 1.5) 62,302 cells on 1,037,957 um2, 51.5%. The routed floorplan check (``make checkfp-routed``) holds this
-figure within one point of 52%, and R6, R17, S10, S11 and S15 pass it.
+has 64,521 cells on 1,054,970 um2, 51.8%, run S11 (release 1.3) 60,954 cells on 1,021,179 um2, 51.1%, run S15
+(release 1.5) 62,302 cells on 1,037,957 um2, 51.5%, and run S19 (release 1.6) 63,876 cells on 1,049,964 um2, 51.7%.
+The routed floorplan check (``make checkfp-routed``) holds this figure within one point of 52%, and R6, R17, S10, S11,
+S15 and S19 pass it.
 
 Macros
 ------
@@ -445,16 +450,16 @@ on its own (Clock tree: buffer distance and the test-pin delays). ``clk_pix`` ha
 gate and the 15 SRAM clock pins, with the branches behind the 42 clock gates balanced against the rest. In run S11
 its root ran from the north pin through one buffer to (1,267.4, 973.4) um, 136 um from the core centre, and branched
 there. Since 1.4 the flow places the pin buffer at (1,369.0, 1,731.2) um and the root buffer at the mean of the
-8,141 sinks, (1,452.3, 1,008.4) um in S15 ((1,408.3, 962.4) um in S14), and the tree branches at its output, 289 um
-from the core centre.
+8,141 sinks, (1,461.9, 1,027.1) um in S19 ((1,452.3, 1,008.4) um in S15), and the tree branches at its output,
+316 um from the core centre.
 
 The fabric tree ran from the west pin through two buffers to (1,257.8, 708.8) um in S11, 213 um from the core
 centre, and branched there towards the two banks, about 1.2 mm west and 1.3 mm east (section Crossing bus). In 1.1
-both banks stood near the east pins and the tree branched first at (1,801.7, 693.6) um. In S15 its pin buffer stands
-at (17.6, 672.8) um and its root buffer at (1,304.0, 615.0) um, the mean of the 274 flops between the two banks, and
-the tree branches after one more buffer at (1,278.5, 652.0) um ((1,299.6, 667.2) um in S14). Once the tree is built,
-the stage changes the fabric tree's leaf drivers from ``sg13g2_buf_4`` to ``sg13g2_buf_2`` (26 of 35 in S15, 23 in
-S14), found as the drivers of the fabric flops' clock pins. The banks are
+both banks stood near the east pins and the tree branched first at (1,801.7, 693.6) um. In S19 its pin buffer stands
+at (17.6, 672.8) um and its root buffer at (1,304.9, 615.6) um, the mean of the 274 flops between the two banks, and
+the tree branches after one more buffer at (1,258.3, 618.0) um ((1,278.5, 652.0) um in S15). Once the tree is built,
+the stage changes the fabric tree's leaf drivers from ``sg13g2_buf_4`` to ``sg13g2_buf_2`` (20 of 35 in S19, 26 in
+S15), found as the drivers of the fabric flops' clock pins. The banks are
 packed in their regions, so each cluster spans a few microns, and ``sg13g2_buf_4`` draws about a fifth more at
 125 MHz with every crossing bit toggling. All leaves change alike, so the tree stays balanced. The builder keeps its
 full buffer list, because a fabric tree built from ``sg13g2_buf_2`` and ``_4`` alone (runs R12 and R15) left its
@@ -466,6 +471,8 @@ Figures of the tree builder, on estimated wires at the slow corner, before the f
 Run       Clock       Sinks        Leaf         Depth        Skew       Latency
                                    buffers
 ========  ==========  ===========  ===========  ===========  =========  ==========================
+S19       clk_pix     8,141        1,274        7 .. 10      307 ps     1.648 .. 1.954 ns
+S19       clk_fab     274          35           5            65 ps      1.174 .. 1.238 ns
 S15       clk_pix     8,141        1,212        7 .. 11      332 ps     1.666 .. 1.997 ns
 S15       clk_fab     274          35           5            47 ps      1.193 .. 1.240 ns
 S11       clk_pix     8,141        1,269        7 .. 9       322 ps     1.788 .. 2.109 ns
@@ -510,40 +517,41 @@ padded to 0.10 ns.
 The stage then legalizes and writes a timing report for each mode and corner, one session each
 (``flow/report.tcl``).
 
-On the routed database (run S15, extracted wires), over every flop and SRAM clock pin of ``clk_pix`` (8,141 pins, 15
-of them SRAMs) and the 274 flops of ``clk_fab``, late arrival without derates (``make clock-report``), with run S14's
+On the routed database (run S19, extracted wires), over every flop and SRAM clock pin of ``clk_pix`` (8,141 pins, 15
+of them SRAMs) and the 274 flops of ``clk_fab``, late arrival without derates (``make clock-report``), with run S15's
 figures beside them:
 
 ========  ==========================  ===============  ==========================  ===============
-Corner    clk_pix latency, S15        Skew, S15 (S14)  clk_fab latency, S15        Skew, S15 (S14)
+Corner    clk_pix latency, S19        Skew, S19 (S15)  clk_fab latency, S19        Skew, S19 (S15)
 ========  ==========================  ===============  ==========================  ===============
-slow      1.660 .. 2.020 ns           360 (317) ps     1.231 .. 1.301 ns           69 (48) ps
-typical   1.027 .. 1.271 ns           244 (214) ps     0.756 .. 0.829 ns           74 (55) ps
-fast      0.668 .. 0.844 ns           176 (167) ps     0.488 .. 0.562 ns           74 (59) ps
+slow      1.651 .. 2.009 ns           359 (360) ps     1.136 .. 1.211 ns           76 (69) ps
+typical   1.001 .. 1.262 ns           262 (244) ps     0.689 .. 0.760 ns           71 (74) ps
+fast      0.632 .. 0.832 ns           200 (176) ps     0.442 .. 0.510 ns           68 (74) ps
 ========  ==========================  ===============  ==========================  ===============
 
 The specification's 0.6 ns of skew and 3.0 ns of insertion delay for ``clk_pix`` hold at every corner, and so does the
 0.15 ns of skew that the report allows ``clk_fab``, whose banks stand 2.3 mm apart. At the slow corner the edge leaves
-the root buffer, where the tree branches, 0.46 ns after the pin. The last sink arrives 0.06 ns earlier than in 1.4
-(2.080 ns, S14), within the 2.3 ns that release 1.4 allows, but the first, an SRAM clock pin, arrives 0.10 ns earlier
-(1.660 against 1.763 ns). The ``clk_pix`` skew is therefore 43 ps wider at the slow corner, and the skews of both clocks
-are wider than in 1.4 at every corner. ``make clock-causes`` lists every sink and tree level behind these figures, and
-each SRAM clock pin against its registers.
+the root buffer, where the tree branches, 0.41 ns after the pin (0.46 ns in S15). The last sink arrives at 2.009 ns,
+within the 2.3 ns that release 1.4 allows, and the first, an SRAM clock pin, at 1.651 ns, each about 0.01 ns earlier
+than in 1.5. The ``clk_pix`` skew is therefore about that of 1.5 at the slow corner and wider at the typical and fast
+corners, and the ``clk_fab`` skew is wider at the slow corner and narrower at the others. The ``clk_fab`` tree reaches
+its sinks about 0.09 ns earlier than in 1.5 at the slow corner. ``make clock-causes`` lists every sink and tree level
+behind these figures, and each SRAM clock pin against its registers.
 
 Hold cells of the final database by the pins that they feed (``make hold-report``, fast corner):
 
-=====================  ================  ================  ================  ===============  ===============  ===============
-Class                  1.0 (R6)          1.1 (R17)         1.2 (S9)          1.3 (S11)        1.4 (S14)        1.5 (S15)
-=====================  ================  ================  ================  ===============  ===============  ===============
-Scan path              1,268             65                48                19               9                8
-Functional data        654               1,195             1,436             204              156              148
-SRAM inputs            618               448               798               515              599              498
-Reset and test pins    0                 4                 0                 0                1                0
-Output ports           0                 35                38                11               55               0
-Mixed                  276               22                7                 16               12               21
-Total                  2,816, 24,008     1,769, 14,452     2,327, 21,230     765, 9,268 um2   832, 10,369 um2  675, 8,823 um2
+=====================  ================  ================  ================  ===============  ===============  ===============  ===============
+Class                  1.0 (R6)          1.1 (R17)         1.2 (S9)          1.3 (S11)        1.4 (S14)        1.5 (S15)        1.6 (S19)
+=====================  ================  ================  ================  ===============  ===============  ===============  ===============
+Scan path              1,268             65                48                19               9                8                9
+Functional data        654               1,195             1,436             204              156              148              138
+SRAM inputs            618               448               798               515              599              498              436
+Reset and test pins    0                 4                 0                 0                1                0                0
+Output ports           0                 35                38                11               55               0                0
+Mixed                  276               22                7                 16               12               21               9
+Total                  2,816, 24,008     1,769, 14,452     2,327, 21,230     765, 9,268 um2   832, 10,369 um2  675, 8,823 um2   592, 7,920 um2
                        um2               um2               um2
-=====================  ================  ================  ================  ===============  ===============  ===============
+=====================  ================  ================  ================  ===============  ===============  ===============  ===============
 
 The scan class fell to 5% of 1.0's in 1.1, because consecutive flops of a chain share a leaf, and stays small. In
 1.3 the functional class fell from 1,436 to 204 cells. The largest groups of 1.2 stood between register banks behind
@@ -554,9 +562,9 @@ left is the crossing inputs, 155 cells on the 136 paths from ``cross_in`` to sta
 0.10 ns of their class; no pair of gated banks carries more than 10. The SRAM inputs keep about one cell on each data
 input (section Clock trees), 515 in all, of which 518 cells reach ``A_DIN`` and 13 ``A_ADDR``, mixed cells included.
 Where the clock gates of a pair stand in the tree is left to the tree builder, and these counts move with it from
-layout to layout. In 1.5 the SRAM inputs take 101 fewer cells than in 1.4 and the output ports none (55 in 1.4).
-The crossing inputs take 137 cells on their 136 paths, and of all hold cells 508 reach ``A_DIN`` and 11 ``A_ADDR``,
-mixed cells included.
+layout to layout. In 1.6 the SRAM inputs take 62 fewer cells than in 1.5, and the output ports none, as in 1.5. The
+crossing inputs take 138 cells on their 136 paths, and of all hold cells 444 reach ``A_DIN`` and 1 ``A_ADDR``, mixed
+cells included (508 and 11 in 1.5).
 
 Routing
 -------
@@ -574,10 +582,14 @@ cells' grid.
   is judged on the global routes before detailed routing starts. Before and after each of its repairs it writes the
   worst path of every setup endpoint below the routed margin with its logic depth and its cell and wire delay, and
   ``make endpoint-record`` reports them by class and unit.
-- Timing is repaired on the global routes, in an incremental session of the router.
+- Timing is repaired on the global routes, in an incremental session of the router. Since release 1.6 both setup
+  repairs there aim at 0.20 ns (``groute_setup_margin``), the flow's 0.05 ns margin and 0.15 ns for what the routed
+  extraction reads below the global routes. On 1.6's layout the routed extraction read -0.065 ns before the routed
+  repair, 0.32 ns below the global routes after power recovery.
 - Power is recovered on the repaired global routes (since release 1.3): cells on paths whose setup slack at the slow
   corner is above 0.40 ns are sized down, and buffers that do not pay taken out, as long as that margin stays. Design
-  repair and hold repair then run again behind it. In run Y4 it resized 1,338 cells, 1,055 of them down, and gave
+  repair, setup repair (since release 1.6) and hold repair then run again behind it, because the limit repair buffers
+  high-fanout nets without regard to their slack. In run Y4 it resized 1,338 cells, 1,055 of them down, and gave
   back 0.10 mW and 2,007 um2 against the same flow without it (run Y6), for 0.13 ns of setup slack at sign-off. The
   stage stops if the worst setup or hold slack is below -0.1 ns before it starts detailed routing.
 - Antennas are repaired on the global routes with ``sg13g2_antennanp`` diodes at a 30% margin, and the detailed
@@ -585,15 +597,16 @@ cells' grid.
 - After detailed routing, timing is repaired on extracted wires in rounds that route and extract again, keeping 15%
   of the slew and load limits in hand. The repair reads the nominal extraction, and sign-off read the worst setup
   endpoint 0.08 to 0.16 ns below the repair's last figure on the layouts of S10, Y1 and S11, 0.26 to 0.28 ns below
-  it on the 1.4 layouts at 6.666 ns (Slack correlation: the flow against sign-off), and 0.28 ns below it on 1.5's.
-  The gap lies in the cells, which slow down under the 12% of extra load at which sign-off times the slow corner, and
-  in the launching clock; the wires' own delay changes by a few picoseconds. The repair aims at 0.40 ns of setup
-  slack, which left 0.28 to 0.31 ns at sign-off at 7.5 ns and 0.13 to 0.18 ns on the 1.4 layouts at 6.666 ns. On
-  1.5's layout its rounds stopped at +0.371 ns, when a third round gained too little, and left +0.088 ns at sign-off
-  at 6.666 ns, above the grade's 0.05 ns. Until 1.2 it aimed at 0.45 ns. Since 1.4 its hold
-  step pads only endpoints that miss the flow's margins: the layout tool's own padding of endpoints that meet them
-  narrowly took 315 hold cells on the first 1.4 layout (run F3), and 18 on 1.3's. This repair may spend 20% of cell
-  area for 1% of the period (``routed_area_per_period``), since the core has room.
+  it on the 1.4 layouts at 6.666 ns (Slack correlation: the flow against sign-off), 0.28 ns on 1.5's and 0.26 ns on
+  1.6's. The gap lies in the cells, which slow down under the 12% of extra load at which sign-off times the slow
+  corner, and in the launching clock; the wires' own delay changes by a few picoseconds. The repair aims at 0.40 ns of
+  setup slack, which left 0.28 to 0.31 ns at sign-off at 7.5 ns and 0.13 to 0.18 ns on the 1.4 layouts at 6.666 ns.
+  Since 1.6 it keeps rounds of small gain and may take up to six (see ``tools/``). On 1.6's layout it kept two rounds,
+  to +0.386 ns, undid a third that gained too little, and left +0.128 ns at sign-off at 6.666 ns, above the grade's
+  0.05 ns. Until 1.2 it aimed at 0.45 ns. Since 1.4 its hold step pads only endpoints that miss the flow's margins:
+  the layout tool's own padding of endpoints that meet them narrowly took 315 hold cells on the first 1.4 layout
+  (run F3), and 18 on 1.3's. This repair may spend 20% of cell area for 1% of the period (``routed_area_per_period``),
+  since the core has room.
 - Fill is plain ``sg13g2_fill_*`` cells, placed once the repairs are done. Decap cells break rule M1.b.
 - The stage fails on any router marker, antenna violation or open that is left, and writes the database and the DEF
   before extraction, which drops the router's patches.
@@ -605,28 +618,30 @@ left them alone. The repair on extracted wires then gained only 0.07 ns, and R5 
 corner. A higher price of period in area alone gave exactly the same round. With the rules loaded, the repair on the
 global routes mends these nets while cells can still move.
 
-Results of run S15 (the routing stages of ``make signoff``, flow extraction, the grade's constraints unless a row
+Results of run S19 (the routing stages of ``make signoff``, flow extraction, the grade's constraints unless a row
 says otherwise), with the counts of ``make cell-classes``:
 
 ==============================  ==================================================================
 Figure                          Value
 ==============================  ==================================================================
 Global route overflow           0 before and after repair and after power recovery
-Global route, worst setup       -0.24 ns before repair, +0.23 ns after, +0.23 ns after recovery
-Global route, worst hold        -0.00 ns before repair, +0.07 ns after
+Global route, worst setup       -0.34 ns before repair, +0.31 ns after, +0.25 ns after recovery
+Global route, worst hold        +0.02 ns before repair, +0.06 ns after
 Detailed route                  0 markers, 0 antenna violations, 0 wiring faults
-Cells (without fill)            62,302, of them 1,560 clock tree buffers, 6,204 repair buffers,
-                                675 hold cells (478 of them delay cells) and 3,876 ties
-Cell area                       1,037,957 um2, 51.5% of the core with macros
-Fill cells                      177,769
-Setup, slow, 150 MHz / 133 MHz  worst +0.10 ns / +0.93 ns
-Hold, worst, fast               +0.08 ns
+Cells (without fill)            63,876, of them 1,649 clock tree buffers, 6,173 repair buffers,
+                                592 hold cells (441 of them delay cells) and 3,867 ties
+Cell area                       1,049,964 um2, 51.7% of the core with macros
+Fill cells                      177,002
+Setup, slow, 150 MHz / 133 MHz  worst +0.16 ns / +0.99 ns
+Hold, worst, fast               +0.05 ns
 ==============================  ==================================================================
 
-Release 1.4's layout (run S14) had 62,720 cells on 1,042,233 um2, 51.5% with the macros, and +0.14 ns / +0.98 ns of
-setup and +0.07 ns of hold in the same report, with -0.31 ns before repair on the global routes. The 1.5 layout has
-418 cells and 4,276 um2 fewer than 1.4's: 157 fewer hold cells (1,546 um2 less), 93 fewer clock tree buffers and
-34 fewer repair buffers, against 25 more ties. The full sign-off of this layout is run S15, and run S16 built and signed off the same files from a clean checkout.
+Release 1.5's layout (run S15) had 62,302 cells on 1,037,957 um2, 51.5% with the macros, and +0.10 ns / +0.93 ns of
+setup and +0.08 ns of hold in the same report, with -0.24 ns before repair on the global routes. The 1.6 layout has
+1,574 cells and 12,008 um2 more than 1.5's. Logic cells and inverters account for 1,606 cells and 14,210 um2 of that,
+and clock tree buffers for 89 more cells, against 83 fewer hold cells (904 um2 less), 31 fewer repair buffers
+(1,709 um2 less) and 9 fewer ties. Run S19 built this layout, and the release run S21 builds it again from a clean
+checkout.
 
 ECO
 ---
@@ -649,8 +664,10 @@ the IR record (IR hot spots at virus load).
 
 The stage writes what it found and did to ``build/flow/eco/eco.rpt``. When nothing is below zero and no strap is
 listed, the routed database and its parasitics go on unchanged. Otherwise it extracts again and records the timing
-after. Run E1 read R6, and the same stage read the layouts of runs R17, S9, S11 and S15, and none of them found
-anything to fix:
+after. Since release 1.6 it then compares its worst setup and hold with those before. Where one ends below zero and
+below where it began, and no strap was laid, the repair is undone and the routed database and its parasitics go on
+unchanged. Run E1 read R6, and the same stage read the layouts of runs R17, S9, S11, S15 and S19, and none of them
+found anything to fix:
 
 .. code-block:: text
 
@@ -662,6 +679,8 @@ anything to fix:
    S11   before   worst setup +0.237 ns (0 endpoints below 0), worst hold +0.100 ns (0 below 0)
          nothing to fix: the routed database goes on unchanged
    S15   before   worst setup +0.098 ns (0 endpoints below 0), worst hold +0.076 ns (0 below 0)
+         nothing to fix: the routed database goes on unchanged
+   S19   before   worst setup +0.158 ns (0 endpoints below 0), worst hold +0.070 ns (0 below 0)
          nothing to fix: the routed database goes on unchanged
 
 On R5 the same stage had mended 158 of 163 failing endpoints. A class of that size is more than an ECO round should

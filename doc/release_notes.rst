@@ -1,6 +1,81 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 fixes a start of frame that swapped in a refit's grid and was still dropped as a bank conflict. The
+solver now ends a refit with the grid write of its last result, so the swap, the bank check and the request drop
+see one end (commit ``3a8af75``). The block is laid out again with three changes to the flow that the new netlist
+needed to close the 150 MHz grade, signed off at both periods under the release bars, and tagged ``v1.6``. Its layout
+and sign-off inputs are those of commit ``0038ced``, and the commits after it change documents and records only. The
+fix, its tests and its runs are in run record *Refit end and the bank conflict*.
+
+Runs and files
+~~~~~~~~~~~~~~
+
+====  =========  ======================================================================================
+Run   Commit     Outcome
+====  =========  ======================================================================================
+S17   57945f3    ``make signoff --release``: stopped at the global-route guard, -0.131 ns setup at
+                 6.666 ns after the power recovery's limit repair.
+S18   40d1f7e    The same: routed -0.174 ns at 6.666 ns, and the ECO stage made it -0.268 ns. The 133 MHz
+                 sign-off failed only its record, which held 1.4's figures.
+S19   63f5281    The same on the new flow: both sign-offs failed only the record (excepted endpoints). The
+                 record was renewed on S19's build, and the slack correlation's consistency test widened.
+S21   0038ced    ``make signoff --release`` in a clean checkout: SIGNOFF PASS for both, 30 checks
+                 each, own checks and both equivalence proofs passed, hand-off ``ccm-1.6`` written.
+                 The same DEF, GDS and netlist as S19.
+====  =========  ======================================================================================
+
+Files of release 1.6, from ``runs/ccm-1.6-manifest.txt``:
+
+===================  ================================================================  ==============
+File                 SHA-256                                                           Built by
+===================  ================================================================  ==============
+Final DEF            cb337f90e506e352a90d0fd963b093b6d88802b9a175f31f32bc010cf46c2682  S19, S21
+Final GDS            215f43c80823f4be79f1978bcb66d9cb8a9b50fe3c2af8e812ff7a4afa80f987  S19, S21
+Synthesized netlist  e2771c9f30235ea5f2ef5abf4a20018be57b0582a8f38a7dfe7f4fe9a3c7711f  S19, S21
+===================  ================================================================  ==============
+
+Changes
+~~~~~~~
+
+- RTL: ``refit_busy`` is the solver's ``running`` and not ``grid_pending``, and ``running`` clears on
+  ``grid_pending`` (``rtl/ccm_solver.sv``).
+- Tests: the refit unit test of the whole block has a bank conflict case, and the solver unit test requires the
+  refit to end in the cycle that takes its last result. Both fail on 1.5's RTL.
+- Flow: setup is repaired again after the power recovery on the global routes, both setup repairs there aim at
+  0.20 ns, the routed repair keeps rounds of small gain and may take six (``tools/``), and the ECO stage undoes a
+  repair that ends below zero and below where it began.
+- Own checks: the slack correlation allows 1 ps between the command's worst record and its rows.
+- Documents: the interface states the refit's end and the swap rule as seen at the port (section Where requests
+  meet).
+
+Against release 1.5
+~~~~~~~~~~~~~~~~~~~
+
+=============================================  ==========================  ==========================
+Figure                                         1.5 (S16), 133 / 150 MHz    1.6 (S19), 133 / 150 MHz
+=============================================  ==========================  ==========================
+SIGNOFF PASS under ``--release``               PASS, PASS                  PASS, PASS (S21)
+Setup, func slow, TNS 0                        +0.922 / +0.088 ns          +0.962 / +0.128 ns
+Hold, worst (fast)                             +0.071 ns                   +0.054 ns
+Power, virus load window                       65.95 / 72.89 mW            67.29 / 74.39 mW
+Static IR drop, worst                          5.95 / 6.63 mV              6.42 / 7.15 mV
+Cell area, placed cells                        1,037,957 um2, 62,302       1,049,964 um2, 63,876
+Hold cells, on SRAM inputs                     675, 498                    592, 436
+``clk_pix`` skew, slow / typ / fast            360 / 244 / 176 ps          359 / 262 / 200 ps
+``clk_pix`` insertion, slow                    2.020 ns                    2.009 ns
+``clk_fab`` skew, slow / typ / fast            69 / 74 / 74 ps             76 / 71 / 68 ps
+Synthesized cells                              49,185                      49,060
+Latency, throughput, crossing, bench refit     14, 1000/kcycle, 2, 15,041  14, 1000/kcycle, 2, 15,041
+(case stream)
+Coverage, mutants                              96.6%, 93.2%; 30, 17        96.6%, 93.2%; 30, 17
+=============================================  ==========================  ==========================
+
+Stream power was not measured again on 1.6's layout.
+
 Release 1.5
 -----------
 

@@ -76,7 +76,8 @@ routed extraction (+0.23 ns and +0.070 ns) as S18 did (+0.10 ns and -0.054 ns), 
 at ``groute_setup_margin`` = 0.20 ns, the flow's 0.05 ns margin and that loss (commit ``03b7856``). The routed
 repair keeps rounds of small gain and may take six (commit ``63f5281``, in ``tools/``, whose log excerpt
 ``routed_rounds_s18.txt`` holds the round lines of S18, K3 and K4). The ECO stage undoes a repair that ends below
-zero and below where it began (commit ``d078999``), which K5 shows on S18's database. A partial sign-off of K4's
+zero and below where it began (commit ``d078999``), which K5 shows on S18's database. On K4's layout the loss
+itself was larger, 0.32 ns (+0.25 ns after the recovery, -0.065 ns routed), and the routed repair made it up. A partial sign-off of K4's
 layout, ``signoff run signoff/ccm_150.toml --only slack,electrical`` (P12), read +0.128 ns setup and +0.054 ns hold.
 
 - S19, the same command in a clean checkout of ``63f5281``, built K4's layout: the ECO stage found nothing to fix.
@@ -85,8 +86,10 @@ layout, ``signoff run signoff/ccm_150.toml --only slack,electrical`` (P12), read
   stopped at the slack correlation, whose test of the command's worst record against its rows allowed 1 fs: in
   shift mode at the fast corner the worst setup record reads 18.581989 ns and a recovery row 18.581975 ns. Commit
   ``0038ced`` allows 1 ps and adds a self-test that moves the worst record 0.01 ns.
-- S21, the same command in a clean checkout of ``0038ced``, is the release run (section Release 1.6 of the release
-  notes).
+- S21, the same command in a clean checkout of ``0038ced``: SIGNOFF PASS for ``ccm`` and ``ccm_150``, 30 checks
+  each, every own check passed, both equivalence proofs EQUIVALENT, hand-off ``ccm-1.6`` written. It rebuilt S19's
+  DEF, GDS and netlist exactly (``cb337f90...``, ``215f43c8...``, ``e2771c9f...``). Its manifest is
+  ``runs/ccm-1.6-manifest.txt``.
 
 ====================================  =====================  =====================  =====================
 Figure (sign-off ``report.json``)     S16 (1.5), 133 / 150   S19, ``ccm`` 133 MHz   S19, ``ccm_150``
@@ -113,7 +116,7 @@ Figure                                S15 (1.5)                S19
 ``clk_pix`` skew, slow / typ / fast   360 / 244 / 176 ps       359 / 262 / 200 ps
 ``clk_pix`` insertion, slow           1.660 to 2.020 ns        1.651 to 2.009 ns
 ``clk_fab`` skew, slow / typ / fast   69 / 74 / 74 ps          76 / 71 / 68 ps
-Hold cells, on SRAM inputs            675, 498                 592, 445
+Hold cells, on SRAM inputs            675, 498                 592, 436
 ====================================  =======================  =======================
 
 The 150 MHz setup gained 0.040 ns on 1.5 and the cell area grew by 12,007 um2 (1.2%), the price of the 0.20 ns

@@ -133,5 +133,6 @@ K3   K1, routed repair up to 6 rounds                   routed         +0.03  0.
 K4   K3, global-route repairs aim at 0.20 ns            final          +0.16  0.00    +0.07  0         0    1,049,964   63,876
 K5   S18, ECO undoes a repair that loses                final          -0.17  -1.14   +0.07  0         0    -           -
 S19  make signoff --release, clean checkout 63f5281     sign-off       +0.13  0.00    +0.05  0         0    1,049,964   63,876
+S21  make signoff --release, clean checkout 0038ced     sign-off       +0.13  0.00    +0.05  0         0    1,049,964   63,876
 D6   whole DRC deck on S15's GDS (S16's)                DRC deck       -      -       -      -         103  -           -
 ===  =================================================  =============  =====  ======  =====  ========  ===  ==========  ======
