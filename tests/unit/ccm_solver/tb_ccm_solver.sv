@@ -177,6 +177,20 @@ module tb_ccm_solver;
     end
   end
 
+  // Divider overlap
+  // The products of b's numerator issue while a divides, so the divider must take b in the cycle that a's quotient
+  // is ready. A product held without cause changes no result and only lengthens the refit, so it shows here.
+  int a_quotients = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_datapath.quotient_valid && dut.u_datapath.quotient_destination == 2'd0) begin
+      a_quotients++;
+      if (!dut.u_datapath.division_started) begin
+        fail("the divider did not take b in the cycle that a's quotient was ready");
+      end
+    end
+  end
+
   // REQUESTS
   // A request is raised at once, so a caller on a falling edge gets it sampled at the next rising edge. Every caller
   // stands on a falling edge or on a change of grid_pending, which the smoother model moves on a falling edge.
@@ -284,6 +298,9 @@ module tb_ccm_solver;
     if (refits == 0) begin
       fail("no refits in the vectors");
     end
+    if (a_quotients == 0) begin
+      fail("no division of a, so the divider overlap went unchecked");
+    end
     if (!budget && starts_after_one_cycle_wait == 0) begin
       fail("no refit started right after a one-cycle grid wait");
     end
@@ -298,6 +315,7 @@ module tb_ccm_solver;
                total_cycles / (97 * refits), longest_tile);
     end
     $display("TERMS %0d: %0d refits, %0d tile results checked, %0d STAT reads", TERMS, refits, 97 * refits, reads);
+    $display("TERMS %0d: %0d divisions of a checked for the start of b in the same cycle", TERMS, a_quotients);
     $display("TERMS %0d: %0d refits ended in the cycle that takes their last result", TERMS, ends_on_time);
     $display("TERMS %0d: %0d one-cycle grid waits, %0d refits started right after one", TERMS, one_cycle_waits,
              starts_after_one_cycle_wait);
