@@ -342,8 +342,10 @@ Cycle budgets
   150 MHz speed grade runs the same design with ``clk_pix`` at 6.666 ns, 150 Mpixel/s, which carries 50 frames/s
   with the same blanking. Every budget below is in cycles and holds in both.
 - Refit: at most 120, 200 and 300 cycles a tile at ``TERMS`` = 2, 3 and 4, in blanking or beside frames of at least
-  192 pixels a line, so 11,640, 19,400 and 29,100 cycles for 97 tiles against the requirement's 86,400 (900 a tile). Per tile the solver needs about 25 products from the pipelined multiplier and
-  three divisions of 16 cycles.
+  192 pixels a line, so 11,640, 19,400 and 29,100 cycles for 97 tiles against the requirement's 86,400 (900 a tile).
+  Per tile the solver needs about 25 products from the pipelined multiplier and three divisions of 16 cycles. The
+  products that form b's numerator are issued while a divides, so the divider takes b in the cycle that a's quotient
+  is ready. The numerator of c (``TERMS`` = 3 and 4) needs both quotients and follows b.
 - STAT ports: one read-modify-write per segment of at least 16 pixels, each holding the ports for about 5 cycles,
   leaves the solver at least two thirds of the cycles during a frame.
 - GRID ports: apply reads two words a column, at least 16 pixels apart, plus two at a start of frame.

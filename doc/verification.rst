@@ -296,6 +296,28 @@ The second tasks fail as intended. Without the solver's promise the two loaded f
 bank still holds the word from before the read. ``solver_result`` is checked against a claim that also spans the
 result's handshake, which fails at once.
 
+One fault outside the draw passed every CI test: the scoreboard's read of ``a`` in ``rtl/ccm_solver.sv`` inverted
+(``step.y != Y_A`` in place of ``step.y == Y_A``). It holds every product that does not read ``a`` while ``a``
+divides, and the one product that reads ``a`` comes after them and finds it ready. Every result is unchanged, and
+only the refit gets longer. These figures come from the RTL of commit ``5fe9145`` (unchanged since) and from a copy
+of it with the fault in place:
+
+=================================================== ============================ ============================
+figure (``TERMS`` = 2, 3, 4 where three are given)  design                       fault
+=================================================== ============================ ============================
+refit unit test, last grid write                    R + 9,572, 15,140, 26,180    R + 10,436, 16,004, 27,332
+solver unit test, budget run, cycles a tile at most 99, 160, 275                 108, 169, 287
+``FIGURE refit_cycles`` of ``stream`` (Verilator)   15,041                       15,937
+=================================================== ============================ ============================
+
+The nine bench runs pass with the fault in place. The refit stays inside the interface's 12,000, 20,000 and 30,000
+cycles, and the interface leaves the exact cycle of the last grid write free, so no check at the ports of ``ccm``
+can fail this fault without holding the block to a cycle that the specification does not fix. The solver unit test
+therefore checks the overlap that the specification states (section Cycle budgets): the divider must take b in the
+cycle that a's quotient is ready. With the fault it fails at every ``TERMS``, first at cycles 359, 113 and 228. On
+the design at commit ``2908cbc`` it passes 332, 429 and 361 divisions of a in the random runs and 35, 96 and 96 in
+the budget runs.
+
 Not covered
 -----------
 
@@ -309,6 +331,9 @@ Not covered
   that ``s_axis_tready`` is low for the wait that the start of frame's output shows.
 - Frames larger than 256 x 72 run to completion. The 2047 x 2047 and 1920 x 1200 sizes are seen on partial frames
   (three lines and a bit), so the lower tile rows of a large frame are not reached.
+- The solver's schedule beyond the overlap of a and b. A product held without cause elsewhere in the program
+  changes no result and lengthens the refit inside its bound. The solver unit test's budget run prints the cycles a
+  tile but does not check them.
 - Scan shift, ``test_mode`` and ``scan_out``, which are tied off here and belong to the scan simulation.
 - The slow decay of the disagreement of a fallback tile after a change of ``C_REF`` (R15), which the specification
   lists as a known weakness.

@@ -21,7 +21,7 @@ repair after the power recovery, a 0.20 ns setup margin on the global routes, an
 Run S21, `make signoff SIGNOFF_ARGS=--release FLOW_THREADS=8` in a clean checkout of `0038ced`, gave **SIGNOFF PASS for `ccm` (133 MHz,
 30 checks) and for `ccm_150` (150 MHz, 30 checks)**, and the own checks, both equivalence proofs and the hand-off
 `ccm-1.6` passed, on one DEF and GDS (SHA-256 `cb337f90...`, `215f43c8...`). Run S19 built the same files from `63f5281`. The figures below are
-S19's sign-off figures, which S21 repeated; the commits after `0038ced` change documents and records only. The ECO
+S19's sign-off figures, which S21 repeated; the commits after `0038ced` change documents, records and the solver's unit test only. The ECO
 stage runs on every layout and on 1.6's found nothing to fix. No ECO script or metal patch belongs to an earlier
 layout alone. Every release, its runs and its figures beside the release before are in the release notes in `doc/`,
 and the fix with its runs in the run record *Refit end and the bank conflict*.
@@ -92,6 +92,7 @@ needed a `tool:` row. Known and not covered:
 - The refit unit test runs 192 x 64 frames only, and the bench keeps its schedules clear of a refit's end (verification notes).
 - The direct proof of the final netlist against the RTL is undecided, so it runs in two steps (verification notes).
 - Sign-off's `rtl` check leaves 275 of 8,400 registers to random runs, and three mutants survive in its count, with own proofs that rest on the SRAM models (verification notes).
+- A product that the solver holds without cause changes no result and only lengthens the refit inside its bound, so no port check written to the specification can fail it. The solver unit test holds the divisions of a and b back to back and no other part of the solver's schedule (verification notes, Mutants).
 - Sign-off's power reads about 20% above the own measurement (run record *Scan-flop internal power in sign-off's power engine*).
 - The VSS IR map keeps a step at mid-height (run record *VSS straps over the spine at mid-height*).
 - Unfilled hand-off; the whole DRC deck gives minimum-density markers only, 103 on 1.5's GDS, and it was not run on 1.6's (run D6; integration notes, Fill and density).
